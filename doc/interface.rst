@@ -200,10 +200,21 @@ pool has its own 8-entry buffer.
      - MemClnEvct
      - release
      - requester removed from the presence
+   * - ``0xA``
+     - BIConflict
+     - conflict
+     - none
 
 Any other opcode is a protocol error. Such a header is dropped, its credit is
-returned and ``PROTOCOL_ERRORS`` counts it. Every request and release that is
-not dropped is sent east, with its header unchanged, as a DDR request.
+returned and ``PROTOCOL_ERRORS`` counts it. Every request, release and
+BIConflict that is not dropped is sent east, with its header unchanged, as a
+DDR request.
+
+A BIConflict spends ``m2s_rel_credit`` and passes the release buffer and stage
+C as a release does. It owns no pending entry, never waits on the conflict
+table and changes nothing in the snoop filter. The front end answers it with
+BIConflictAck to the host, after the completions of every request of that host
+to the same line that reached the front end before it.
 
 The line address selects bank ``line[1:0]`` (address bits [7:6]), set
 ``line[9:2]`` (bits [15:8]) and tag ``line[33:10]`` (bits [39:16]).
@@ -275,9 +286,10 @@ the line. A host that holds the line dirty sends its MemWrBack first and
 answers after the release has left for the unit. A host with any release of
 the line in flight answers only after that release has been sent. A BISnpInv
 can reach a host before the data of its own read of that line. The host then
-answers at once, may use that data once, and must neither keep the line nor
-write it back. A host sends no release of a line while its own read of that
-line is outstanding.
+sends a BIConflict for the line and holds its BIRspI until the BIConflictAck
+has arrived. By then the read has completed, and the host gives up the line as
+for any other BISnpInv. A host sends no release of a line while its own read of
+that line is outstanding.
 
 The generation bit tells a stale BIRsp from a current one only while the entry
 has been allocated at most once since the stale snoop. A host that repeats a
@@ -480,9 +492,9 @@ edge. An eviction's entry retires with its last BIRsp. Releases own no entry.
      - the later one waits until the earlier retires. Requests leave the
        request buffer in arrival order, so a waiting head holds every later
        request, whatever its line
-   * - a host request and an atomic to one line, offered to stage C in one
-       cycle
-     - order free; the second waits for the first to retire
+   * - a host request and an atomic to one line
+     - performed in acceptance order; the later one waits for the earlier to
+       retire
    * - two atomics to one line
      - performed in arrival order
    * - a release and a held request
@@ -507,8 +519,14 @@ edge. An eviction's entry retires with its last BIRsp. Releases own no entry.
    * - host requests to different lines
      - leave east in any order; without a wait, in arrival order
    * - the request buffer's head and the atomic head, both offered to stage C
-     - they take turns cycle by cycle while both are offered, starting with
-       the host request in the first such cycle after reset
+     - the one accepted earlier enters first. A host request is accepted at
+       the edge that captures its header, and an atomic at the edge at which
+       its last beat transfers. A host request and an atomic accepted at the
+       same edge count the host request as earlier. The later
+       head waits while the earlier one is held, whatever its line
+   * - a BIConflict and held requests
+     - the BIConflict passes them as a release does, and goes east in the order
+       in which it leaves the release buffer
    * - a request that retries and later requests
      - while a retry waits, only releases and the retrying request enter stage
        C, so no later request or atomic passes it
@@ -527,7 +545,15 @@ mask and a state (invalid, shared or exclusive).
      - back-invalidate
      - snoop filter after
    * - uncached read
-     - any
+     - none, or shared
+     - none
+     - unchanged
+   * - uncached read
+     - exclusive, another host
+     - the owner
+     - invalid
+   * - uncached read
+     - exclusive, the requester itself
      - none
      - unchanged
    * - shared read
