@@ -13,10 +13,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test mode off
-# scan_en is held low in functional operation
-set_case_analysis 0 [get_ports scan_en]
-# test_mode is held low in functional operation
-set_case_analysis 0 [get_ports test_mode]
+# The flow sets flow_test_free and times scan_en and test_mode as inputs instead, so that scan_en gets a
+# buffer tree and the shift paths get hold repair.
+if {[info exists ::flow_test_free] && $::flow_test_free} {
+  set test_inputs [get_ports {scan_en test_mode}]
+} else {
+  # scan_en is held low in functional operation
+  set_case_analysis 0 [get_ports scan_en]
+  # test_mode is held low in functional operation
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -93,13 +99,19 @@ set_output_delay {*}$fabric -max 3000 [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # scan inputs
-# scan_in reaches only scan inputs, which the case analysis on scan_en deselects, so the tester's budget
-# stands here as in shift and no exception is needed
+# The scan flops check SI setup whatever scan_en is, so scan_in carries the budget of its clock's tightest
+# functional interface.
 set core_scan_inputs [get_ports [lmap chain {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14} {format {scan_in[%d]} $chain}]]
-set_input_delay {*}$core -max 3000 $core_scan_inputs
+set_input_delay {*}$core -max 420 $core_scan_inputs
 set_input_delay {*}$core -min 0 $core_scan_inputs
-set_input_delay {*}$fabric -max 3000 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -max 1100 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
+
+# scan enable and test mode, in the flow only
+if {[info exists test_inputs]} {
+  set_input_delay {*}$core -max 420 $test_inputs
+  set_input_delay {*}$core -min 0 $test_inputs
+}
 
 # crossings
 # The clocks are asynchronous and only the register bridge crosses between them. A request or acknowledge

@@ -234,8 +234,10 @@ proc clock_port {inst} {
   return ""
 }
 proc next_scan_flop {net} {
-  while {$net ne "NULL"} {
-    set next "NULL"
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
@@ -243,10 +245,9 @@ proc next_scan_flop {net} {
         return $inst
       }
       if {[[$iterm getMTerm] getName] eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
-        set next [[$inst findITerm Y] getNet]
+        lappend nets [[$inst findITerm Y] getNet]
       }
     }
-    set net $next
   }
   return ""
 }

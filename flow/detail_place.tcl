@@ -9,13 +9,8 @@ set_thread_count 8
 estimate_parasitics -placement
 
 # port buffers and electrical repair
-# scan_en and test_mode are constant under the functional constraints, and both buffer_ports and repair_design
-# pass over constant nets. Their case analysis is lifted while the ports get their buffers and scan_en its
-# tree to every flop.
-unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
-set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 

@@ -230,9 +230,8 @@ for {set index 0} {$index < 16} {incr index} {
 }
 
 # input buffers
-# Every switching port drives one buffer. The scan inputs were unread before stitching, and scan_en and
-# test_mode are held by case analysis, so buffer_ports gave none of them a buffer. Each gets one at its pin,
-# which takes over all loads of the port's net.
+# Every switching port drives one buffer. The scan inputs were unread before stitching, so buffer_ports gave
+# them none. Each gets one at its pin, which takes over all loads of the port's net.
 set ports {scan_en test_mode}
 for {set index 0} {$index < 16} {incr index} {
   lappend ports "scan_in\[$index\]"
@@ -262,15 +261,10 @@ foreach port $ports {
 }
 
 # legal placement and electrical repair
-# scan_en reaches every scan flop and clock gate, some 21,000 pins, but repair_design leaves a net alone
-# while case analysis holds it constant. The case analysis is lifted while the scan enable tree is built and
-# comes back with the constraints.
 check_supplies
 detailed_placement
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
-read_constraints
 detailed_placement
 check_placement -verbose
 check_supplies

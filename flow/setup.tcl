@@ -32,6 +32,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* *_ASAP7_75t_R}
 # A warning while the constraints are read (a name that matches nothing, above all) stops the flow,
 # and so does any endpoint that they leave unconstrained.
 proc read_constraints {} {
+  set ::flow_test_free 1
   utl::teeStringBegin
   read_sdc constraints/func.sdc
   set messages [utl::teeStringEnd]
