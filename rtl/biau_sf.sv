@@ -378,7 +378,7 @@ module biau_sf (
         own_hosts = hit_presence;
       end else if (d_own) begin
         own_hosts = others;
-      end else if (d_shared && hit_state == STATE_EXCLUSIVE) begin
+      end else if ((d_shared || d_uncached) && hit_state == STATE_EXCLUSIVE) begin
         own_hosts = others;
       end
     end
@@ -400,7 +400,7 @@ module biau_sf (
     if (d_release) begin
       new_presence = hit_presence & ~requester;
       new_state = new_presence == 4'd0 ? STATE_INVALID : hit_state;
-    end else if (d_atomic) begin
+    end else if (d_atomic || d_uncached) begin
       new_presence = 4'd0;
       new_state = STATE_INVALID;
     end else if (d_shared) begin
@@ -411,7 +411,7 @@ module biau_sf (
 
   assign target_way = hit ? hit_way : free_found ? free_way : victim_way;
   assign new_word = {2'b00, new_state, new_presence, d_hdr[55:32]};
-  assign row_write = d_valid && ((d_installs && !retry) || ((d_release || d_atomic) && hit));
+  assign row_write = d_valid && ((d_installs && !retry) || ((d_release || d_atomic) && hit) || (d_uncached && own_bi));
 
   always_comb begin
     new_row = d_row;
@@ -473,7 +473,7 @@ module biau_sf (
   end
 
   // east and atomic release
-  assign host_d_valid = d_valid && (d_release || d_uncached || (d_installs && !retry && !own_bi));
+  assign host_d_valid = d_valid && (d_release || ((d_uncached || d_installs) && !retry && !own_bi));
   assign host_d_hdr = d_hdr;
   assign host_d_has_entry = !d_release;
   assign host_d_entry = d_entry;
