@@ -55,7 +55,7 @@ module biau_m2s_in (
 
   assign opcode = header[3:0];
   assign good_request = opcode == 4'h0 || opcode == 4'h1 || opcode == 4'h2;
-  assign good_release = opcode == 4'h8 || opcode == 4'h9;
+  assign good_release = opcode == 4'h8 || opcode == 4'h9 || opcode == 4'hA;
   assign drop = header_valid & !good_request & !good_release;
 
   always_ff @(posedge clk) begin

@@ -274,6 +274,7 @@ module biau_sf (
   // stage d, request class
   logic [3:0] d_opcode;
   logic       d_uncached;
+  logic       d_conflict;
   logic       d_shared;
   logic       d_own;
   logic       d_installs;
@@ -282,6 +283,7 @@ module biau_sf (
 
   assign d_opcode = d_hdr[3:0];
   assign d_uncached = !d_atomic && !d_release && d_opcode == 4'h0;
+  assign d_conflict = d_release && d_opcode == 4'hA;
   assign d_shared = !d_atomic && !d_release && d_opcode == 4'h1;
   assign d_own = !d_atomic && !d_release && d_opcode == 4'h2;
   assign d_installs = d_shared || d_own;
@@ -411,7 +413,8 @@ module biau_sf (
 
   assign target_way = hit ? hit_way : free_found ? free_way : victim_way;
   assign new_word = {2'b00, new_state, new_presence, d_hdr[55:32]};
-  assign row_write = d_valid && ((d_installs && !retry) || ((d_release || d_atomic) && hit) || (d_uncached && own_bi));
+  // a biconflict looks up its row but never writes it
+  assign row_write = d_valid && ((d_installs && !retry) || ((d_release || d_atomic) && !d_conflict && hit) || (d_uncached && own_bi));
 
   always_comb begin
     new_row = d_row;
