@@ -185,11 +185,11 @@ arrive in it. That covers the items in stages L and D, one entering stage C and
 one ``host_bi`` item.
 
 ``retire_valid`` and ``retire_entry`` are registered with the DDR request. They
-report a host request (not a release) or an atomic write in the cycle in which
-its header is at the pin. The outbound credit counters are 8 bits wide and
-count the registered credit pulses, starting at zero. ``ddr_rd_credit`` returns
-four initial credits from the first cycle after ``clear_done`` rises, then one
-per start.
+report a host request (not a release or BIConflict) or an atomic write in the
+cycle in which its header is at the pin. The outbound credit counters are 8
+bits wide and count the registered credit pulses, starting at zero.
+``ddr_rd_credit`` returns four initial credits from the first cycle after
+``clear_done`` rises, then one per start.
 
 Completion queue
 ----------------

@@ -74,11 +74,12 @@ line and bits [11:6] its pending atomic table index.
 Input buffers
 -------------
 
-Requests and releases each have an 8-entry buffer, and BIRsps have a third.
-When a buffer is empty its head is the input flop itself, so an arriving item
-can enter stage C in the cycle after its acceptance edge. An item that is not
-taken is written into the buffer at the next edge. Headers with an opcode that
-is neither a request nor a release are dropped from the input flop, with
+Requests and releases each have an 8-entry buffer, and BIRsps have a third. A
+BIConflict (opcode ``0xA``) is placed in the release buffer. When a buffer is
+empty its head is the input flop itself, so an arriving item can enter stage C
+in the cycle after its acceptance edge. An item that is not taken is written
+into the buffer at the next edge. Headers with an opcode that is neither a
+request, a release nor a BIConflict are dropped from the input flop, with
 ``evt_m2s_error`` asserted in the next cycle.
 
 A credit is returned in the cycle after its item leaves the buffer for stage
@@ -175,13 +176,17 @@ Stage D
 -------
 
 Stage D computes the new value of one way, as the snoop filter table of the
-interface specification gives it. A release that misses, an uncached read and
-an atomic that misses change nothing. A shared or ownership read that misses
-installs its line in the lowest-numbered invalid way. When the set has none,
-it evicts a victim: the first way not pending, searching upward from the
-bank's victim pointer and wrapping. The pointer then moves to the way after
-the victim. Its holders are back-invalidated under the victim entry, and
-``evt_eviction`` is asserted in the next cycle.
+interface specification gives it. A release that misses, an atomic that misses
+and a BIConflict change nothing. An uncached read changes nothing unless it
+hits a line held exclusive by another host. It then back-invalidates the owner
+and sets the way invalid in D, as an atomic does, and goes east under its entry
+after the BIRsp. An uncached read by the owner itself, or of a shared line,
+goes east at once. A shared or ownership read that misses installs its line in
+the lowest-numbered invalid way. When the set has none, it evicts a victim: the
+first way not pending, searching upward from the bank's victim pointer and
+wrapping. The pointer then moves to the way after the victim. Its holders are
+back-invalidated under the victim entry, and ``evt_eviction`` is asserted in
+the next cycle.
 
 When every way is pending, the request frees its entry, gives back its
 reserve and enters the retry queue. While that queue is not empty, stage C
@@ -190,10 +195,10 @@ reads are behind the first one that retries.
 
 A request or atomic that needs a back-invalidate records its header in its
 entry and hands its entry and the hosts to snoop to ``biau_bi``. Every other
-host request and every release is offered east through ``host_d_valid``. An
-atomic that needs no back-invalidate is reported through ``atom_go_valid`` in
-the next cycle. The entry of every item that hits or installs records the
-way.
+host request, every release and every BIConflict is offered east through
+``host_d_valid``. An atomic that needs no back-invalidate is reported through
+``atom_go_valid`` in the next cycle. The entry of every item that hits or
+installs records the way.
 
 Stage U and the write buffers
 -----------------------------
@@ -265,6 +270,31 @@ the entry proceeds in the next cycle by its kind.
 A held BIRsp stays at the buffer head, later BIRsps wait behind it, and its
 credit is returned when it is handled. The victim pointers and the
 round-robin pointer reset to zero.
+
+BIConflict
+----------
+
+A BIConflict moves through stages C, L and D as a release, under the release
+conditions of the stage C table. Stage C reads its row and applies the same-set
+interlock, but it allocates no entry and skips the conflict match. Stage D
+writes no row and offers the header east without an entry, so nothing retires
+when it leaves. ``HOST_REQUESTS`` counts it.
+
+Inside the unit a BIConflict never passes a request to its line that has
+entered the east host path. A host sends a BIConflict only while an entry on
+that line waits for its BIRsp. Every earlier request to the line had its header
+at the east pins by the time that entry was allocated, because a host request
+keeps its entry until that edge. Later requests to the line are held in stage C
+by the waiting entry, and the waiting request itself enters the east host path
+only after the BIRsp, which the host sends after the BIConflictAck. The east
+host path (parking register and host queue) sends its items in the order in
+which they enter, and the ``host_d`` bypass is taken only when that path is
+empty, so nothing in it is overtaken.
+
+A BIConflict does pass the waiting request and every request to its line that
+is still in the request buffer, in stage C or in the retry queue, as a release
+does. Holding it behind any of them would deadlock the host, which withholds
+its BIRsp until the BIConflictAck.
 
 Clear after reset
 -----------------
