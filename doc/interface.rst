@@ -283,13 +283,18 @@ host's credits.
 
 A host answers every BISnpInv with exactly one BIRspI, after it has given up
 the line. A host that holds the line dirty sends its MemWrBack first and
-answers after the release has left for the unit. A host with any release of
-the line in flight answers only after that release has been sent. A BISnpInv
-can reach a host before the data of its own read of that line. The host then
-sends a BIConflict for the line and holds its BIRspI until the BIConflictAck
-has arrived. By then the read has completed, and the host gives up the line as
-for any other BISnpInv. A host sends no release of a line while its own read of
-that line is outstanding.
+answers after the front end has completed it. A host with any release of the
+line in flight answers only after the front end has completed that release.
+The unit can send the snooping request east in the cycle after the BIRsp, so a
+release that had only left the host could still be behind it.
+
+A BISnpInv can reach a host before the data of its own read of that line. The
+host then sends a BIConflict for the line and holds its BIRspI until the
+BIConflictAck has arrived. By then every read of that host to the line that had
+reached the front end has completed, and the host gives up the line as for any
+other BISnpInv. A read that is still held in the unit comes after the snoop, so
+the host may keep the data of that read when it arrives. A host sends no
+release of a line while its own read of that line is outstanding.
 
 The generation bit tells a stale BIRsp from a current one only while the entry
 has been allocated at most once since the stale snoop. A host that repeats a
@@ -666,7 +671,7 @@ states, or with ERROR while the core is in reset or clearing the snoop filter.
      - ``HOST_REQUESTS``
      - RW
      - 0
-     - host requests and releases sent east; a write clears
+     - host requests, releases and BIConflicts sent east; a write clears
    * - ``0x110``
      - ``ATOMICS``
      - RW
