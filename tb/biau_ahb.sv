@@ -42,6 +42,34 @@ module biau_ahb
   bit          follow_done = 0;
   logic [11:0] follow_address = '0;
 
+  // a pipelined sequence, each address phase overlapping the data phase before it
+  typedef struct packed {
+    bit          select;
+    logic [1:0]  trans;
+    bit          write;
+    logic [11:0] address;
+    logic [31:0] wdata;
+    logic [31:0] expected;
+    logic [31:0] mask;
+  } item_t;
+
+  typedef struct packed {
+    item_t       item;
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+  } outcome_t;
+
+  bit          scripted = 0;
+  item_t       script [$];
+  outcome_t    outcomes [$];
+  item_t       address_item = '0;
+  item_t       data_item = '0;
+  bit          address_on = 0;
+  bit          data_on = 0;
+  int          data_waits = 0;
+  bit          data_error = 0;
+
   phase_t      phase = FREE;
   logic [31:0] noise = 32'h1234_5678;
   bit          error_first = 0;
@@ -109,6 +137,82 @@ module biau_ahb
     end
   endtask
 
+  function automatic item_t idle_item(bit select);
+    return '{select: select, trans: IDLE, write: 0, address: 12'(next_noise()), wdata: '0, expected: '0, mask: '0};
+  endfunction
+
+  function automatic item_t access_item(bit write, logic [11:0] address, logic [31:0] wdata,
+                                        logic [31:0] expected, logic [31:0] mask);
+    return '{select: 1, trans: NONSEQ, write: write, address: address, wdata: wdata, expected: expected, mask: mask};
+  endfunction
+
+  function automatic bit is_bridge(item_t item);
+    return item.select && item.trans == NONSEQ && item.address >= 12'h100;
+  endfunction
+
+  function automatic void add_idle(bit select);
+    script.push_back(idle_item(select));
+  endfunction
+
+  function automatic void add_access(bit write, logic [11:0] address, logic [31:0] wdata, logic [31:0] expected,
+                                     logic [31:0] mask);
+    script.push_back(access_item(write, address, wdata, expected, mask));
+  endfunction
+
+  // fabric registers and IDLE transfers take no wait state, a bridge access holds hreadyout low in its data phase
+  function automatic void check_outcomes(int count);
+    if (outcomes.size() != count)
+      fail($sformatf("AHB sequence of %0d transfers completed %0d", count, outcomes.size()));
+    foreach (outcomes[i]) begin
+      outcome_t o;
+      string kind;
+      o = outcomes[i];
+      kind = !o.item.select ? "unselected cycle" : (o.item.trans == IDLE ? "IDLE transfer"
+             : $sformatf("%s of %h", o.item.write ? "write" : "read", o.item.address));
+      if (o.error)
+        fail($sformatf("AHB %s in a pipelined sequence answered ERROR", kind));
+      else if (is_bridge(o.item) && o.waits == 0)
+        fail($sformatf("AHB %s, a bridge access, had hreadyout high in its first data phase cycle", kind));
+      else if (!is_bridge(o.item) && o.waits != 0)
+        fail($sformatf("AHB %s took %0d wait states in a pipelined sequence", kind, o.waits));
+      if (is_bridge(o.item))
+        $display("INFO: AHB %s in a pipelined sequence took %0d wait states", kind, o.waits);
+      if (o.item.select && o.item.trans == NONSEQ && !o.item.write && ((o.rdata ^ o.item.expected) & o.item.mask) != 0)
+        fail($sformatf("AHB %s in a pipelined sequence reads %h, expected %h under mask %h", kind, o.rdata,
+                       o.item.expected, o.item.mask));
+    end
+  endfunction
+
+  function automatic bit script_done();
+    return script.size() == 0 && !address_on && !data_on;
+  endfunction
+
+  task automatic step_script();
+    if (data_on && !ahb_hreadyout) begin
+      data_waits++;
+      data_error |= ahb_hresp;
+      return;
+    end
+    if (data_on)
+      outcomes.push_back('{item: data_item, rdata: ahb_hrdata, error: ahb_hresp || data_error, waits: data_waits});
+    data_item = address_item;
+    data_on = address_on;
+    data_waits = 0;
+    data_error = 0;
+    ahb_hwdata <= (data_on && data_item.write) ? data_item.wdata : next_noise();
+    address_on = script.size() != 0;
+    if (address_on) begin
+      address_item = script.pop_front();
+      ahb_hsel <= address_item.select;
+      ahb_htrans <= address_item.trans;
+      ahb_haddr <= address_item.address;
+      ahb_hwrite <= address_item.write;
+      ahb_hsize <= 3'd2;
+    end else begin
+      bus_idle();
+    end
+  endtask
+
   always @(posedge clk_fabric) begin
     if (check_reset && !fabric_rst_n && reset_seen && (!ahb_hreadyout || ahb_hresp))
       fail($sformatf("AHB slave answers hreadyout %b hresp %b during fabric reset", ahb_hreadyout, ahb_hresp));
@@ -123,6 +227,8 @@ module biau_ahb
       end else if (requested && at_release && phase == FREE) begin
         address_phase();
       end
+    end else if (scripted) begin
+      step_script();
     end else begin
       case (phase)
         FREE: begin

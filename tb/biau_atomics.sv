@@ -30,12 +30,19 @@ module biau_atomics
     logic [63:0]  mask;
   } flight_t;
 
+  typedef struct packed {
+    line_t       line;
+    bit          write;
+    int unsigned sent;
+  } departure_t;
+
   // knobs
   int    random_percent = 0;
   int    unsupported_percent = 0;
   int    gap_percent = 0;
   int    ready_percent = 100;
   bit    cpl_hold = 0;
+  bit    ready_toggle = 0;
   bit    garbage = 0;
   bit    record_times = 0;
   line_t pool [$];
@@ -52,6 +59,7 @@ module biau_atomics
   int unsigned  completed_count = 0;
   int unsigned  last_accepted = 0;
   int unsigned  completion_times [$];
+  departure_t   east_log [$];
   bit           driven_valid = 0;
   bit           driven_second = 0;
   bit           cpl_ready_driven = 0;
@@ -91,6 +99,7 @@ module biau_atomics
     order.delete();
     write_queue.delete();
     by_key.delete();
+    atomic_stamps.delete();
     atomic_waiting.delete();
     atomic_open.delete();
     for (int i = 0; i < 64; i++)
@@ -120,6 +129,7 @@ module biau_atomics
     if (!f.error) begin
       line = line_of(a);
       atomic_waiting[line] = atomics_waiting_on(line) + 1;
+      atomic_stamps.push_back('{line: line, accepted: now});
     end
   endfunction
 
@@ -161,6 +171,11 @@ module biau_atomics
         fail($sformatf("atomic read with table index %0d, which an earlier atomic still uses", index));
       by_index[index] = found;
       f = flights[found];
+      foreach (request_stamps[i])
+        if (request_stamps[i].line == line && request_stamps[i].accepted <= f.accepted)
+          fail($sformatf("atomic read of line %h, accepted at %0d, left east ahead of a host request accepted at %0d",
+                         line, f.accepted, request_stamps[i].accepted));
+      east_log.push_back('{line: line, write: 0, sent: now});
       f.index = index;
       f.read = 1;
       perform(f.request, memory_line(line), f.old_value, f.new_line, f.mask);
@@ -181,6 +196,8 @@ module biau_atomics
                      index, line, line_of(flights[found].request)));
     flights[found].written = 1;
     by_index[index] = -1;
+    drop_atomic_stamp(flights[found].accepted);
+    east_log.push_back('{line: line, write: 1, sent: now});
     write_queue.push_back(found);
     atomic_open[line_of(flights[found].request)] = atomics_open_on(line_of(flights[found].request)) - 1;
   endtask
@@ -297,7 +314,10 @@ module biau_atomics
     end
     atom_req_valid <= driven_valid;
 
-    cpl_ready_driven = !cpl_hold && chance(ready_percent);
+    if (ready_toggle)
+      cpl_ready_driven = !cpl_ready_driven;
+    else
+      cpl_ready_driven = !cpl_hold && chance(ready_percent);
     atom_cpl_ready <= cpl_ready_driven;
 
     if (to_send.size() != 0 || flights.num() != 0)

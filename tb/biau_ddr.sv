@@ -32,6 +32,12 @@ module biau_ddr
     int unsigned  due;
   } read_t;
 
+  typedef struct packed {
+    key_t        owner;
+    bit          ack;
+    int unsigned due;
+  } delivery_t;
+
   localparam int READ_DEPTH = 4;
 
   // knobs
@@ -40,6 +46,7 @@ module biau_ddr
   int latency = 40;
   int jitter = 0;
   int rate = 2;
+  int read_latency = 0;
   bit hold_credits = 0;
   bit hold_process = 0;
   bit garbage = 0;
@@ -60,6 +67,8 @@ module biau_ddr
   request_t     queue [$];
   beat_t        beats [$];
   read_t        reads [$];
+  delivery_t    deliveries [$];
+  int unsigned  acks_sent = 0;
   logic [511:0] dram [line_t];
 
   initial begin
@@ -101,12 +110,37 @@ module biau_ddr
   endfunction
 
   function automatic bit idle();
-    return queue.size() == 0 && beats.size() == 0 && reads.size() == 0;
+    return queue.size() == 0 && beats.size() == 0 && reads.size() == 0 && deliveries.size() == 0;
   endfunction
 
   function automatic bit credits_home();
     return unit_requests + requests_owed == request_depth && unit_writes + writes_owed == write_depth
         && read_credits == READ_DEPTH;
+  endfunction
+
+  function automatic int unsigned latency_of_read();
+    return read_latency == 0 ? 0 : random_range(read_latency / 2, read_latency);
+  endfunction
+
+  // read data to the hosts, and each BIConflictAck once the host's earlier reads of its line are answered
+  function automatic void deliver();
+    delivery_t kept [$];
+    key_t waiting [key_t];
+    foreach (deliveries[i]) begin
+      delivery_t d;
+      d = deliveries[i];
+      if (d.due > now || waiting.exists(d.owner)) begin
+        if (!d.ack)
+          waiting[d.owner] = d.owner;
+        kept.push_back(d);
+      end else if (d.ack) begin
+        conflict_acks[d.owner] = (conflict_acks.exists(d.owner) ? conflict_acks[d.owner] : 0) + 1;
+        acks_sent++;
+      end else if (reads_unanswered.exists(d.owner) && reads_unanswered[d.owner] > 0) begin
+        reads_unanswered[d.owner]--;
+      end
+    end
+    deliveries = kept;
   endfunction
 
   // perform the head of the queue, in order
@@ -135,6 +169,10 @@ module biau_ddr
         writes_owed++;
       end
       MEM_WR_BACK: dram[line] = writeback_line(head.header[127:56]);
+      MEM_RD, MEM_RD_SHARED, MEM_RD_OWN:
+        deliveries.push_back('{owner: key(int'(head.header[5:4]), line), ack: 0, due: now + latency_of_read()});
+      BI_CONFLICT:
+        deliveries.push_back('{owner: key(int'(head.header[5:4]), line), ack: 1, due: now + 1});
       default: ;
     endcase
     void'(queue.pop_front());
@@ -149,6 +187,7 @@ module biau_ddr
     queue.delete();
     beats.delete();
     reads.delete();
+    deliveries.delete();
     ready = 0;
     unit_requests = 0;
     unit_writes = 0;
@@ -186,7 +225,7 @@ module biau_ddr
       if (ddr_req_hdr[3:0] == ATOMIC_WRITE)
         writes_requested++;
       if (!(ddr_req_hdr[3:0] inside {MEM_RD, MEM_RD_SHARED, MEM_RD_OWN, MEM_WR_BACK, MEM_CLN_EVCT,
-                                     ATOMIC_READ, ATOMIC_WRITE}))
+                                     BI_CONFLICT, ATOMIC_READ, ATOMIC_WRITE}))
         fail($sformatf("DDR request with opcode %h", ddr_req_hdr[3:0]));
     end
     if (request_credit_driven)
@@ -217,6 +256,7 @@ module biau_ddr
       for (int i = 0; i < rate && queue.size() != 0; i++)
         if (!perform_head())
           break;
+    deliver();
 
     if (garbage) begin
       ddr_req_credit <= chance(50);

@@ -30,6 +30,8 @@ module biau_hosts
     line_t       line;
     int unsigned due;
     bit          started;
+    bit          conflict;
+    bit          acked;
   } snoop_t;
 
   typedef struct packed {
@@ -50,6 +52,14 @@ module biau_hosts
     line_t       line;
     int unsigned sent;
   } logged_t;
+
+  typedef struct packed {
+    logic [1:0]  host;
+    logic [3:0]  opcode;
+    line_t       line;
+    int unsigned accepted;
+    int unsigned sent;
+  } departure_t;
 
   localparam int M2S_DEPTH = 8;
 
@@ -103,6 +113,9 @@ module biau_hosts
   response_t    responses [$];
   outstanding_t outstanding [$];
   logged_t      snoop_log [$];
+  logged_t      response_log [$];
+  departure_t   east_log [$];
+  int unsigned  conflicts_sent [4] = '{default: 0};
   int unsigned  accepted_times [$];
   int unsigned  batch_seen [logic [45:0]];
 
@@ -119,7 +132,7 @@ module biau_hosts
   endfunction
 
   function automatic bit bad_opcode(logic [3:0] opcode);
-    return !(opcode inside {MEM_RD, MEM_RD_SHARED, MEM_RD_OWN, MEM_WR_BACK, MEM_CLN_EVCT});
+    return !(opcode inside {MEM_RD, MEM_RD_SHARED, MEM_RD_OWN, MEM_WR_BACK, MEM_CLN_EVCT, BI_CONFLICT});
   endfunction
 
   // commands from the test
@@ -170,6 +183,12 @@ module biau_hosts
     push_header(header);
   endfunction
 
+  // the read that the BISnp met is answered by the front end before its BIConflictAck
+  function automatic void push_conflict(int host, line_t line);
+    push_header(header_for(host, BI_CONFLICT, line));
+    conflicts_sent[host]++;
+  endfunction
+
   function automatic void release_everything();
     foreach (host_state[k])
       if (host_state[k] != 2'd0)
@@ -179,7 +198,7 @@ module biau_hosts
   function automatic void make_dirty(int host, line_t line);
     key_t k;
     k = key(host, line);
-    if (state_of(host, line) != 2'd2)
+    if (state_of(host, line) != 2'd2 || reads_of(host, line) != 0 || unanswered_of(host, line) != 0)
       return;
     host_dirty[k] = 1'b1;
     host_payload[k] = {8'(random32()), random64()};
@@ -190,7 +209,7 @@ module biau_hosts
   endfunction
 
   function automatic bit holds(int host, line_t line);
-    return state_of(host, line) != 2'd0 && reads_of(host, line) == 0;
+    return state_of(host, line) != 2'd0 && reads_of(host, line) == 0 && unanswered_of(host, line) == 0;
   endfunction
 
   function automatic bit answering(int host, line_t line);
@@ -247,7 +266,7 @@ module biau_hosts
         return 0;
       if (opcode == MEM_RD_OWN && state_of(g, line) != 2'd0)
         return 0;
-      if (opcode == MEM_RD_SHARED && state_of(g, line) == 2'd2)
+      if (opcode inside {MEM_RD, MEM_RD_SHARED} && state_of(g, line) == 2'd2)
         return 0;
     end
     return 1;
@@ -284,7 +303,7 @@ module biau_hosts
       return 0;
     foreach (recent[i])
       if (recent[i].accepted + 3 >= accepted
-          && (!recent[i].qualified || line_of_header(recent[i].header) % 1024 == line % 1024))
+          && (!recent[i].qualified || line_of_header(recent[i].header) % 4 == line % 4))
         return 0;
     return 1;
   endfunction
@@ -354,10 +373,13 @@ module biau_hosts
         count_event(PROTOCOL_ERRORS);
       end else begin
         record.qualified = qualifies(driven_header, now);
-        if (driven_header[3])
+        if (driven_header[3]) begin
           releases.push_back(record);
-        else
+        end else begin
           requests.push_back(record);
+          reads_unanswered[key(int'(driven_header[5:4]), line)] = unanswered_of(int'(driven_header[5:4]), line) + 1;
+          request_stamps.push_back('{line: line, accepted: now});
+        end
       end
       recent.push_back(record);
       if (record_times && !driven_header[3])
@@ -379,10 +401,13 @@ module biau_hosts
           if (found < 0 && outstanding[i].host == response_driven.data[1:0]
               && outstanding[i].bitag == response_driven.data[15:4])
             found = i;
-        if (found < 0)
+        if (found < 0) begin
           fail($sformatf("bench: BIRsp %h matches no BISnp", response_driven.data[15:0]));
-        else
+        end else begin
+          response_log.push_back('{host: outstanding[found].host, bitag: outstanding[found].bitag,
+                                   line: outstanding[found].line, sent: now});
           outstanding.delete(found);
+        end
       end else begin
         count_event(BIRSP_ERRORS);
       end
@@ -421,8 +446,10 @@ module biau_hosts
         fail($sformatf("second BISnp to host %0d with BITag %h outstanding", h, bitag));
     outstanding.push_back('{host: 2'(h), bitag: bitag, line: line, sent: now});
     snoop_log.push_back('{host: 2'(h), bitag: bitag, line: line, sent: now});
-    snoops.push_back('{host: 2'(h), bitag: bitag, line: line, started: 0,
-                       due: now + random_range(answer_min[h], answer_max[h])});
+    snoops.push_back('{host: 2'(h), bitag: bitag, line: line, started: 0, conflict: unanswered_of(h, line) != 0,
+                       acked: 0, due: now + random_range(answer_min[h], answer_max[h])});
+    if (unanswered_of(h, line) != 0)
+      push_conflict(h, line);
     count_event(BISNPS);
     bisnps_seen[h]++;
     last_bisnp = now;
@@ -431,7 +458,8 @@ module biau_hosts
     explained = atomics_waiting_on(line) != 0;
     foreach (requests[i])
       if (line_of_header(requests[i].header) == line && requests[i].header[5:4] != 2'(h)
-          && (requests[i].header[3:0] == MEM_RD_OWN || requests[i].header[3:0] == MEM_RD_SHARED))
+          && (requests[i].header[3:0] == MEM_RD_OWN || requests[i].header[3:0] == MEM_RD_SHARED
+              || (requests[i].header[3:0] == MEM_RD && state_of(h, line) == 2'd2)))
         explained = 1;
     batch = {bitag, line};
     if (counters_enabled) begin
@@ -461,6 +489,11 @@ module biau_hosts
     opcode = record.header[3:0];
     line = line_of_header(record.header);
     k = key(host, line);
+    east_log.push_back('{host: 2'(host), opcode: opcode, line: line, accepted: record.accepted, sent: now});
+    if (opcode == BI_CONFLICT) begin
+      count_event(CONFLICTS);
+      return;
+    end
     count_event(HOST_REQUESTS);
 
     if (opcode == MEM_WR_BACK || opcode == MEM_CLN_EVCT) begin
@@ -479,8 +512,6 @@ module biau_hosts
     if (atomics_open_on(line) != 0)
       fail($sformatf("host %0d opcode %h for line %h left east between an atomic's read and write",
                      host, opcode, line));
-    if (opcode == MEM_RD)
-      return;
     for (int g = 0; g < 4; g++) begin
       if (g == host)
         continue;
@@ -490,10 +521,12 @@ module biau_hosts
       if (opcode == MEM_RD_OWN && state_of(g, line) != 2'd0)
         fail($sformatf("ownership read by host %0d of line %h left east while host %0d holds it",
                        host, line, g));
-      if (opcode == MEM_RD_SHARED && state_of(g, line) == 2'd2)
-        fail($sformatf("shared read by host %0d of line %h left east while host %0d holds it exclusive",
-                       host, line, g));
+      if (opcode inside {MEM_RD, MEM_RD_SHARED} && state_of(g, line) == 2'd2)
+        fail($sformatf("%s read by host %0d of line %h left east while host %0d holds it exclusive",
+                       opcode == MEM_RD ? "uncached" : "shared", host, line, g));
     end
+    if (opcode == MEM_RD)
+      return;
     host_snoopable[k] = 1'b1;
     if (opcode == MEM_RD_OWN) begin
       host_state[k] = 2'd2;
@@ -541,6 +574,9 @@ module biau_hosts
       for (int i = 0; i < found; i++)
         if (line_of_header(releases[i].header) == line)
           fail($sformatf("release %h left east ahead of an earlier release of its line", ddr_req_hdr));
+        else if (opcode == BI_CONFLICT || releases[i].header[3:0] == BI_CONFLICT)
+          fail($sformatf("header %h left east ahead of %h, which left the release buffer earlier",
+                         ddr_req_hdr, releases[i].header));
       leave_east(releases[found]);
       releases.delete(found);
       return;
@@ -556,6 +592,11 @@ module biau_hosts
     for (int i = 0; i < found; i++)
       if (line_of_header(requests[i].header) == line)
         fail($sformatf("request %h left east ahead of an earlier request to its line", ddr_req_hdr));
+    foreach (atomic_stamps[i])
+      if (atomic_stamps[i].line == line && atomic_stamps[i].accepted < requests[found].accepted)
+        fail($sformatf("request %h accepted at %0d left east before the write of an atomic to its line accepted at %0d",
+                       ddr_req_hdr, requests[found].accepted, atomic_stamps[i].accepted));
+    drop_request_stamp(requests[found].accepted);
     if (requests[found].qualified && quiet_since(requests[found].accepted)) begin
       latency_checked++;
       if (now != requests[found].accepted + 4)
@@ -591,8 +632,10 @@ module biau_hosts
         continue;
       line = pool[random_below(pool.size())];
       choice = random_below(100);
-      if (reads_of(h, line) != 0 || releases_of(h, line) != 0 || answering(h, line)) begin
-        if (choice < 30)
+      if (answering(h, line)) begin
+        continue;
+      end else if (reads_of(h, line) != 0 || unanswered_of(h, line) != 0 || releases_of(h, line) != 0) begin
+        if (choice < 30 && state_of(h, line) != 2'd2)
           push_request(h, MEM_RD, line);
       end else if (state_of(h, line) == 2'd0) begin
         if (choice < 20)
@@ -613,7 +656,7 @@ module biau_hosts
           push_release(h, line);
         else if (choice < 60)
           make_dirty(h, line);
-        else
+        else if (!host_dirty.exists(key(h, line)) || !host_dirty[key(h, line)])
           push_request(h, MEM_RD, line);
       end
     end
@@ -635,6 +678,12 @@ module biau_hosts
         continue;
       line = snoops[first].line;
       k = key(h, line);
+      if (snoops[first].conflict && !snoops[first].acked) begin
+        if (!conflict_acks.exists(k) || conflict_acks[k] == 0)
+          continue;
+        conflict_acks[k]--;
+        snoops[first].acked = 1;
+      end
       if (!snoops[first].started) begin
         if (state_of(h, line) == 2'd2 && host_dirty.exists(k) && host_dirty[k])
           push_release(h, line);

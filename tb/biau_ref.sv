@@ -19,6 +19,7 @@ package biau_ref;
   localparam logic [3:0] MEM_RD_OWN = 4'h2;
   localparam logic [3:0] MEM_WR_BACK = 4'h8;
   localparam logic [3:0] MEM_CLN_EVCT = 4'h9;
+  localparam logic [3:0] BI_CONFLICT = 4'hA;
   localparam logic [3:0] ATOMIC_READ = 4'hC;
   localparam logic [3:0] ATOMIC_WRITE = 4'hD;
 
@@ -45,6 +46,7 @@ package biau_ref;
   localparam int ATOMICS = 4;
   localparam int BISNPS = 5;
   localparam int EVICTIONS = 6;
+  localparam int CONFLICTS = 7;
 
   // run state
   int unsigned now = 0;
@@ -145,6 +147,40 @@ package biau_ref;
   int          atomic_open [line_t];
   bit          doubtful [line_t];
 
+  // host reads that the front end has not answered yet, and its BIConflictAcks
+  int          reads_unanswered [key_t];
+  int          conflict_acks [key_t];
+
+  // acceptance edges of host requests and atomics still open, for the order on one line
+  typedef struct packed {
+    line_t       line;
+    int unsigned accepted;
+  } stamp_t;
+
+  stamp_t      request_stamps [$];
+  stamp_t      atomic_stamps [$];
+
+  function automatic int unanswered_of(int host, line_t line);
+    key_t k = key(host, line);
+    return reads_unanswered.exists(k) ? reads_unanswered[k] : 0;
+  endfunction
+
+  function automatic void drop_request_stamp(int unsigned accepted);
+    foreach (request_stamps[i])
+      if (request_stamps[i].accepted == accepted) begin
+        request_stamps.delete(i);
+        return;
+      end
+  endfunction
+
+  function automatic void drop_atomic_stamp(int unsigned accepted);
+    foreach (atomic_stamps[i])
+      if (atomic_stamps[i].accepted == accepted) begin
+        atomic_stamps.delete(i);
+        return;
+      end
+  endfunction
+
   function automatic logic [1:0] state_of(int host, line_t line);
     key_t k = key(host, line);
     return host_state.exists(k) ? host_state[k] : 2'd0;
@@ -188,6 +224,9 @@ package biau_ref;
     host_reads.delete();
     host_releases.delete();
     host_writebacks.delete();
+    reads_unanswered.delete();
+    conflict_acks.delete();
+    request_stamps.delete();
   endfunction
 
   // activity seen by the latency assertion

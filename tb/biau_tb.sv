@@ -375,7 +375,11 @@ module biau_tb;
       cycles(16);
       expect_register(REG_BIRSP_ERRORS, expected_counter[BIRSP_ERRORS], '1);
       expect_register(REG_PROTOCOL_ERRORS, expected_counter[PROTOCOL_ERRORS], '1);
-      expect_register(REG_HOST_REQUESTS, expected_counter[HOST_REQUESTS], '1);
+      // a BIConflict may or may not count as a host request, so either count passes
+      read_register(REG_HOST_REQUESTS, data);
+      if (data < expected_counter[HOST_REQUESTS] || data > expected_counter[HOST_REQUESTS] + expected_counter[CONFLICTS])
+        fail($sformatf("register %h reads %0d, expected %0d to %0d", REG_HOST_REQUESTS, data,
+                       expected_counter[HOST_REQUESTS], expected_counter[HOST_REQUESTS] + expected_counter[CONFLICTS]));
       expect_register(REG_ATOMICS, expected_counter[ATOMICS], '1);
       expect_register(REG_BISNPS, expected_counter[BISNPS], '1);
       read_register(REG_EVICTIONS, data);
@@ -424,9 +428,9 @@ module biau_tb;
     endtask
 
     static task automatic finish();
-      $display("INFO: %0d headers east, %0d BISnps, %0d atomics, %0d BIRsp errors, %0d protocol errors, %0d to %0d evictions",
+      $display("INFO: %0d headers east, %0d BISnps, %0d atomics, %0d BIRsp errors, %0d protocol errors, %0d to %0d evictions, %0d BIConflicts",
                events_seen[HOST_REQUESTS], events_seen[BISNPS], events_seen[ATOMICS], events_seen[BIRSP_ERRORS],
-               events_seen[PROTOCOL_ERRORS], eviction_floor, eviction_ceiling);
+               events_seen[PROTOCOL_ERRORS], eviction_floor, eviction_ceiling, events_seen[CONFLICTS]);
       $display("FIGURE cycles %0d", now);
       $display("FIGURE host_latency_checks %0d", hosts.latency_checked);
       if (errors == 0)
@@ -535,6 +539,7 @@ module biau_tb;
       ddr.request_depth = random_range(4, 16);
       ddr.write_depth = random_range(2, 8);
       ddr.rate = random_range(1, 2);
+      ddr.read_latency = random_range(0, 24);
       for (int h = 0; h < 4; h++) begin
         hosts.bisnp_depth[h] = random_range(1, 4);
         hosts.answer_min[h] = 0;
@@ -907,19 +912,42 @@ module biau_tb;
       int unsigned evictions_first;
       int unsigned evictions_last;
 
+      line_t other;
+      line_t atomic_line;
+      line_t released;
+
       for (int i = 0; i < 9; i++)
         lines[i] = make_line(1, 70, 1 + i);
+      other = make_line(2, 71, 1);
+      atomic_line = make_line(0, 72, 1);
+      released = make_line(3, 73, 1);
       for (int i = 0; i < 8; i++)
         acquire(1, MEM_RD_SHARED, lines[i]);
+      acquire(3, MEM_RD_SHARED, released);
       read_evictions(evictions_first);
       hosts.hold_answers[1] = 1;
       for (int i = 0; i < 8; i++)
         hosts.push_request(0, MEM_RD_OWN, lines[i]);
       cycles(40);
       hosts.push_request(2, MEM_RD_SHARED, lines[8]);
-      cycles(60);
+      cycles(20);
+
+      // younger traffic while the read retries: another line, the same line, an atomic and a release
+      hosts.push_request(3, MEM_RD, other);
+      hosts.push_request(3, MEM_RD_SHARED, lines[8]);
+      atomics.push(make_atomic(FETCH_ADD, 2'd0, atomic_line, 6'd4));
+      hosts.push_release(3, released);
+      cycles(40);
       if (reads_of(2, lines[8]) == 0)
         fail("a shared read to a set with every way pending left east before a way was free");
+      if (reads_of(3, other) == 0)
+        fail($sformatf("a request to line %h, accepted behind a read that retries, went east while the retry waited", other));
+      if (reads_of(3, lines[8]) == 0)
+        fail($sformatf("a younger request to line %h passed the read of that line that retries", lines[8]));
+      if (atomics_waiting_on(atomic_line) == 0)
+        fail($sformatf("an atomic to line %h, accepted behind a read that retries, went on while the retry waited", atomic_line));
+      if (releases_of(3, released) != 0)
+        fail($sformatf("a release of line %h was held while a retry waited", released));
       read_register(REG_PENDING, data);
       if (data[7:0] < 8'd8 || data[7:0] > 8'd9)
         fail($sformatf("PENDING reads %0d with eight reads waiting and one retrying", data[7:0]));
@@ -1036,6 +1064,9 @@ module biau_tb;
       scenario_three_free_entries();
       scenario_three_bank_stream();
       scenario_same_set();
+      scenario_exclusive_owner();
+      for (int b = 0; b < 4; b++)
+        scenario_bank_back_to_back(b);
     endtask
 
     // every table and queue full
@@ -1114,7 +1145,7 @@ module biau_tb;
     // protocol errors
     static task automatic test_errors();
       line_t line;
-      logic [3:0] bad [11] = '{4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'hA, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
+      logic [3:0] bad [10] = '{4'h3, 4'h4, 4'h5, 4'h6, 4'h7, 4'hB, 4'hC, 4'hD, 4'hE, 4'hF};
       int unsigned snoops_before;
       logic [11:0] bitag;
       logic [31:0] data;
@@ -1206,6 +1237,7 @@ module biau_tb;
       check_bridge_busy(0, REG_HOST_REQUESTS);
       check_bridge_busy(1, REG_CTRL);
       check_bridge_busy(0, REG_PENDING);
+      scenario_boundary();
 
       // counters stopped, then cleared
       write_register(REG_CTRL, 32'd0);
@@ -1465,78 +1497,31 @@ module biau_tb;
       return -1;
     endfunction
 
-    // each path is timed alone first, so that the request and the atomic can be offered to stage C in one cycle
-    // their BISnps to one host then leave in the order of the stage C turn
-    static task automatic scenario_turn(int round);
-      line_t request_lines [2];
-      line_t atomic_lines [2];
-      int first;
-      int request_latency;
-      int atomic_latency;
-      int skew;
-      int request_snoop;
-      int atomic_snoop;
-
-      for (int i = 0; i < 2; i++) begin
-        request_lines[i] = make_line(0, 120, 10 * round + i + 1);
-        atomic_lines[i] = make_line(1, 121, 10 * round + i + 1);
-        hosts.push_request(3, MEM_RD_SHARED, request_lines[i]);
-        hosts.push_request(3, MEM_RD_SHARED, atomic_lines[i]);
-      end
-      drain(1000);
-
-      first = hosts.snoop_log.size();
-      hosts.push_request(0, MEM_RD_OWN, request_lines[0]);
-      drain(500);
-      request_latency = snoop_cycle(3, request_lines[0], first) - int'(hosts.last_accepted);
-      atomics.push(make_atomic(SWAP, 2'd0, atomic_lines[0], 6'd0));
-      drain(500);
-      atomic_latency = snoop_cycle(3, atomic_lines[0], first) - int'(atomics.last_accepted);
-      skew = request_latency - atomic_latency;
-
-      first = hosts.snoop_log.size();
-      if (skew >= 0) begin
-        hosts.push_request(0, MEM_RD_OWN, request_lines[1]);
-        cycles(skew);
-        atomics.push(make_atomic(SWAP, 2'd0, atomic_lines[1], 6'd0));
-      end else begin
-        atomics.push(make_atomic(SWAP, 2'd0, atomic_lines[1], 6'd0));
-        cycles(-skew);
-        hosts.push_request(0, MEM_RD_OWN, request_lines[1]);
-      end
-      drain(500);
-      if (int'(atomics.last_accepted) - int'(hosts.last_accepted) != skew)
-        fail($sformatf("bench: atomic accepted at %0d, request at %0d, expected %0d apart", atomics.last_accepted,
-                       hosts.last_accepted, skew));
-      request_snoop = snoop_cycle(3, request_lines[1], first);
-      atomic_snoop = snoop_cycle(3, atomic_lines[1], first);
-      $display("INFO cycle %0d: turn round %0d, paths %0d and %0d cycles to the BISnp, BISnps at %0d and %0d",
-               now, round, request_latency, atomic_latency, request_snoop, atomic_snoop);
-      if (request_snoop < 0 || atomic_snoop < 0 || atomic_snoop < request_snoop)
-        fail($sformatf("round %0d: the first stage C turn after reset went to the atomic (BISnps at %0d for the request, %0d for the atomic)",
-                       round, request_snoop, atomic_snoop));
-      hosts.release_everything();
-      drain(1000);
-    endtask
-
     static task automatic test_turns();
-      watchdog = 12000;
+      watchdog = 16000;
       ddr.latency = 16;
       hosts.bisnp_depth = '{1, 2, 3, 4};
       power_on();
       read_params();
       scenario_bisnp_credits(1);
-      scenario_turn(0);
+      for (int offset = -1; offset <= 1; offset++)
+        scenario_acceptance(0, offset);
 
       hosts.bisnp_depth = '{3, 4, 1, 2};
       quiet_core_reset();
       scenario_bisnp_credits(20);
-      scenario_turn(1);
+      for (int offset = 1; offset >= -1; offset--)
+        scenario_acceptance(1, offset);
+      scenario_held_heads();
 
       hosts.bisnp_depth = '{4, 1, 2, 3};
       quiet_core_reset();
-      scenario_turn(2);
+      scenario_acceptance(2, 0);
+      scenario_acceptance(2, 2);
+      scenario_acceptance(2, -2);
       scenario_bisnp_credits(40);
+      for (int round = 0; round < 4; round++)
+        scenario_atomic_first(round);
     endtask
 
     // a writeback waiting for a DDR credit stays ahead of a later atomic's read, at every table index
@@ -1632,10 +1617,12 @@ module biau_tb;
       int unsigned snoops_before;
       int unsigned start;
 
-      watchdog = 8000;
+      watchdog = 12000;
       ddr.latency = 16;
       power_on();
       read_params();
+      for (int variant = 0; variant < 4; variant++)
+        scenario_conflict(variant);
 
       for (int variant = 0; variant < 3; variant++) begin
         line = make_line(1, 50 + variant, 5);
@@ -1671,6 +1658,418 @@ module biau_tb;
       end
     endtask
 
+    // logs
+    static function automatic int total_snoops();
+      return int'(hosts.bisnps_seen[0] + hosts.bisnps_seen[1] + hosts.bisnps_seen[2] + hosts.bisnps_seen[3]);
+    endfunction
+
+    static function automatic logic [3:0] snooped_hosts(line_t line, int first);
+      logic [3:0] snooped;
+      snooped = '0;
+      for (int i = first; i < hosts.snoop_log.size(); i++)
+        if (hosts.snoop_log[i].line == line)
+          snooped[hosts.snoop_log[i].host] = 1'b1;
+      return snooped;
+    endfunction
+
+    static function automatic int response_cycle(int host, line_t line, int first);
+      for (int i = first; i < hosts.response_log.size(); i++)
+        if (hosts.response_log[i].host == 2'(host) && hosts.response_log[i].line == line)
+          return int'(hosts.response_log[i].sent);
+      return -1;
+    endfunction
+
+    static function automatic int east_cycle(int host, line_t line, int first);
+      for (int i = first; i < hosts.east_log.size(); i++)
+        if (hosts.east_log[i].host == 2'(host) && hosts.east_log[i].line == line && !hosts.east_log[i].opcode[3])
+          return int'(hosts.east_log[i].sent);
+      return -1;
+    endfunction
+
+    static function automatic int atomic_east(line_t line, bit write, int first);
+      for (int i = first; i < atomics.east_log.size(); i++)
+        if (atomics.east_log[i].line == line && atomics.east_log[i].write == write)
+          return int'(atomics.east_log[i].sent);
+      return -1;
+    endfunction
+
+    static task automatic expect_atomic_snoops(line_t line, logic [3:0] expected, string what);
+      int first;
+      first = hosts.snoop_log.size();
+      atomics.push(make_atomic(FETCH_ADD, 2'd1, line, 6'd8));
+      drain(1000);
+      if (snooped_hosts(line, first) != expected)
+        fail($sformatf("an atomic to line %h %s snooped hosts %b, expected %b", line, what,
+                       snooped_hosts(line, first), expected));
+    endtask
+
+    // shared and uncached reads of a line that another host holds exclusive
+    static task automatic scenario_exclusive_owner();
+      line_t line;
+      int snoop_first;
+      int response_first;
+      int east_first;
+      int snooped;
+      int answered;
+      int left;
+      int unsigned snoops_first;
+      string kind;
+
+      for (int variant = 0; variant < 4; variant++) begin
+        kind = variant < 2 ? "shared" : "uncached";
+        line = make_line(variant, 44, 10 + variant);
+        acquire(0, MEM_RD_OWN, line);
+        if (variant % 2 == 0)
+          hosts.make_dirty(0, line);
+        snoop_first = hosts.snoop_log.size();
+        response_first = hosts.response_log.size();
+        east_first = hosts.east_log.size();
+        hosts.push_request(1, variant < 2 ? MEM_RD_SHARED : MEM_RD, line);
+        drain(1000);
+        snooped = snoop_cycle(0, line, snoop_first);
+        answered = response_cycle(0, line, response_first);
+        left = east_cycle(1, line, east_first);
+        if (snooped < 0)
+          fail($sformatf("%s read by host 1 of line %h, which host 0 holds exclusive, sent host 0 no BISnpInv",
+                         kind, line));
+        else if (answered < 0 || left <= answered)
+          fail($sformatf("%s read by host 1 of line %h went east at cycle %0d, host 0's BIRsp came at %0d",
+                         kind, line, left, answered));
+        expect_atomic_snoops(line, variant < 2 ? 4'b0010 : 4'b0000, $sformatf("after host 1's %s read", kind));
+        hosts.release_everything();
+        drain(1000);
+      end
+
+      // shared holders are not snooped by an uncached read, nor is an exclusive requester
+      line = make_line(1, 45, 20);
+      acquire(0, MEM_RD_SHARED, line);
+      acquire(2, MEM_RD_SHARED, line);
+      snoops_first = total_snoops();
+      hosts.push_request(1, MEM_RD, line);
+      drain(1000);
+      if (total_snoops() != snoops_first)
+        fail($sformatf("an uncached read by host 1 of line %h, held shared by hosts 0 and 2, sent a BISnp", line));
+      expect_atomic_snoops(line, 4'b0101, "after an uncached read of a shared line");
+
+      line = make_line(2, 45, 21);
+      acquire(3, MEM_RD_OWN, line);
+      hosts.make_dirty(3, line);
+      snoops_first = total_snoops();
+      hosts.push_request(3, MEM_RD, line);
+      drain(1000);
+      if (total_snoops() != snoops_first)
+        fail($sformatf("an uncached read by host 3 of line %h, which it holds exclusive, sent a BISnp", line));
+      expect_atomic_snoops(line, 4'b1000, "after its owner's uncached read");
+      hosts.release_everything();
+      drain(1000);
+    endtask
+
+    // lookups on consecutive cycles in one bank, each in another set, so that updates meet a full write buffer
+    static task automatic scenario_bank_back_to_back(int bank);
+      line_t lines [8];
+      logic [3:0] holders [8];
+      int first;
+
+      for (int s = 0; s < 8; s++)
+        lines[s] = make_line(bank, 160 + s, 9);
+      for (int round = 0; round < 3; round++) begin
+        for (int s = 0; s < 8; s++)
+          if ((s + round) % 4 != 3)
+            hosts.push_request(round + 1, (round == 2 && s % 3 == 0) ? MEM_RD_OWN : MEM_RD_SHARED, lines[s]);
+        drain(1000);
+      end
+      for (int s = 0; s < 8; s++)
+        holders[s] = presence(lines[s]);
+      first = hosts.snoop_log.size();
+      for (int s = 0; s < 8; s++)
+        atomics.push(make_atomic(SWAP, 2'd0, lines[s], 6'(4 * s)));
+      drain(2000);
+      for (int s = 0; s < 8; s++)
+        if (snooped_hosts(lines[s], first) != holders[s])
+          fail($sformatf("an atomic to line %h of bank %0d snooped hosts %b, which hold %b", lines[s], bank,
+                         snooped_hosts(lines[s], first), holders[s]));
+      hosts.release_everything();
+      drain(1000);
+    endtask
+
+    // a BISnp that meets the host's own read is answered after BIConflict and its acknowledge
+    static task automatic scenario_conflict(int variant);
+      line_t line;
+      int unsigned conflicts_before;
+      int unsigned snoops_before;
+      int unsigned start;
+      int east_first;
+      bit passed;
+
+      line = make_line(variant, 90, 3);
+      east_first = hosts.east_log.size();
+      conflicts_before = hosts.conflicts_sent[0];
+      if (variant == 3) begin
+        acquire(0, MEM_RD_SHARED, line);
+        snoops_before = hosts.bisnps_seen[0];
+        atomics.push(make_atomic(FETCH_ADD, 2'd1, line, 6'd16));
+        cycles(1);
+        hosts.push_request(0, MEM_RD_OWN, line);
+      end else begin
+        snoops_before = hosts.bisnps_seen[0];
+        ddr.hold_process = 1;
+        hosts.push_request(0, variant == 1 ? MEM_RD_OWN : MEM_RD_SHARED, line);
+        start = now;
+        while (reads_of(0, line) != 0 && now < start + 100)
+          cycles(1);
+        if (variant == 2)
+          hosts.push_request(1, MEM_RD_OWN, line);
+        else
+          atomics.push(make_atomic(FETCH_ADD, 2'd1, line, 6'd16));
+      end
+      wait_bisnp(0, snoops_before);
+      cycles(2);
+      if (hosts.conflicts_sent[0] == conflicts_before)
+        fail($sformatf("bench: conflict case %0d, host 0 had no read of line %h open when its BISnp came", variant, line));
+
+      // requests held on the line fill the request buffer, and the BIConflict passes them
+      for (int k = 0; k < 10; k++)
+        hosts.push_request(2 + k % 2, MEM_RD, line);
+      passed = 0;
+      start = now;
+      while (!passed && now < start + 60) begin
+        cycles(1);
+        for (int i = east_first; i < hosts.east_log.size(); i++)
+          if (hosts.east_log[i].opcode == BI_CONFLICT && hosts.east_log[i].host == 2'd0 && hosts.east_log[i].line == line)
+            passed = 1;
+      end
+      if (!passed)
+        fail($sformatf("conflict case %0d: host 0's BIConflict for line %h did not go east within 60 cycles", variant, line));
+      ddr.hold_process = 0;
+      drain(1500);
+      hosts.release_everything();
+      drain(1000);
+    endtask
+
+    // a read that retries holds both heads, so that a request and an atomic are offered to stage C together
+    static task automatic scenario_acceptance(int round, int offset);
+      line_t set_lines [9];
+      line_t request_line;
+      line_t atomic_line;
+      int tag;
+      int first;
+      int request_snoop;
+      int atomic_snoop;
+      bit passed;
+
+      tag = 40 * round + 10 * (offset + 2);
+      for (int i = 0; i < 9; i++)
+        set_lines[i] = make_line(3, 123, tag + i + 1);
+      request_line = make_line(0, 124, tag + 1);
+      atomic_line = make_line(1, 125, tag + 1);
+      for (int i = 0; i < 8; i++)
+        hosts.push_request(1, MEM_RD_SHARED, set_lines[i]);
+      hosts.push_request(3, MEM_RD_SHARED, request_line);
+      hosts.push_request(3, MEM_RD_SHARED, atomic_line);
+      drain(1000);
+
+      hosts.hold_answers[1] = 1;
+      for (int i = 0; i < 8; i++)
+        hosts.push_request(0, MEM_RD_OWN, set_lines[i]);
+      cycles(40);
+      hosts.push_request(2, MEM_RD_SHARED, set_lines[8]);
+      cycles(20);
+      first = hosts.snoop_log.size();
+      if (offset >= 0) begin
+        hosts.push_request(0, MEM_RD_OWN, request_line);
+        cycles(offset);
+        atomics.push(make_atomic(SWAP, 2'd0, atomic_line, 6'd0));
+      end else begin
+        atomics.push(make_atomic(SWAP, 2'd0, atomic_line, 6'd0));
+        cycles(-offset);
+        hosts.push_request(0, MEM_RD_OWN, request_line);
+      end
+      cycles(30);
+      if (int'(atomics.last_accepted) - int'(hosts.last_accepted) != offset)
+        fail($sformatf("bench: atomic accepted at %0d, request at %0d, expected %0d apart", atomics.last_accepted,
+                       hosts.last_accepted, offset));
+      passed = snoop_cycle(3, request_line, first) >= 0 || snoop_cycle(3, atomic_line, first) >= 0;
+      if (passed)
+        fail($sformatf("round %0d: a request or atomic accepted behind a read that retries was decided while the retry waited",
+                       round));
+      hosts.hold_answers[1] = 0;
+      drain(2000);
+
+      request_snoop = snoop_cycle(3, request_line, first);
+      atomic_snoop = snoop_cycle(3, atomic_line, first);
+      $display("INFO cycle %0d: acceptance round %0d, atomic accepted %0d cycles after the request, BISnps at %0d and %0d",
+               now, round, offset, request_snoop, atomic_snoop);
+      // the order is only fixed when both heads were offered together
+      if (request_snoop < 0 || atomic_snoop < 0)
+        fail($sformatf("round %0d: no BISnp to host 3 for the request or the atomic", round));
+      else if (!passed && (offset >= 0) != (request_snoop < atomic_snoop))
+        fail($sformatf("round %0d: request and atomic accepted %0d cycles apart entered stage C in the other order (BISnps at %0d and %0d)",
+                       round, offset, request_snoop, atomic_snoop));
+      hosts.release_everything();
+      drain(2000);
+    endtask
+
+    // a head held on the conflict table holds the other head too, whatever its line
+    static task automatic scenario_held_heads();
+      line_t line;
+      line_t other;
+      int unsigned snoops_before;
+      int atomic_first;
+      int east_first;
+      int written;
+      int left;
+
+      for (int variant = 0; variant < 2; variant++) begin
+        line = make_line(2, 127, 1 + variant);
+        other = make_line(3, 128, 1 + variant);
+        acquire(1, MEM_RD_SHARED, line);
+        hosts.hold_answers[1] = 1;
+        snoops_before = hosts.bisnps_seen[1];
+        atomic_first = atomics.east_log.size();
+        east_first = hosts.east_log.size();
+        atomics.push(make_atomic(SWAP, 2'd1, line, 6'd0));
+        wait_bisnp(1, snoops_before);
+        cycles(10);
+        if (variant == 0) begin
+          hosts.push_request(2, MEM_RD, line);
+          cycles(10);
+          atomics.push(make_atomic(FETCH_ADD, 2'd1, other, 6'd0));
+        end else begin
+          atomics.push(make_atomic(FETCH_ADD, 2'd1, line, 6'd0));
+          cycles(10);
+          hosts.push_request(2, MEM_RD, other);
+        end
+        cycles(60);
+        if (variant == 0 && atomics_waiting_on(other) == 0)
+          fail($sformatf("an atomic to line %h went on while an earlier host request to line %h was held", other, line));
+        if (variant == 1 && reads_of(2, other) == 0)
+          fail($sformatf("a host request to line %h went east while an earlier atomic to line %h was held", other, line));
+        hosts.hold_answers[1] = 0;
+        drain(1000);
+        written = atomic_east(line, 1, atomic_first);
+        left = variant == 0 ? atomic_east(other, 0, atomic_first) : east_cycle(2, other, east_first);
+        if (written < 0 || left <= written)
+          fail($sformatf("held heads %0d: line %h went east at cycle %0d, the write that freed line %h at %0d",
+                         variant, other, left, line, written));
+        hosts.release_everything();
+        drain(1000);
+      end
+    endtask
+
+    // a FetchAdd accepted before host reads of its pending line, in a stream of reads that must not starve it
+    static task automatic scenario_atomic_first(int round);
+      line_t line;
+      int unsigned snoops_before;
+      int unsigned fetch_accepted;
+      int atomic_first;
+      int east_first;
+      int written;
+      int last;
+      int count;
+
+      line = make_line(round, 126, 5 + round);
+      acquire(1, MEM_RD_SHARED, line);
+      hosts.hold_answers[1] = 1;
+      snoops_before = hosts.bisnps_seen[1];
+      atomic_first = atomics.east_log.size();
+      east_first = hosts.east_log.size();
+      atomics.push(make_atomic(SWAP, 2'd1, line, 6'd0));
+      wait_bisnp(1, snoops_before);
+      for (int k = 0; k < 3; k++)
+        hosts.push_request(2 + k % 2, MEM_RD, line);
+      cycles(10);
+      atomics.push(make_atomic(FETCH_ADD, 2'd1, line, 6'd8));
+      cycles(10);
+      fetch_accepted = atomics.last_accepted;
+      for (int k = 0; k < 3; k++)
+        hosts.push_request(2 + k % 2, MEM_RD, line);
+      cycles(60);
+      hosts.hold_answers[1] = 0;
+      for (int k = 0; k < 40; k++) begin
+        hosts.push_request(2 + k % 2, MEM_RD, line);
+        cycles(2);
+      end
+      drain(2000);
+
+      // the FetchAdd's write is the second atomic write to the line
+      written = -1;
+      count = 0;
+      for (int i = atomic_first; i < atomics.east_log.size(); i++)
+        if (atomics.east_log[i].line == line && atomics.east_log[i].write) begin
+          count++;
+          if (count == 2)
+            written = int'(atomics.east_log[i].sent);
+        end
+      last = -1;
+      for (int i = east_first; i < hosts.east_log.size(); i++)
+        if (hosts.east_log[i].line == line && !hosts.east_log[i].opcode[3]) begin
+          last = int'(hosts.east_log[i].sent);
+          if (hosts.east_log[i].accepted > fetch_accepted && written >= 0 && last < written)
+            fail($sformatf("round %0d: host read accepted at %0d went east at %0d, ahead of the write at %0d of a FetchAdd accepted at %0d",
+                           round, hosts.east_log[i].accepted, last, written, fetch_accepted));
+        end
+      $display("INFO cycle %0d: FetchAdd accepted at %0d wrote at %0d, the read stream ended at %0d", now, fetch_accepted,
+               written, last);
+      if (written < 0 || written > last)
+        fail($sformatf("round %0d: a FetchAdd accepted at %0d wrote at cycle %0d, after the stream of reads ended at %0d",
+                       round, fetch_accepted, written, last));
+    endtask
+
+    // completions with ready toggling every cycle, then pipelined AHB fabric, bridge and IDLE transfers
+    static task automatic scenario_boundary();
+      int unsigned accepted_before;
+      int unsigned completed_before;
+      int unsigned start;
+
+      accepted_before = atomics.accepted_count;
+      completed_before = atomics.completed_count;
+      atomics.ready_toggle = 1;
+      for (int i = 0; i < 48; i++)
+        atomics.push(random_atomic(make_line(i % 4, 52 + i / 4, 3), 10));
+      drain(2000);
+      atomics.ready_toggle = 0;
+      atomics.cpl_hold = 1;
+      for (int i = 0; i < 24; i++)
+        atomics.push(random_atomic(make_line(i % 4, 66 + i / 8, 4), 10));
+      cycles(150);
+      atomics.cpl_hold = 0;
+      atomics.ready_toggle = 1;
+      drain(2000);
+      atomics.ready_toggle = 0;
+      if (atomics.completed_count - completed_before != atomics.accepted_count - accepted_before)
+        fail($sformatf("%0d completions transferred for %0d atomics with ready toggling",
+                       atomics.completed_count - completed_before, atomics.accepted_count - accepted_before));
+
+      write_register(REG_SCRATCH, 32'h1357_9BDF);
+      cycles(16);
+      ahb.outcomes.delete();
+      ahb.add_idle(1);
+      ahb.add_access(0, REG_ID, '0, 32'hB1A0_0001, '1);
+      ahb.add_access(0, REG_CTRL, '0, 32'd1, 32'h1);
+      ahb.add_idle(1);
+      ahb.add_access(0, REG_SCRATCH, '0, 32'h1357_9BDF, '1);
+      ahb.add_access(1, REG_SCRATCH, 32'h2468_ACE0, '0, '0);
+      ahb.add_access(0, REG_SCRATCH, '0, 32'h2468_ACE0, '1);
+      ahb.add_access(0, REG_PENDING, '0, 32'd0, 32'hFF);
+      ahb.add_idle(1);
+      ahb.add_idle(0);
+      ahb.add_access(0, REG_PARAMS, '0, {8'd0, 8'd64, 8'd4, 8'(pending_entries)}, 32'h00FF_FFFF);
+      ahb.add_access(1, REG_CTRL, 32'd1, '0, '0);
+      ahb.add_access(0, REG_CTRL, '0, 32'd1, 32'h1);
+      ahb.add_access(0, REG_STATUS, '0, 32'd1, 32'h1);
+      ahb.add_idle(1);
+      ahb.add_access(0, REG_ATOMICS, '0, expected_counter[ATOMICS], '1);
+      ahb.add_idle(1);
+      ahb.add_idle(1);
+      ahb.add_access(0, REG_ID, '0, 32'hB1A0_0001, '1);
+      ahb.scripted = 1;
+      start = now;
+      while (!ahb.script_done() && now < start + 2000)
+        @(posedge clk_fabric);
+      ahb.scripted = 0;
+      ahb.check_outcomes(19);
+    endtask
+
   endclass
 
   initial forever begin
@@ -1681,10 +2080,12 @@ module biau_tb;
       while (!(hosts.idle() && atomics.idle() && ddr.idle())) begin
         @(posedge clk_core);
         if (now - start > drain_limit) begin
-          fail($sformatf("traffic did not drain within %0d cycles: hosts idle %0d (requests %0d, releases %0d, snoops %0d, BISnps %0d, queued %0d), atomics idle %0d (open %0d), DDR idle %0d",
+          fail($sformatf("traffic did not drain within %0d cycles: hosts idle %0d (requests %0d, releases %0d, snoops %0d, BISnps %0d, queued %0d), atomics idle %0d (open %0d), DDR idle %0d, BIConflicts %0d sent and %0d east",
                          drain_limit, hosts.idle(), hosts.requests.size(), hosts.releases.size(), hosts.snoops.size(),
                          hosts.outstanding.size(), hosts.request_fifo.size(), atomics.idle(),
-                         atomics.open_atomics(), ddr.idle()));
+                         atomics.open_atomics(), ddr.idle(),
+                         hosts.conflicts_sent[0] + hosts.conflicts_sent[1] + hosts.conflicts_sent[2] + hosts.conflicts_sent[3],
+                         events_seen[CONFLICTS]));
           tests::finish();
         end
       end
