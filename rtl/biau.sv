@@ -82,6 +82,8 @@ module biau #(
   logic atom_head_valid;
   logic [5:0] atom_head_index;
   logic [33:0] atom_head_line;
+  logic atom_oldest_valid;
+  logic [3:0] atom_oldest_stamp;
   logic east_host_room;
   logic retire_valid;
   logic [5:0] retire_entry;
@@ -89,6 +91,8 @@ module biau #(
   logic request_valid;
   logic [127:0] request_hdr;
   logic request_take;
+  logic [3:0] request_stamp;
+  logic [3:0] accepted_requests;
   logic release_valid;
   logic [127:0] release_hdr;
   logic release_take;
@@ -211,6 +215,8 @@ module biau #(
     .request_valid(request_valid),
     .request_hdr(request_hdr),
     .request_take(request_take),
+    .request_stamp(request_stamp),
+    .accepted_requests(accepted_requests),
     .release_valid(release_valid),
     .release_hdr(release_hdr),
     .release_take(release_take),
@@ -267,6 +273,7 @@ module biau #(
     .clear_done(clear_done),
     .request_valid(request_valid),
     .request_hdr(request_hdr),
+    .request_stamp(request_stamp),
     .request_take(request_take),
     .release_valid(release_valid),
     .release_hdr(release_hdr),
@@ -275,6 +282,8 @@ module biau #(
     .atom_head_index(atom_head_index),
     .atom_head_line(atom_head_line),
     .atom_take(atom_take),
+    .atom_oldest_valid(atom_oldest_valid),
+    .atom_oldest_stamp(atom_oldest_stamp),
     .east_host_room(east_host_room),
     .match_line(match_line),
     .match(match),
@@ -371,7 +380,10 @@ module biau #(
     .atom_head_valid(atom_head_valid),
     .atom_head_index(atom_head_index),
     .atom_head_line(atom_head_line),
-    .atom_take(atom_take)
+    .atom_take(atom_take),
+    .accepted_requests(accepted_requests),
+    .atom_oldest_valid(atom_oldest_valid),
+    .atom_oldest_stamp(atom_oldest_stamp)
   );
 
   biau_pat pat (

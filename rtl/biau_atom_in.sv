@@ -24,7 +24,11 @@ module biau_atom_in (
   output logic         atom_head_valid,
   output logic [5:0]   atom_head_index,
   output logic [33:0]  atom_head_line,
-  input  logic         atom_take
+  input  logic         atom_take,
+
+  input  logic [3:0]   accepted_requests,
+  output logic         atom_oldest_valid,
+  output logic [3:0]   atom_oldest_stamp
 );
 
   localparam int BEATS = 4;
@@ -71,6 +75,27 @@ module biau_atom_in (
     assign beat_fields[b] = fields;
   end
 
+  // acceptance stamps
+  logic       arrived;
+  logic [1:0] arrived_slot;
+  logic [3:0] beat_stamp [BEATS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived <= 1'b0;
+    end else begin
+      arrived <= transfer;
+    end
+  end
+
+  // the count of requests accepted up to the beat's own edge is complete one cycle later
+  always_ff @(posedge clk) begin
+    arrived_slot <= fill_pointer;
+    if (arrived) begin
+      beat_stamp[arrived_slot] <= accepted_requests;
+    end
+  end
+
   // head decode
   logic [70:0]  head_fields;
   logic [2:0]   head_opcode;
@@ -82,6 +107,8 @@ module biau_atom_in (
   logic         head_complete;
   logic         head_misaligned;
   logic         head_error;
+  logic [1:0]   last_slot;
+  logic [3:0]   last_stamp;
 
   assign head_fields = beat_fields[drain_pointer];
   assign head_opcode = head_fields[2:0];
@@ -103,6 +130,9 @@ module biau_atom_in (
   end
 
   assign head_error = head_opcode > 3'd2 || (head_size == 2'd2 && head_opcode != 3'd2) || head_misaligned;
+
+  assign last_slot = drain_pointer + {1'b0, head_two_beats};
+  assign last_stamp = arrived && arrived_slot == last_slot ? accepted_requests : beat_stamp[last_slot];
 
   // table write or unsupported completion
   logic         head_space;
@@ -146,6 +176,7 @@ module biau_atom_in (
   logic             take;
   logic [5:0]       head_index [HEADS];
   logic [33:0]      head_line [HEADS];
+  logic [3:0]       head_stamp [HEADS];
 
   assign take = atom_take && head_valid[0];
   assign head_space = !head_valid[HEADS-1];
@@ -188,6 +219,7 @@ module biau_atom_in (
     logic        entry_clock;
     logic [5:0]  index;
     logic [33:0] line;
+    logic [3:0]  stamp;
 
     biau_clock_gate entry_gate (
       .clk         (clk),
@@ -200,20 +232,27 @@ module biau_atom_in (
       always_ff @(posedge entry_clock) begin
         index <= table_write_index;
         line <= head_address[39:6];
+        stamp <= last_stamp;
       end
     end else begin : inner
       always_ff @(posedge entry_clock) begin
         index <= push_here[k] ? table_write_index : head_index[k+1];
         line <= push_here[k] ? head_address[39:6] : head_line[k+1];
+        stamp <= push_here[k] ? last_stamp : head_stamp[k+1];
       end
     end
 
     assign head_index[k] = index;
     assign head_line[k] = line;
+    assign head_stamp[k] = stamp;
   end
 
   assign atom_head_valid = head_valid[0];
   assign atom_head_index = head_index[0];
   assign atom_head_line = head_line[0];
+
+  // oldest well-formed atomic not yet taken, which may still wait for its table write
+  assign atom_oldest_valid = head_valid[0] || (head_complete && !head_error);
+  assign atom_oldest_stamp = head_valid[0] ? head_stamp[0] : last_stamp;
 
 endmodule

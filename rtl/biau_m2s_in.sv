@@ -15,6 +15,8 @@ module biau_m2s_in (
   output logic         request_valid,
   output logic [127:0] request_hdr,
   input  logic         request_take,
+  output logic [3:0]   request_stamp,
+  output logic [3:0]   accepted_requests,
   output logic         release_valid,
   output logic [127:0] release_hdr,
   input  logic         release_take,
@@ -79,6 +81,22 @@ module biau_m2s_in (
   assign pool_drop[0] = drop & !opcode[3];
   assign pool_drop[1] = drop & opcode[3];
 
+  // acceptance count of well-formed requests
+  // four bits are enough, because an atomic accepted after the request head is stamped one to eight above it
+  // (the credits keep every request counted in between behind the head), and one accepted earlier has the
+  // head's own stamp, since no later request enters stage c ahead of it
+  logic [3:0] request_count;
+
+  assign accepted_requests = request_count + {3'd0, pool_arrive[0]};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_count <= 4'd0;
+    end else begin
+      request_count <= accepted_requests;
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : pool
     logic [3:0]   count;
     logic [2:0]   write_pointer;
@@ -128,6 +146,18 @@ module biau_m2s_in (
       end
 
       assign slot[s] = value;
+    end
+
+    if (p == 0) begin : order
+      logic [3:0] stamp [DEPTH];
+
+      always_ff @(posedge clk) begin
+        if (push) begin
+          stamp[write_pointer] <= request_count;
+        end
+      end
+
+      assign request_stamp = empty ? request_count : stamp[read_pointer];
     end
   end
 

@@ -5,6 +5,7 @@ module biau_sf (
   output logic         clear_done,
   input  logic         request_valid,
   input  logic [127:0] request_hdr,
+  input  logic [3:0]   request_stamp,
   output logic         request_take,
   input  logic         release_valid,
   input  logic [127:0] release_hdr,
@@ -13,6 +14,8 @@ module biau_sf (
   input  logic [5:0]   atom_head_index,
   input  logic [33:0]  atom_head_line,
   output logic         atom_take,
+  input  logic         atom_oldest_valid,
+  input  logic [3:0]   atom_oldest_stamp,
   input  logic         east_host_room,
   output logic [33:0]  match_line,
   input  logic         match,
@@ -136,8 +139,17 @@ module biau_sf (
     assign retry_slot[s] = value;
   end
 
+  // stage c, acceptance order of the request and atomic heads
+  logic [3:0] stamp_difference;
+  logic       request_earlier;
+  logic       atomic_first;
+
+  // equal stamps put the atomic first, because a request's stamp counts only the requests before it
+  assign stamp_difference = request_stamp - atom_oldest_stamp;
+  assign request_earlier = stamp_difference[3];
+  assign atomic_first = atom_oldest_valid && !(request_valid && request_earlier);
+
   // stage c, candidate for the conflict match
-  logic         turn;
   logic         use_atomic;
   logic         candidate_valid;
   logic [127:0] candidate_hdr;
@@ -146,8 +158,8 @@ module biau_sf (
   logic         candidate_reserve;
 
   assign atomic_hdr = {72'd0, atom_head_line, 10'd0, atom_head_index, 6'd0};
-  assign use_atomic = !retry_valid && atom_head_valid && (!request_valid || turn);
-  assign candidate_valid = retry_valid || request_valid || atom_head_valid;
+  assign use_atomic = !retry_valid && atom_head_valid && atomic_first;
+  assign candidate_valid = retry_valid || (atomic_first ? atom_head_valid : request_valid);
 
   always_comb begin
     if (retry_valid) begin
@@ -162,14 +174,6 @@ module biau_sf (
   assign candidate_opcode = candidate_hdr[3:0];
   assign candidate_reserve = !use_atomic && (candidate_opcode == 4'h1 || candidate_opcode == 4'h2);
   assign match_line = candidate_hdr[55:22];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      turn <= 1'b0;
-    end else if (!retry_valid && request_valid && atom_head_valid) begin
-      turn <= !turn;
-    end
-  end
 
   // same bank and set in l or d
   logic release_interlock;
