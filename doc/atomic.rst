@@ -23,11 +23,12 @@ Storage
    * - beat buffer
      - ``biau_atom_in``
      - 4 beats
-     - 128-bit value and 71 bits of request fields per beat
+     - 128-bit value, 71 bits of request fields and a 4-bit acceptance stamp
+       per beat
    * - head queue
      - ``biau_atom_in``
      - 4 atomics
-     - table index and line, entry 0 offered to stage C
+     - table index, line and acceptance stamp, entry 0 offered to stage C
    * - pending atomic table
      - ``biau_pat``
      - 64 atomics
@@ -65,6 +66,13 @@ that may transfer at the current edge is below four, so a beat that the sender
 launches on a high ``atom_req_ready`` always has a slot. An atomic with opcode
 2 and size 2 takes two beats even when it fails the checks below.
 
+The acceptance stamp orders the atomic against host requests in stage C. At
+the edge after a beat transfers, its slot takes the count of host requests
+accepted up to the beat's own edge (``accepted_requests`` from
+``biau_m2s_in``). The stamp of an atomic is that of its last beat. When the
+atomic is checked in the cycle right after its last beat, the count is taken
+directly instead.
+
 In the cycle after edge 0, the head of the beat buffer is checked once all of
 its beats are present. An atomic whose opcode is above 2, whose size is 3,
 whose size is 128-bit with an opcode other than CAS, or whose address is not
@@ -74,7 +82,9 @@ free index, and its index and line are pushed into the head queue at the same
 edge. ``atom_head_valid``, ``atom_head_index`` and ``atom_head_line`` come from
 entry 0 of the head queue, so an atomic is offered to stage C from cycle 1 and
 in acceptance order. ``atom_take`` shifts the queue in the cycle in which it is
-high.
+high. ``atom_oldest_valid`` and ``atom_oldest_stamp`` give the oldest
+well-formed atomic not yet taken to stage C: entry 0 when the queue holds one,
+else the beat buffer head when it is complete and passes the checks.
 
 At most 52 atomics hold a table index at once (four in the head queue and at
 most 48 that own a conflict entry), so the free list of 64 indices never runs

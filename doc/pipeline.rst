@@ -52,6 +52,12 @@ Pipeline registers
    * - input flops
      - ``biau_m2s_in``
      - M2S header and valid, BIRsp bits [15:0] and valid
+   * - request count
+     - ``biau_m2s_in``
+     - 4-bit count of well-formed host requests accepted
+   * - request stamps
+     - ``biau_m2s_in``
+     - one 4-bit stamp per request buffer entry
    * - L
      - ``biau_sf``
      - valid, release and atomic flags, header, entry index
@@ -92,11 +98,35 @@ Stage C
 
 Stage C chooses between two items, the release buffer head and one match
 candidate. The match candidate is the retry queue head if that queue is not
-empty. Otherwise it is the request buffer head or the
-atomic head offered by ``atom_head_valid``. When both of these are offered,
-stage C considers them in turn, one per cycle. Only the match candidate goes
+empty. Otherwise it is the request buffer head or the atomic head offered by
+``atom_head_valid``, whichever was accepted earlier. The later one waits while
+the earlier one is held, whatever its line. Only the match candidate goes
 through the conflict match, because releases never wait on the conflict
 table.
+
+Acceptance order is decided by 4-bit stamps. A host request is stamped with
+the number of well-formed requests accepted before it. An atomic is stamped
+with the number accepted up to and including the edge of its last beat, one
+cycle after that edge, when the count is complete. The atomic goes first when
+the request's stamp less the atomic's, modulo 16, is below 8. Equal stamps
+therefore put the atomic first, and a request accepted at the atomic's own
+edge goes before it.
+
+Four bits are enough. An atomic accepted after the request head is stamped
+one to eight above it, because every request counted in between is still in
+the request buffer behind the head (eight credits). An atomic accepted before
+the head has the head's stamp, because no later request enters stage C ahead
+of it.
+
+The atomic side of the comparison is the oldest well-formed atomic not yet
+taken (``atom_oldest_valid`` and ``atom_oldest_stamp``). This is entry 0 of
+the head queue, or, when that queue is empty, a complete and well-formed
+atomic at the beat buffer head. A request thus also waits for an earlier
+atomic whose table write is delayed by a table read, and is not taken ahead of
+it. A malformed atomic is never the oldest, so one that waits for a completion
+slot does not hold stage C. A well-formed atomic queued behind it is not seen
+until it reaches the beat buffer head, and requests accepted after it can
+enter stage C first meanwhile.
 
 The release is taken when it is eligible, and the match candidate is taken
 only when no release is. The conditions are as follows.
