@@ -9,10 +9,20 @@ model in SystemVerilog (``tb/biau_ref.sv``) predicts memory contents, the
 snoop filter as the hosts see it, credits and register values. The bench was
 written from the specification by an engineer who did not write the RTL.
 
+The host models answer each BISnpInv as the interface chapter requires. A host
+that holds the line dirty sends its MemWrBack and answers only when the DDR
+front end model reports the writeback complete, and the same holds for any
+other release of the line still in flight. A host whose read of the line is
+open sends a BIConflict and answers after the BIConflictAck, which the front
+end model returns once the host's earlier reads of that line have completed.
+A read of that host still held in the unit leaves east after the snoop, and
+the host then holds the line again. ``HOST_REQUESTS`` is expected to count
+every host request, release and BIConflict that goes east.
+
 Runs
 ----
 
-Each run is one plusargs entry of ``design.json``. All twelve take about 1.6 s
+Each run is one plusargs entry of ``design.json``. All twelve take about 2.1 s
 of simulation in Verilator.
 
 .. list-table::
@@ -26,8 +36,8 @@ of simulation in Verilator.
        figures and reads ``PENDING_ENTRIES`` from ``PARAMS`` (R5, R10)
    * - ``test=random`` (seeds 1 and 2)
      - random reads, upgrades, releases and atomics from four hosts with
-       evictions, slow hosts, out-of-order DDR data, held credits and AHB
-       traffic
+       evictions, slow hosts, BIConflicts, out-of-order DDR data, held credits
+       and AHB traffic
    * - ``test=core_reset``
      - a core reset in mid-traffic with credits held on both sides, after the
        hosts have released every line, then an access in the first cycle after
@@ -37,28 +47,84 @@ of simulation in Verilator.
        cycle after the slave leaves reset
    * - ``test=meet``
      - requests meeting on one line, set, bank and entry, the victim race, a
-       set with every way pending, the victim reserve and a three-bank stream
-       (R2 to R5)
+       set with every way pending and the requests behind its retry, the victim
+       reserve, a three-bank stream, reads of a line held exclusive by another
+       host, and back-to-back lookups in one bank (R2 to R5)
    * - ``test=full``
-     - every table and queue full with DDR credits, BISnp credits and the
-       completion port held (R4, R14)
+     - the conflict table filled by atomics alone with DDR credits, BISnp
+       credits and the completion port held, and host requests and releases
+       filling their buffers behind them; then the table filled by uncached
+       reads and atomics that wait only for BISnp credits; each phase drains
+       and every atomic completes (R4, R14)
    * - ``test=errors``
      - bad M2S opcodes, UR atomics, bad, repeated and stale BIRsps, AHB error
-       responses and every counter (R8)
+       responses, every counter, and the completion and AHB-Lite handshakes
+       (R8)
    * - ``test=deadlock``
-     - a writeback of a line under back-invalidate while the request buffer is
-       full of requests held on it (R1)
+     - BIConflicts that pass a request buffer full of requests held on their
+       line, and a writeback of a line under back-invalidate while the request
+       buffer is full of requests held on it (R1)
    * - ``test=victims``
      - the victim choice and replacement pointer, and 25 victims held on a slow
        host
    * - ``test=turns``
-     - BISnp credits per host across core resets, and the stage C turn order
+     - BISnp credits per host across core resets, acceptance order between
+       the request head and the atomic head, heads held on the conflict table,
+       and an atomic accepted ahead of a stream of host reads of its line
    * - ``test=streams``
      - a writeback ahead of an atomic's read to the same line at every table
-       index, and dense traffic on one bank
+       index, sent before the atomic or in answer to its BISnp, and dense
+       traffic on one bank
 
 Every run checks the six-cycle latency of each host request that needs no
 back-invalidate and does not wait, and that ``scan_out`` stays low.
+
+The directed cases for BIConflict, uncached reads of exclusive lines and
+acceptance order are checked in these runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run and phase
+     - what is checked
+   * - reads of a line held exclusive by another host
+     - ``test=meet``, after the same-set phase
+     - a shared or uncached read back-invalidates the owner and goes east
+       after its BIRsp, a dirty owner's writeback first; an uncached read
+       snoops no shared holder and not its own requester; a later atomic
+       snoops exactly the holders left
+   * - BISnpInv that meets the host's own read
+     - ``test=deadlock``, first phase (four variants)
+     - the host sends a BIConflict, which passes a full request buffer of
+       requests held on its line and goes east within 60 cycles; the host
+       answers after the BIConflictAck; when its ownership read was still held
+       in the unit, the host owns the line afterwards and is snooped again as
+       its owner
+   * - lookups on consecutive cycles in one bank
+     - ``test=meet``, last phase (each bank)
+     - atomics to eight sets of one bank snoop exactly the hosts that hold
+       each line
+   * - requests behind a read that retries
+     - ``test=meet``, all-ways-pending phase, and ``test=turns``, acceptance
+       rounds
+     - no later request or atomic passes the retry, a later read of the
+       retrying line stays behind it, a release passes, and ``PENDING`` counts
+       the waiting reads
+   * - request head and atomic head offered together
+     - ``test=turns``, acceptance rounds and held-heads phase
+     - with the two accepted up to two cycles apart, or at one edge, stage C
+       takes them in acceptance order; a head held on the conflict table holds
+       the other head, whatever its line, until the entry it waits on has
+       retired
+   * - an atomic accepted ahead of host reads of its line
+     - ``test=turns``, last phase (four rounds)
+     - no read accepted after the FetchAdd goes east before its write, and a
+       stream of 40 later reads does not starve it
+   * - completion and AHB-Lite handshakes
+     - ``test=errors``, boundary phase
+     - completions with ``atom_cpl_ready`` toggling every cycle all transfer,
+       and pipelined fabric, bridge and IDLE transfers answer as scripted
 
 Results
 -------
@@ -69,7 +135,8 @@ Results
    * - check
      - result
    * - bench on the RTL
-     - 12 of 12 runs pass; 1.00 cycles per host request, 2.00 cycles per atomic
+     - 10 of 12 runs pass; 1.00 cycles per host request, 2.00 cycles per
+       atomic
    * - coverage
      - lines 100%, branches 99.7% (``biau_csr.sv`` line 114, an else, is not
        reached)
@@ -77,6 +144,19 @@ Results
      - 27 of 30 over all modules and 20 of 20 in control logic caught
    * - four-state check (``make xprop``, Icarus)
      - no unknown control output after reset on the RTL
+
+Two runs fail, both on the retry checks. In ``test=meet`` an uncached read of
+another line and an atomic, both accepted while a shared read retries on a set
+with every way pending, go on before the retry has been taken. In
+``test=turns`` each of the nine acceptance rounds sees a BISnp for the request
+or the atomic behind the retry while the retry still waits. It is not yet
+decided whether these are requests that entered stage C before the retry came
+back from stage D, which cannot be to the retry's line, or a fault in the RTL.
+The checks stay in as listed misses. Every acceptance-order check in these
+rounds passes.
+
+The coverage and mutant figures were measured before BIConflict, uncached
+read snoops and acceptance order were added, and have not been repeated.
 
 Three mutants survive. Two change the side table of the pending atomic table
 at indices 39 and above. With 26 pending entries and lowest-first allocation,

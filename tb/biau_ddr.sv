@@ -32,9 +32,11 @@ module biau_ddr
     int unsigned  due;
   } read_t;
 
+  typedef enum logic [1:0] {READ_DATA, CONFLICT_ACK, RELEASE_DONE} answer_t;
+
   typedef struct packed {
     key_t        owner;
-    bit          ack;
+    answer_t     kind;
     int unsigned due;
   } delivery_t;
 
@@ -122,20 +124,24 @@ module biau_ddr
     return read_latency == 0 ? 0 : random_range(read_latency / 2, read_latency);
   endfunction
 
-  // read data to the hosts, and each BIConflictAck once the host's earlier reads of its line are answered
+  // read data to the hosts, each BIConflictAck once the host's earlier reads of its line are answered,
+  // and the completion of each release, which a host waits for before its BIRsp
   function automatic void deliver();
     delivery_t kept [$];
     key_t waiting [key_t];
     foreach (deliveries[i]) begin
       delivery_t d;
       d = deliveries[i];
-      if (d.due > now || waiting.exists(d.owner)) begin
-        if (!d.ack)
+      if (d.due > now || (d.kind != RELEASE_DONE && waiting.exists(d.owner))) begin
+        if (d.kind == READ_DATA)
           waiting[d.owner] = d.owner;
         kept.push_back(d);
-      end else if (d.ack) begin
+      end else if (d.kind == CONFLICT_ACK) begin
         conflict_acks[d.owner] = (conflict_acks.exists(d.owner) ? conflict_acks[d.owner] : 0) + 1;
         acks_sent++;
+      end else if (d.kind == RELEASE_DONE) begin
+        if (host_releases.exists(d.owner) && host_releases[d.owner] > 0)
+          host_releases[d.owner]--;
       end else if (reads_unanswered.exists(d.owner) && reads_unanswered[d.owner] > 0) begin
         reads_unanswered[d.owner]--;
       end
@@ -168,11 +174,16 @@ module biau_ddr
         dram[line] = data;
         writes_owed++;
       end
-      MEM_WR_BACK: dram[line] = writeback_line(head.header[127:56]);
+      MEM_WR_BACK: begin
+        dram[line] = writeback_line(head.header[127:56]);
+        deliveries.push_back('{owner: key(int'(head.header[5:4]), line), kind: RELEASE_DONE, due: now + 1});
+      end
+      MEM_CLN_EVCT:
+        deliveries.push_back('{owner: key(int'(head.header[5:4]), line), kind: RELEASE_DONE, due: now + 1});
       MEM_RD, MEM_RD_SHARED, MEM_RD_OWN:
-        deliveries.push_back('{owner: key(int'(head.header[5:4]), line), ack: 0, due: now + latency_of_read()});
+        deliveries.push_back('{owner: key(int'(head.header[5:4]), line), kind: READ_DATA, due: now + latency_of_read()});
       BI_CONFLICT:
-        deliveries.push_back('{owner: key(int'(head.header[5:4]), line), ack: 1, due: now + 1});
+        deliveries.push_back('{owner: key(int'(head.header[5:4]), line), kind: CONFLICT_ACK, due: now + 1});
       default: ;
     endcase
     void'(queue.pop_front());

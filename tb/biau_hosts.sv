@@ -71,7 +71,6 @@ module biau_hosts
   int    answer_max [4] = '{default: 4};
   bit    hold_answers [4] = '{default: 0};
   bit    hold_credit_return [4] = '{default: 0};
-  bit    answer_on_send [4] = '{default: 0};
   bit    answer_newest_first [4] = '{default: 0};
   int    bisnp_depth [4] = '{default: 4};
   bit    wait_for_full_credits = 0;
@@ -183,7 +182,8 @@ module biau_hosts
     push_header(header);
   endfunction
 
-  // the read that the BISnp met is answered by the front end before its BIConflictAck
+  // reads of the line that reached the front end are answered before the BIConflictAck, and a read still held
+  // in the unit comes after the snoop, so the host keeps its data and holds the line again when it leaves east
   function automatic void push_conflict(int host, line_t line);
     push_header(header_for(host, BI_CONFLICT, line));
     conflicts_sent[host]++;
@@ -222,13 +222,6 @@ module biau_hosts
   function automatic bit outstanding_on(line_t line);
     foreach (outstanding[i])
       if (outstanding[i].line == line)
-        return 1;
-    return 0;
-  endfunction
-
-  function automatic bit release_unsent(int host, line_t line);
-    foreach (release_fifo[i])
-      if (release_fifo[i].header[5:4] == 2'(host) && line_of_header(release_fifo[i].header) == line)
         return 1;
     return 0;
   endfunction
@@ -490,14 +483,14 @@ module biau_hosts
     line = line_of_header(record.header);
     k = key(host, line);
     east_log.push_back('{host: 2'(host), opcode: opcode, line: line, accepted: record.accepted, sent: now});
+    count_event(HOST_REQUESTS);
     if (opcode == BI_CONFLICT) begin
       count_event(CONFLICTS);
       return;
     end
-    count_event(HOST_REQUESTS);
 
+    // the release stays in flight until the front end reports it complete
     if (opcode == MEM_WR_BACK || opcode == MEM_CLN_EVCT) begin
-      host_releases[k] = releases_of(host, line) - 1;
       if (opcode == MEM_WR_BACK) begin
         host_writebacks[k] = writebacks_of(host, line) - 1;
         memory[line] = writeback_line(record.header[127:56]);
@@ -663,7 +656,8 @@ module biau_hosts
   endtask
 
   // hosts answer their BISnps in order, or newest first, a dirty owner writing back first
-  // with answer_on_send, the BIRsp follows the writeback's transfer on M2S instead of its departure east
+  // a BIRsp waits until the front end has completed every release of the line, because the unit may send
+  // the snooping request east in the next cycle
   task automatic work_snoops();
     for (int h = 0; h < 4; h++) begin
       int first;
@@ -691,7 +685,7 @@ module biau_hosts
         host_dirty[k] = 1'b0;
         snoops[first].started = 1;
       end
-      if (releases_of(h, line) == 0 || (answer_on_send[h] && !release_unsent(h, line))) begin
+      if (releases_of(h, line) == 0) begin
         responses.push_back('{data: {48'd0, snoops[first].bitag, 2'd0, 2'(h)}, good: 1'b1});
         snoops.delete(first);
         return_credits[h]++;

@@ -375,11 +375,7 @@ module biau_tb;
       cycles(16);
       expect_register(REG_BIRSP_ERRORS, expected_counter[BIRSP_ERRORS], '1);
       expect_register(REG_PROTOCOL_ERRORS, expected_counter[PROTOCOL_ERRORS], '1);
-      // a BIConflict may or may not count as a host request, so either count passes
-      read_register(REG_HOST_REQUESTS, data);
-      if (data < expected_counter[HOST_REQUESTS] || data > expected_counter[HOST_REQUESTS] + expected_counter[CONFLICTS])
-        fail($sformatf("register %h reads %0d, expected %0d to %0d", REG_HOST_REQUESTS, data,
-                       expected_counter[HOST_REQUESTS], expected_counter[HOST_REQUESTS] + expected_counter[CONFLICTS]));
+      expect_register(REG_HOST_REQUESTS, expected_counter[HOST_REQUESTS], '1);
       expect_register(REG_ATOMICS, expected_counter[ATOMICS], '1);
       expect_register(REG_BISNPS, expected_counter[BISNPS], '1);
       read_register(REG_EVICTIONS, data);
@@ -1070,9 +1066,25 @@ module biau_tb;
     endtask
 
     // every table and queue full
-    static task automatic test_full();
+    static task automatic expect_pending(string what);
       logic [31:0] data;
+      read_register(REG_PENDING, data);
+      $display("INFO cycle %0d: PENDING reads %0d, %s", now, data[7:0], what);
+      if (data[7:0] != 8'(pending_entries))
+        fail($sformatf("PENDING reads %0d, %s, expected all %0d entries", data[7:0], what, pending_entries));
+    endtask
+
+    static task automatic expect_all_done(int unsigned accepted, int unsigned pushed, string what);
+      if (atomics.accepted_count - accepted != pushed)
+        fail($sformatf("%s: %0d of %0d atomics accepted", what, atomics.accepted_count - accepted, pushed));
+      if (atomics.completed_count != atomics.accepted_count)
+        fail($sformatf("%s: %0d atomics completed of %0d accepted", what, atomics.completed_count,
+                       atomics.accepted_count));
+    endtask
+
+    static task automatic test_full();
       int unsigned accepted;
+      int unsigned sent;
 
       watchdog = 12000;
       ddr.request_depth = 8;
@@ -1088,11 +1100,13 @@ module biau_tb;
       for (int i = 0; i < 16; i++)
         hosts.make_dirty(2, make_line(i % 4, 150 + i / 4, 2));
 
+      // atomics alone fill the table, then host requests and releases fill their buffers behind them
       ddr.hold_credits = 1;
       atomics.cpl_hold = 1;
       for (int h = 0; h < 4; h++)
         hosts.hold_credit_return[h] = 1;
       cycles(4);
+      accepted = atomics.accepted_count;
       for (int i = 0; i < 100; i++) begin
         line_t line;
         if (i < 16)
@@ -1103,23 +1117,25 @@ module biau_tb;
           line = make_line(i % 4, 160 + i / 4, 3);
         atomics.push(random_atomic(line, 0));
       end
+      cycles(300);
+      $display("INFO: %0d atomics accepted with every outlet closed", atomics.accepted_count - accepted);
+      expect_pending("atomics alone with every outlet closed");
+      if (now - last_ready_high < 100)
+        fail("atom_req_ready stays high with every table full");
+
+      sent = hosts.sent_headers;
       for (int i = 0; i < 24; i++)
         hosts.push_request(i % 2 == 0 ? 0 : 3, i % 2 == 0 ? MEM_RD_SHARED : MEM_RD,
                            make_line(i % 4, 200 + i / 4, 4));
       for (int i = 0; i < 8; i++)
         hosts.push_release(2, make_line(i % 4, 150 + (i + 8) / 4, 2));
-      cycles(400);
-
-      read_register(REG_PENDING, data);
-      $display("INFO: %0d atomics accepted, PENDING reads %0d, with every outlet closed", atomics.accepted_count,
-               data[7:0]);
-      if (data[7:0] > 8'(pending_entries) || data[7:0] + 1 < 8'(pending_entries))
-        fail($sformatf("PENDING reads %0d with every outlet closed, expected %0d or one less",
-                       data[7:0], pending_entries));
-      if (now - last_ready_high < 100)
-        fail("atom_req_ready stays high with every table full");
+      cycles(100);
+      expect_pending("host requests held behind the atomics");
       if (hosts.req_credits != 0)
         fail($sformatf("the hosts still hold %0d request credits with the request buffer held", hosts.req_credits));
+      if (hosts.sent_headers - sent < 16)
+        fail($sformatf("only %0d of 16 host requests and releases were accepted with the table full",
+                       hosts.sent_headers - sent));
       expect_register(REG_STATUS, 32'd1, 32'h1);
 
       atomics.cpl_hold = 0;
@@ -1129,6 +1145,33 @@ module biau_tb;
       cycles(100);
       ddr.hold_credits = 0;
       drain(4000);
+      expect_all_done(accepted, 100, "table filled by atomics");
+
+      // requests and atomics to other lines, both heads moving, fill the table while their BISnps wait for credits
+      for (int i = 0; i < 24; i++) begin
+        hosts.push_request(1, MEM_RD_SHARED, make_line(i % 4, 230 + i / 4, 6));
+        hosts.push_request(2, MEM_RD_OWN, make_line(i % 4, 240 + i / 4, 7));
+      end
+      drain(2000);
+      for (int i = 0; i < 24; i += 2)
+        hosts.make_dirty(2, make_line(i % 4, 240 + i / 4, 7));
+      atomics.cpl_hold = 1;
+      hosts.hold_credit_return[1] = 1;
+      hosts.hold_credit_return[2] = 1;
+      cycles(4);
+      accepted = atomics.accepted_count;
+      for (int i = 0; i < 24; i++) begin
+        hosts.push_request(0, MEM_RD, make_line(i % 4, 240 + i / 4, 7));
+        atomics.push(random_atomic(make_line(i % 4, 230 + i / 4, 6), 0));
+      end
+      cycles(300);
+      expect_pending("requests and atomics waiting for BISnp credits");
+      hosts.hold_credit_return[1] = 0;
+      hosts.hold_credit_return[2] = 0;
+      cycles(100);
+      atomics.cpl_hold = 0;
+      drain(4000);
+      expect_all_done(accepted, 24, "table filled by requests and atomics");
 
       // completions held alone, so that finished atomics wait in the table
       accepted = atomics.accepted_count;
@@ -1524,22 +1567,22 @@ module biau_tb;
         scenario_atomic_first(round);
     endtask
 
-    // a writeback waiting for a DDR credit stays ahead of a later atomic's read, at every table index
-    static task automatic scenario_writeback_ahead(int count, bit early);
+    // a writeback waiting for a DDR credit stays ahead of a later atomic's read, at every table index,
+    // whether the host sends it before the atomic or in answer to the atomic's BISnp
+    static task automatic scenario_writeback_ahead(int count, bit in_answer);
       line_t line;
       line_t blockers [$];
       int spare;
       int unsigned start;
 
-      line = make_line(count % 4, 130 + count, early ? 2 : 1);
+      line = make_line(count % 4, 130 + count, in_answer ? 2 : 1);
       for (int j = 0; j < count; j++) begin
-        blockers.push_back(make_line(j % 4, 201 + j / 4, 2 * count + early));
+        blockers.push_back(make_line(j % 4, 201 + j / 4, 2 * count + in_answer));
         hosts.push_request(3, MEM_RD_SHARED, blockers[j]);
       end
       hosts.push_request(1, MEM_RD_OWN, line);
       drain(1000);
       hosts.make_dirty(1, line);
-      hosts.answer_on_send[1] = early;
 
       // earlier atomics keep the lower table rows while they wait on a slow host
       hosts.hold_answers[3] = 1;
@@ -1558,7 +1601,7 @@ module biau_tb;
         cycles(1);
       cycles(10);
 
-      if (!early) begin
+      if (!in_answer) begin
         hosts.push_release(1, line);
         cycles(12);
       end
@@ -1568,7 +1611,6 @@ module biau_tb;
       cycles(40);
       hosts.hold_answers[3] = 0;
       drain(2000);
-      hosts.answer_on_send[1] = 0;
     endtask
 
     // dense traffic on one bank, so that snoop filter updates wait in the write buffer
@@ -1795,6 +1837,8 @@ module biau_tb;
     // a BISnp that meets the host's own read is answered after BIConflict and its acknowledge
     static task automatic scenario_conflict(int variant);
       line_t line;
+      int snoop_first;
+      int owner_snoops;
       int unsigned conflicts_before;
       int unsigned snoops_before;
       int unsigned start;
@@ -1803,6 +1847,7 @@ module biau_tb;
 
       line = make_line(variant, 90, 3);
       east_first = hosts.east_log.size();
+      snoop_first = hosts.snoop_log.size();
       conflicts_before = hosts.conflicts_sent[0];
       if (variant == 3) begin
         acquire(0, MEM_RD_SHARED, line);
@@ -1842,6 +1887,18 @@ module biau_tb;
         fail($sformatf("conflict case %0d: host 0's BIConflict for line %h did not go east within 60 cycles", variant, line));
       ddr.hold_process = 0;
       drain(1500);
+
+      // the ownership read held in the unit came after the snoop, so host 0 owns the line again and the
+      // uncached reads behind it back-invalidate host 0 once more
+      if (variant == 3) begin
+        owner_snoops = 0;
+        for (int i = snoop_first; i < hosts.snoop_log.size(); i++)
+          if (hosts.snoop_log[i].host == 2'd0 && hosts.snoop_log[i].line == line)
+            owner_snoops++;
+        if (owner_snoops != 2)
+          fail($sformatf("conflict case 3: host 0 got %0d BISnps for line %h, expected one for the atomic and one as the owner after its held read",
+                         owner_snoops, line));
+      end
       hosts.release_everything();
       drain(1000);
     endtask
@@ -1899,10 +1956,10 @@ module biau_tb;
       atomic_snoop = snoop_cycle(3, atomic_line, first);
       $display("INFO cycle %0d: acceptance round %0d, atomic accepted %0d cycles after the request, BISnps at %0d and %0d",
                now, round, offset, request_snoop, atomic_snoop);
-      // the order is only fixed when both heads were offered together
+      // acceptance order, a request and an atomic of one edge counting the request first
       if (request_snoop < 0 || atomic_snoop < 0)
         fail($sformatf("round %0d: no BISnp to host 3 for the request or the atomic", round));
-      else if (!passed && (offset >= 0) != (request_snoop < atomic_snoop))
+      else if ((offset >= 0) != (request_snoop < atomic_snoop))
         fail($sformatf("round %0d: request and atomic accepted %0d cycles apart entered stage C in the other order (BISnps at %0d and %0d)",
                        round, offset, request_snoop, atomic_snoop));
       hosts.release_everything();
