@@ -83,8 +83,11 @@ edge. ``atom_head_valid``, ``atom_head_index`` and ``atom_head_line`` come from
 entry 0 of the head queue, so an atomic is offered to stage C from cycle 1 and
 in acceptance order. ``atom_take`` shifts the queue in the cycle in which it is
 high. ``atom_oldest_valid`` and ``atom_oldest_stamp`` give the oldest
-well-formed atomic not yet taken to stage C: entry 0 when the queue holds one,
-else the beat buffer head when it is complete and passes the checks.
+well-formed atomic not yet taken to stage C. This is entry 0 when the queue
+holds one, else the beat buffer head when it is complete and passes the checks.
+When the head is complete but malformed, it is the next complete atomic in the
+beat buffer, taken without its checks, because a malformed head can wait there
+for a completion slot.
 
 At most 52 atomics hold a table index at once (four in the head queue and at
 most 48 that own a conflict entry), so the free list of 64 indices never runs

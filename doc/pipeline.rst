@@ -60,7 +60,7 @@ Pipeline registers
      - one 4-bit stamp per request buffer entry
    * - L
      - ``biau_sf``
-     - valid, release and atomic flags, header, entry index
+     - valid, release, atomic and retry flags, header, entry index
    * - D
      - ``biau_sf``
      - the L contents, the merged row, hit ways, pending ways
@@ -99,7 +99,8 @@ Stage C
 
 Stage C chooses between two items, the release buffer head and one match
 candidate. The match candidate is the retry queue head if that queue is not
-empty. Otherwise it is the request buffer head or the atomic head offered by
+empty. There is none while a request taken from that queue is in L or D.
+Otherwise it is the request buffer head or the atomic head offered by
 ``atom_head_valid``, whichever was accepted earlier. The later one waits while
 the earlier one is held, whatever its line. Only the match candidate goes
 through the conflict match, because releases never wait on the conflict
@@ -124,10 +125,12 @@ taken (``atom_oldest_valid`` and ``atom_oldest_stamp``). This is entry 0 of
 the head queue, or, when that queue is empty, a complete and well-formed
 atomic at the beat buffer head. A request thus also waits for an earlier
 atomic whose table write is delayed by a table read, and is not taken ahead of
-it. A malformed atomic is never the oldest, so one that waits for a completion
-slot does not hold stage C. A well-formed atomic queued behind it is not seen
-until it reaches the beat buffer head, and requests accepted after it can
-enter stage C first meanwhile.
+it. A malformed atomic at the beat buffer head is skipped, so one that waits
+for a completion slot does not hold stage C by itself. The complete atomic
+behind it is then the oldest, without its own checks, so a well-formed atomic
+behind a malformed one still holds every request accepted after it. A second
+malformed atomic in that place holds such requests until it reaches the head
+and is completed as UR.
 
 The release is taken when it is eligible, and the match candidate is taken
 only when no release is. The conditions are as follows.
@@ -219,9 +222,20 @@ back-invalidated under the victim entry, and ``evt_eviction`` is asserted in
 the next cycle.
 
 When every way is pending, the request frees its entry, gives back its
-reserve and enters the retry queue. While that queue is not empty, stage C
-takes no new request or atomic, so three places are enough: at most two
-reads are behind the first one that retries.
+reserve and enters the retry queue. A request that retries waits from the
+cycle after D first sends it back until it leaves D without retrying. During
+that time it is taken from the queue again whenever stage C allows and goes
+through L and D, and stage C takes no new request or atomic while the queue
+holds a request or while a request taken from it is in L or D. Releases are
+still taken.
+
+A read taken in cycle t is sent back by D in cycle t+2, so requests and
+atomics taken in cycles t+1 and t+2 are ahead of it and are not held. At most
+two are, and neither is to the read's bank and set, because the same-set
+interlock and the read's own entry hold them until D. A request or atomic
+offered from cycle t+3 on is held until the read leaves D without retrying.
+Three places are therefore enough: at most two reads are behind the first one
+that retries.
 
 A request or atomic that needs a back-invalidate records its header in its
 entry and hands its entry and the hosts to snoop to ``biau_bi``. Every other

@@ -134,6 +134,23 @@ module biau_atom_in (
   assign last_slot = drain_pointer + {1'b0, head_two_beats};
   assign last_stamp = arrived && arrived_slot == last_slot ? accepted_requests : beat_stamp[last_slot];
 
+  // atomic behind the head
+  logic [1:0] next_slot;
+  logic [2:0] next_opcode;
+  logic       next_two_beats;
+  logic [2:0] head_beats;
+  logic       next_complete;
+  logic [1:0] next_last_slot;
+  logic [3:0] next_stamp;
+
+  assign next_slot = drain_pointer + (head_two_beats ? 2'd2 : 2'd1);
+  assign next_opcode = beat_fields[next_slot][2:0];
+  assign next_two_beats = next_opcode == 3'd2 && beat_fields[next_slot][4:3] == 2'd2;
+  assign head_beats = head_two_beats ? 3'd2 : 3'd1;
+  assign next_complete = head_complete && beat_count > head_beats && (!next_two_beats || beat_count > head_beats + 3'd1);
+  assign next_last_slot = next_slot + {1'b0, next_two_beats};
+  assign next_stamp = arrived && arrived_slot == next_last_slot ? accepted_requests : beat_stamp[next_last_slot];
+
   // table write or unsupported completion
   logic         head_space;
   logic         head_push;
@@ -252,7 +269,8 @@ module biau_atom_in (
   assign atom_head_line = head_line[0];
 
   // oldest well-formed atomic not yet taken, which may still wait for its table write
-  assign atom_oldest_valid = head_valid[0] || (head_complete && !head_error);
-  assign atom_oldest_stamp = head_valid[0] ? head_stamp[0] : last_stamp;
+  // a malformed head can wait for a completion slot, so the next complete atomic stands in for it unchecked
+  assign atom_oldest_valid = head_valid[0] || (head_complete && !head_error) || (head_error && next_complete);
+  assign atom_oldest_stamp = head_valid[0] ? head_stamp[0] : head_error ? next_stamp : last_stamp;
 
 endmodule

@@ -76,11 +76,13 @@ module biau_sf (
   logic         l_valid;
   logic         l_release;
   logic         l_atomic;
+  logic         l_retry;
   logic [127:0] l_hdr;
   logic [5:0]   l_entry;
   logic         d_valid;
   logic         d_release;
   logic         d_atomic;
+  logic         d_retry;
   logic [127:0] d_hdr;
   logic [5:0]   d_entry;
   logic [255:0] d_row;
@@ -101,9 +103,12 @@ module biau_sf (
   logic [1:0]   retry_write;
   logic [1:0]   retry_read;
   logic         retry_valid;
+  logic         retry_waiting;
   logic [127:0] retry_slot [3];
 
+  // a retry taken again still waits until it leaves d without a further retry
   assign retry_valid = retry_count != 2'd0;
+  assign retry_waiting = retry_valid || l_retry || d_retry;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,8 +163,8 @@ module biau_sf (
   logic         candidate_reserve;
 
   assign atomic_hdr = {72'd0, atom_head_line, 10'd0, atom_head_index, 6'd0};
-  assign use_atomic = !retry_valid && atom_head_valid && atomic_first;
-  assign candidate_valid = retry_valid || (atomic_first ? atom_head_valid : request_valid);
+  assign use_atomic = !retry_waiting && atom_head_valid && atomic_first;
+  assign candidate_valid = retry_valid || (!retry_waiting && (atomic_first ? atom_head_valid : request_valid));
 
   always_comb begin
     if (retry_valid) begin
@@ -213,8 +218,10 @@ module biau_sf (
   always_ff @(posedge clk) begin
     if (rst) begin
       l_valid <= 1'b0;
+      l_retry <= 1'b0;
     end else begin
       l_valid <= release_ok || candidate_take;
+      l_retry <= retry_pop;
     end
   end
 
@@ -260,8 +267,10 @@ module biau_sf (
   always_ff @(posedge clk) begin
     if (rst) begin
       d_valid <= 1'b0;
+      d_retry <= 1'b0;
     end else begin
       d_valid <= l_valid;
+      d_retry <= l_retry;
     end
   end
 
