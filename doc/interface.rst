@@ -533,8 +533,11 @@ edge. An eviction's entry retires with its last BIRsp. Releases own no entry.
      - the BIConflict passes them as a release does, and goes east in the order
        in which it leaves the release buffer
    * - a request that retries and later requests
-     - while a retry waits, only releases and the retrying request enter stage
-       C, so no later request or atomic passes it
+     - a read that stage D sends back in cycle n waits from cycle n+1 until it
+       leaves stage D without retrying, and meanwhile only releases and the
+       retrying read enter stage C. At most two requests or atomics, taken
+       into stage C in cycles n-1 and n, pass it, and neither is to its bank
+       and set
    * - a release and a back-invalidated host request to one line, sent east in
        one cycle
      - the back-invalidated request goes first
