@@ -48,9 +48,13 @@ proc split_sinks {sinks limit} {
   return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
 }
 
+# The gates and their clones are SLVT ICGx2, which drive a clone's group through one buffer level where the
+# RVT ICGx1 of the netlist took two.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set clones 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
+  $gate swapMaster $gate_master
   set output [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
@@ -60,7 +64,7 @@ foreach gate [$block getInsts] {
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
-    set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_clone_$index"]
+    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
@@ -84,12 +88,15 @@ foreach gate [$block getInsts] {
 check_supplies
 detailed_placement
 estimate_parasitics -placement
+set_dont_touch [get_nets {clk_core clk_fabric}]
 repair_design
+unset_dont_touch [get_nets {clk_core clk_fabric}]
 
 # clock trees
 # Dummy loads are left out because the builder stops on them with CTS-0118 (no physical master for
 # CKINVDCx10_ASAP7_75t_L).
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+# SLVT buffers took the slow-corner insertion delay from about 540 to 490 ps at the same skew.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 -repair_clock_nets -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
@@ -179,7 +186,7 @@ set sram_buffers {}
 foreach inst $srams {
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] "sram_clock_buffer_$index"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
