@@ -6,7 +6,8 @@ requirements and the plan. They worked concrete cases through it and reported
 only faults that they could show. Each fault below was checked against the
 plan, and the specification carries the fix. R14 was found after the
 review, while the port protocol was specified, and R15 by the protocol
-models. The last column names the
+models. R16 to R21 come from a second reading of the plan, made while the RTL
+existed. Each was given a directed test and run on the RTL of that time. The last column names the
 testbench run or flow run that covers each fault. Runs are named by their plusargs
 (``test=...``).
 
@@ -149,4 +150,60 @@ testbench run or flow run that covers each fault. Runs are named by their plusar
        [15:11] are reserved at zero and can widen the generation later.
      - message model (generation check off); ``test=errors`` (repeated and
        stale BIRsps one allocation apart)
-
+   * - R16
+     - Host 0 owns line X modified. Under the plan's rule 4 a shared or
+       uncached read of X by host 1 goes east without a BISnp and returns the
+       old DDR data.
+     - high
+     - A shared read already back-invalidated an exclusive owner. An
+       uncached read of a line that another host holds exclusive now does
+       too, goes east after the BIRsp and leaves the line invalid. The
+       uncached read failed its test before the change.
+     - ``test=meet`` (exclusive owner phase)
+   * - R17
+     - An atomic's BISnp reaches host 0 before the data of its own read of
+       the line. CXL.mem makes the host send BIConflict and hold its BIRsp
+       until BIConflictAck, and no class of the plan accepts BIConflict, so
+       the atomic waits forever.
+     - high
+     - BIConflict (opcode ``0xA``) spends the release credit, passes the
+       release buffer and stage C as a release and goes east unchanged. The
+       front end answers it after the completions of that host's earlier
+       requests to the line. The deadlock test hung before the change.
+     - ``test=deadlock`` (conflict phases); random runs
+   * - R18
+     - Lookups to one bank in successive cycles, each to another set, meet
+       two updates at stage U while the bank's one-row write buffer is full,
+       and a row with a holder's presence bit is lost.
+     - high
+     - Stage C already held a lookup whose bank had a full write buffer. The
+       test passed unchanged.
+     - ``test=meet`` (back-to-back bank phase)
+   * - R19
+     - Every way of a set is pending. A read of a ninth line of the set
+       retries, matches its own entry and waits for itself, or a younger
+       request to the line passes it.
+     - high
+     - The retry gives up its entry and reserve and waits in a retry queue,
+       and only releases and the retry enter stage C meanwhile. The test found
+       a gap in the RTL while the retry was in L and D, which is closed.
+     - ``test=meet`` (all ways pending); ``test=turns``
+   * - R20
+     - A FetchAdd to a pending line waits at the atomic head, and a host read
+       of the line accepted later waits in the request buffer. When the line
+       retires, an arbiter that prefers host requests sends the read first,
+       which returns the value from before the add.
+     - high
+     - Host requests and atomics enter stage C in acceptance order, and the
+       later head waits while the earlier one is held. The order and
+       starvation tests failed under the former turns.
+     - ``test=turns``; order checks in every run
+   * - R21
+     - With a flop on every input, the completion port sees
+       ``atom_cpl_ready`` a cycle late and the AHB slave raises
+       ``ahb_hreadyout`` a cycle late for a bridge access.
+     - high
+     - Already handled by R14 and by decoding the AHB address phase ahead of
+       its first register. The boundary test passed unchanged, and the two
+       paths are timed within their port budgets.
+     - ``test=errors`` (boundary phase); port budgets in the timing sign-off
