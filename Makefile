@@ -9,13 +9,13 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 -include flow/backend.mk
 
-.PHONY: ci function early model signoff clean xprop check-floorplan
+.PHONY: ci function early model signoff clean xprop check-floorplan check-final scan-shift
 
 # checks run on every landing
 ci: function ci-flow early
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 early: $(FLOW_BUILD)/global_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/global_place.odb --out $(SIGNOFF_OUT)/early
@@ -33,9 +33,23 @@ model:
 	command -v rumur >/dev/null || { apt-get update && apt-get install -y rumur; }
 	$(MAKE) -C model check
 
+# own checks on the routed database
+check-final: $(FLOW_BUILD)/final.odb
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) openroad -no_init -no_splash -exit flow/check_final.tcl
+
+scan-shift: $(FLOW_BUILD)/final.odb
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) tests/scan/run.sh
+
 # whole sign-off from a clean checkout
-signoff: final xprop
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/biau
+# Every check runs, and the target fails at the end if any of them failed.
+signoff: final
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/biau || status=1; \
+	$(MAKE) xprop || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-final || status=1; \
+	$(MAKE) check-floorplan || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
