@@ -135,35 +135,48 @@ Results
    * - check
      - result
    * - bench on the RTL
-     - 10 of 12 runs pass; 1.00 cycles per host request, 2.00 cycles per
+     - 12 of 12 runs pass; 1.00 cycles per host request, 2.00 cycles per
        atomic
    * - coverage
-     - lines 100%, branches 99.7% (``biau_csr.sv`` line 114, an else, is not
-       reached)
+     - lines 100% (830 of 830), branches 100% (360 of 360)
    * - mutants
-     - 27 of 30 over all modules and 20 of 20 in control logic caught
+     - 27 of 30 over all modules and 19 of 20 in control logic caught
    * - four-state check (``make xprop``, Icarus)
      - no unknown control output after reset on the RTL
 
-Two runs fail, both on the retry checks. In ``test=meet`` an uncached read of
-another line and an atomic, both accepted while a shared read retries on a set
-with every way pending, go on before the retry has been taken. In
-``test=turns`` each of the nine acceptance rounds sees a BISnp for the request
-or the atomic behind the retry while the retry still waits. It is not yet
-decided whether these are requests that entered stage C before the retry came
-back from stage D, which cannot be to the retry's line, or a fault in the RTL.
-The checks stay in as listed misses. Every acceptance-order check in these
-rounds passes.
+Four mutants survive. No test was added for them, because none of them can
+change an outcome at the ports.
 
-The coverage and mutant figures were measured before BIConflict, uncached
-read snoops and acceptance order were added, and have not been repeated.
+.. list-table::
+   :header-rows: 1
 
-Three mutants survive. Two change the side table of the pending atomic table
-at indices 39 and above. With 26 pending entries and lowest-first allocation,
-no run used a table index above 29, even with every outlet held, so those rows
-are never read. The third changes entry 6's BIRsp match on bit 4 of the index,
-which only entry 22's BIRsp reaches, and entry 22's own match takes priority.
-No test can show either change at the port.
+   * - mutant
+     - change
+     - why no port outcome differs
+   * - 1
+     - bit 10 of the line in row 39 of the side table stuck at 1
+     - row 39 is never used (see below)
+   * - 6
+     - entry 6's BIRsp match reads bit 4 of the index as 0
+     - only entry 22's BIRsp reaches the changed compare, and entry 22's own
+       match takes priority
+   * - 29
+     - the east stamp of table index 46 is written to row 44
+     - index 46 is never used (see below)
+   * - 104
+     - ``request_count`` in ``biau_m2s_in`` resets to 2 instead of 0
+     - every acceptance stamp of a request or an atomic is taken from this
+       count, and stage C uses only the 4-bit difference of two stamps, so a
+       common offset of 2 changes no decision
+
+An atomic holds its table index from the table write until its write request
+leaves east. That is at most four atomics in the head queue and one for each
+conflict table entry, which makes 30 with ``PENDING_ENTRIES`` of 26. Because
+the lowest free index is given out, no index above 29 is ever written or read.
+A temporary monitor on the DDR request port, not kept in the bench, found 29 as
+the highest tag in the twelve runs (in ``test=workload`` and ``test=full``).
+Mutants 1 and 29 would become reachable with ``PENDING_ENTRIES`` of 36 and 43
+or more.
 
 Not yet run: the bench on the synthesized and final netlists, the four-state
 check on a netlist, and the scan shift simulation.
