@@ -111,6 +111,9 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 if {[info exists test_inputs]} {
   set_input_delay {*}$core -max 420 $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs
+  # scan_en is constant in functional operation and reaches 21,000 pins, so its setup is left to the shift
+  # mode at 10 ns; its hold and the shift paths behind it stay timed here
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # crossings
