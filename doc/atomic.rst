@@ -23,8 +23,8 @@ Storage
    * - beat buffer
      - ``biau_atom_in``
      - 4 beats
-     - 128-bit value, 71 bits of request fields and a 4-bit acceptance stamp
-       per beat
+     - 128-bit value, 71 bits of request fields, two check bits and a 4-bit
+       acceptance stamp per beat
    * - head queue
      - ``biau_atom_in``
      - 4 atomics
@@ -74,7 +74,9 @@ atomic is checked in the cycle right after its last beat, the count is taken
 directly instead.
 
 In the cycle after edge 0, the head of the beat buffer is checked once all of
-its beats are present. An atomic whose opcode is above 2, whose size is 3,
+its beats are present. The checks are decoded when a beat is written and kept
+in the slot as two bits (two beats, malformed), which are meaningful only in a
+slot that holds a first beat. An atomic whose opcode is above 2, whose size is 3,
 whose size is 128-bit with an opcode other than CAS, or whose address is not
 aligned to its size is passed to the completion queue as UR and dropped. A
 well-formed atomic is written to both table macros in one cycle at the lowest
@@ -82,12 +84,18 @@ free index, and its index and line are pushed into the head queue at the same
 edge. ``atom_head_valid``, ``atom_head_index`` and ``atom_head_line`` come from
 entry 0 of the head queue, so an atomic is offered to stage C from cycle 1 and
 in acceptance order. ``atom_take`` shifts the queue in the cycle in which it is
-high. ``atom_oldest_valid`` and ``atom_oldest_stamp`` give the oldest
-well-formed atomic not yet taken to stage C. This is entry 0 when the queue
-holds one, else the beat buffer head when it is complete and passes the checks.
-When the head is complete but malformed, it is the next complete atomic in the
-beat buffer, taken without its checks, because a malformed head can wait there
-for a completion slot.
+high.
+
+Stage C orders atomics by the oldest well-formed atomic not yet taken. This is
+entry 0 when the queue holds one, else the beat buffer head when it is
+complete and passes the checks. When the head is complete but malformed, it is
+the next complete atomic in the beat buffer, taken without its checks, because
+a malformed head can wait there for a completion slot. ``biau_atom_in`` gives
+this atomic as it will stand after the current edge, once for a take of entry
+0 and once without, leaving out a beat that transfers at that edge. A beat
+that completes the oldest atomic is reported in the next cycle by
+``atom_arrival_oldest`` instead, as the Stage C section of the coherence
+pipeline describes.
 
 At most 52 atomics hold a table index at once (four in the head queue and at
 most 48 that own a conflict entry), so the free list of 64 indices never runs

@@ -58,6 +58,9 @@ Pipeline registers
    * - request stamps
      - ``biau_m2s_in``
      - one 4-bit stamp per request buffer entry
+   * - order
+     - ``biau_sf``
+     - oldest atomic valid and the stamp comparisons for the next cycle
    * - L
      - ``biau_sf``
      - valid, release, atomic and retry flags, header, entry index
@@ -131,6 +134,42 @@ behind it is then the oldest, without its own checks, so a well-formed atomic
 behind a malformed one still holds every request accepted after it. A second
 malformed atomic in that place holds such requests until it reaches the head
 and is completed as UR.
+
+Stage C does not compare stamps in the cycle of the decision. The comparison
+is made one cycle ahead, on the values that will stand after the edge, and
+only its result is registered. The takes of the cycle select among results
+computed for each outcome, so they pass through one multiplexer and no
+subtractor on their way to the order registers. The beat buffer side is
+looked up for both outcomes of its own pop, and the pop selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - module
+     - value after the edge
+   * - ``atom_oldest_hold_valid``, ``atom_oldest_hold_stamp``
+     - ``biau_atom_in``
+     - oldest atomic if entry 0 is not taken
+   * - ``atom_oldest_take_valid``, ``atom_oldest_take_stamp``
+     - ``biau_atom_in``
+     - oldest atomic if entry 0 is taken
+   * - ``request_stamp``
+     - ``biau_m2s_in``
+     - request head stamp if the head is not taken
+   * - ``request_stamp_taken``
+     - ``biau_m2s_in``
+     - request head stamp if the head is taken
+
+An atomic whose last beat transfers at an edge can be the oldest in the
+next cycle, but its stamp is not known before that cycle. The values above
+leave out such a beat, and ``biau_atom_in`` flags the case in that cycle with
+``atom_arrival_oldest``, from the arrived slot's checks and a registered note
+of which atomic the beat completes. Stage C then compares the request head
+with ``accepted_requests`` instead. That count depends on whether a request
+is captured at the same edge, so both results are registered and
+``request_arrival`` selects. A request head in this case is always earlier,
+because it was accepted at or before the atomic's edge.
 
 The release is taken when it is eligible, and the match candidate is taken
 only when no release is. The conditions are as follows.

@@ -82,8 +82,11 @@ module biau #(
   logic atom_head_valid;
   logic [5:0] atom_head_index;
   logic [33:0] atom_head_line;
-  logic atom_oldest_valid;
-  logic [3:0] atom_oldest_stamp;
+  logic atom_oldest_hold_valid;
+  logic [3:0] atom_oldest_hold_stamp;
+  logic atom_oldest_take_valid;
+  logic [3:0] atom_oldest_take_stamp;
+  logic atom_arrival_oldest;
   logic east_host_room;
   logic retire_valid;
   logic [5:0] retire_entry;
@@ -92,6 +95,8 @@ module biau #(
   logic [127:0] request_hdr;
   logic request_take;
   logic [3:0] request_stamp;
+  logic [3:0] request_stamp_taken;
+  logic request_arrival;
   logic [3:0] accepted_requests;
   logic release_valid;
   logic [127:0] release_hdr;
@@ -216,6 +221,8 @@ module biau #(
     .request_hdr(request_hdr),
     .request_take(request_take),
     .request_stamp(request_stamp),
+    .request_stamp_taken(request_stamp_taken),
+    .request_arrival(request_arrival),
     .accepted_requests(accepted_requests),
     .release_valid(release_valid),
     .release_hdr(release_hdr),
@@ -274,6 +281,9 @@ module biau #(
     .request_valid(request_valid),
     .request_hdr(request_hdr),
     .request_stamp(request_stamp),
+    .request_stamp_taken(request_stamp_taken),
+    .request_arrival(request_arrival),
+    .accepted_requests(accepted_requests),
     .request_take(request_take),
     .release_valid(release_valid),
     .release_hdr(release_hdr),
@@ -282,8 +292,11 @@ module biau #(
     .atom_head_index(atom_head_index),
     .atom_head_line(atom_head_line),
     .atom_take(atom_take),
-    .atom_oldest_valid(atom_oldest_valid),
-    .atom_oldest_stamp(atom_oldest_stamp),
+    .atom_oldest_hold_valid(atom_oldest_hold_valid),
+    .atom_oldest_hold_stamp(atom_oldest_hold_stamp),
+    .atom_oldest_take_valid(atom_oldest_take_valid),
+    .atom_oldest_take_stamp(atom_oldest_take_stamp),
+    .atom_arrival_oldest(atom_arrival_oldest),
     .east_host_room(east_host_room),
     .match_line(match_line),
     .match(match),
@@ -382,8 +395,11 @@ module biau #(
     .atom_head_line(atom_head_line),
     .atom_take(atom_take),
     .accepted_requests(accepted_requests),
-    .atom_oldest_valid(atom_oldest_valid),
-    .atom_oldest_stamp(atom_oldest_stamp)
+    .atom_oldest_hold_valid(atom_oldest_hold_valid),
+    .atom_oldest_hold_stamp(atom_oldest_hold_stamp),
+    .atom_oldest_take_valid(atom_oldest_take_valid),
+    .atom_oldest_take_stamp(atom_oldest_take_stamp),
+    .atom_arrival_oldest(atom_arrival_oldest)
   );
 
   biau_pat pat (

@@ -27,8 +27,11 @@ module biau_atom_in (
   input  logic         atom_take,
 
   input  logic [3:0]   accepted_requests,
-  output logic         atom_oldest_valid,
-  output logic [3:0]   atom_oldest_stamp
+  output logic         atom_oldest_hold_valid,
+  output logic [3:0]   atom_oldest_hold_stamp,
+  output logic         atom_oldest_take_valid,
+  output logic [3:0]   atom_oldest_take_stamp,
+  output logic         atom_arrival_oldest
 );
 
   localparam int BEATS = 4;
@@ -42,8 +45,27 @@ module biau_atom_in (
   logic [2:0]   beat_count;
   logic [127:0] beat_value [BEATS];
   logic [70:0]  beat_fields [BEATS];
+  logic [BEATS-1:0] slot_two_beats;
+  logic [BEATS-1:0] slot_error;
+  logic         data_two_beats;
+  logic         data_misaligned;
+  logic         data_error;
 
   assign transfer = atom_req_valid && atom_req_ready;
+
+  // checks decoded at the write, valid only in a slot that holds a first beat
+  assign data_two_beats = atom_req_data[2:0] == 3'd2 && atom_req_data[4:3] == 2'd2;
+
+  always_comb begin
+    case (atom_req_data[4:3])
+      2'd0: data_misaligned = atom_req_data[49:48] != 2'd0;
+      2'd1: data_misaligned = atom_req_data[50:48] != 3'd0;
+      2'd2: data_misaligned = atom_req_data[51:48] != 4'd0;
+      default: data_misaligned = 1'b1;
+    endcase
+  end
+
+  assign data_error = atom_req_data[2:0] > 3'd2 || (atom_req_data[4:3] == 2'd2 && atom_req_data[2:0] != 3'd2) || data_misaligned;
 
   // the second beat of a cas128 keeps its swap value in the slot's value field
   always_ff @(posedge clk) begin
@@ -58,6 +80,8 @@ module biau_atom_in (
     logic         slot_clock;
     logic [127:0] value;
     logic [70:0]  fields;
+    logic         two_beats;
+    logic         error;
 
     biau_clock_gate slot_gate (
       .clk         (clk),
@@ -69,10 +93,14 @@ module biau_atom_in (
     always_ff @(posedge slot_clock) begin
       value <= second_expected ? atom_req_data[127:0] : atom_req_data[255:128];
       fields <= {atom_req_data[87:48], atom_req_data[41:16], atom_req_data[4:0]};
+      two_beats <= data_two_beats;
+      error <= data_error;
     end
 
     assign beat_value[b] = value;
     assign beat_fields[b] = fields;
+    assign slot_two_beats[b] = two_beats;
+    assign slot_error[b] = error;
   end
 
   // acceptance stamps
@@ -105,10 +133,11 @@ module biau_atom_in (
   logic [39:0]  head_address;
   logic         head_two_beats;
   logic         head_complete;
-  logic         head_misaligned;
   logic         head_error;
+  logic [2:0]   head_beats;
   logic [1:0]   last_slot;
   logic [3:0]   last_stamp;
+  logic [15:0]  stamp_now;
 
   assign head_fields = beat_fields[drain_pointer];
   assign head_opcode = head_fields[2:0];
@@ -117,39 +146,18 @@ module biau_atom_in (
   assign head_tag = head_fields[30:21];
   assign head_address = head_fields[70:31];
 
-  assign head_two_beats = head_opcode == 3'd2 && head_size == 2'd2;
+  assign head_two_beats = slot_two_beats[drain_pointer];
+  assign head_error = slot_error[drain_pointer];
+  assign head_beats = head_two_beats ? 3'd2 : 3'd1;
   assign head_complete = beat_count != 3'd0 && (!head_two_beats || beat_count >= 3'd2);
 
-  always_comb begin
-    case (head_size)
-      2'd0: head_misaligned = head_address[1:0] != 2'd0;
-      2'd1: head_misaligned = head_address[2:0] != 3'd0;
-      2'd2: head_misaligned = head_address[3:0] != 4'd0;
-      default: head_misaligned = 1'b1;
-    endcase
+  // slot stamps as they stand after this edge
+  for (genvar b = 0; b < BEATS; b++) begin : stamp_slot
+    assign stamp_now[4 * b +: 4] = arrived && arrived_slot == 2'(b) ? accepted_requests : beat_stamp[b];
   end
 
-  assign head_error = head_opcode > 3'd2 || (head_size == 2'd2 && head_opcode != 3'd2) || head_misaligned;
-
   assign last_slot = drain_pointer + {1'b0, head_two_beats};
-  assign last_stamp = arrived && arrived_slot == last_slot ? accepted_requests : beat_stamp[last_slot];
-
-  // atomic behind the head
-  logic [1:0] next_slot;
-  logic [2:0] next_opcode;
-  logic       next_two_beats;
-  logic [2:0] head_beats;
-  logic       next_complete;
-  logic [1:0] next_last_slot;
-  logic [3:0] next_stamp;
-
-  assign next_slot = drain_pointer + (head_two_beats ? 2'd2 : 2'd1);
-  assign next_opcode = beat_fields[next_slot][2:0];
-  assign next_two_beats = next_opcode == 3'd2 && beat_fields[next_slot][4:3] == 2'd2;
-  assign head_beats = head_two_beats ? 3'd2 : 3'd1;
-  assign next_complete = head_complete && beat_count > head_beats && (!next_two_beats || beat_count > head_beats + 3'd1);
-  assign next_last_slot = next_slot + {1'b0, next_two_beats};
-  assign next_stamp = arrived && arrived_slot == next_last_slot ? accepted_requests : beat_stamp[next_last_slot];
+  assign last_stamp = stamp_now[4 * last_slot +: 4];
 
   // table write or unsupported completion
   logic         head_space;
@@ -268,9 +276,85 @@ module biau_atom_in (
   assign atom_head_index = head_index[0];
   assign atom_head_line = head_line[0];
 
-  // oldest well-formed atomic not yet taken, which may still wait for its table write
+  // oldest well-formed atomic after this edge, for the order registers of stage c
   // a malformed head can wait for a completion slot, so the next complete atomic stands in for it unchecked
-  assign atom_oldest_valid = head_valid[0] || (head_complete && !head_error) || (head_error && next_complete);
-  assign atom_oldest_stamp = head_valid[0] ? head_stamp[0] : head_error ? next_stamp : last_stamp;
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] stamp;
+    logic       arrival_first;
+    logic       arrival_single;
+    logic       arrival_any;
+  } oldest_t;
+
+  function automatic oldest_t buffer_oldest(input logic [1:0] drain, input logic [2:0] count, input logic [BEATS-1:0] two,
+                                            input logic [BEATS-1:0] error, input logic [15:0] stamps);
+    oldest_t    result;
+    logic       first_two;
+    logic       first_error;
+    logic       first_complete;
+    logic [2:0] first_beats;
+    logic [1:0] first_last;
+    logic [1:0] second_slot;
+    logic       second_two;
+    logic       second_complete;
+    logic [1:0] second_last;
+
+    first_two = two[drain];
+    first_error = error[drain];
+    first_beats = first_two ? 3'd2 : 3'd1;
+    first_complete = count != 3'd0 && (!first_two || count >= 3'd2);
+    first_last = drain + {1'b0, first_two};
+    second_slot = drain + first_beats[1:0];
+    second_two = two[second_slot];
+    second_complete = first_complete && count > first_beats && (!second_two || count > first_beats + 3'd1);
+    second_last = second_slot + {1'b0, second_two};
+
+    result.valid = (first_complete && !first_error) || (first_error && second_complete);
+    result.stamp = first_error ? stamps[4 * second_last +: 4] : stamps[4 * first_last +: 4];
+
+    // what a beat written at this edge completes, it lands at position count
+    result.arrival_first = count == 3'd0;
+    result.arrival_single = first_error && count == first_beats;
+    result.arrival_any = (count == 3'd1 && first_two && !first_error) || (first_error && second_two && count == first_beats + 3'd1);
+    return result;
+  endfunction
+
+  // both pop outcomes are looked up, so the pop only selects
+  oldest_t stay;
+  oldest_t advance;
+  oldest_t ahead;
+
+  assign stay = buffer_oldest(drain_pointer, beat_count, slot_two_beats, slot_error, stamp_now);
+  assign advance = buffer_oldest(drain_pointer + head_beats[1:0], beat_count - head_beats, slot_two_beats, slot_error, stamp_now);
+  assign ahead = pop ? advance : stay;
+
+  assign atom_oldest_hold_valid = head_valid[0] || head_push || ahead.valid;
+  assign atom_oldest_hold_stamp = head_valid[0] ? head_stamp[0] : head_push ? last_stamp : ahead.stamp;
+  assign atom_oldest_take_valid = head_valid[1] || head_push || ahead.valid;
+  assign atom_oldest_take_stamp = head_valid[1] ? head_stamp[1] : head_push ? last_stamp : ahead.stamp;
+
+  // an atomic completed by the beat of the last edge has no stamp yet, so stage c takes the count directly
+  logic arrival_first;
+  logic arrival_single;
+  logic arrival_any;
+  logic arrived_two_beats;
+  logic arrived_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrival_first <= 1'b0;
+      arrival_single <= 1'b0;
+      arrival_any <= 1'b0;
+    end else begin
+      arrival_first <= ahead.arrival_first;
+      arrival_single <= ahead.arrival_single;
+      arrival_any <= ahead.arrival_any;
+    end
+  end
+
+  assign arrived_two_beats = slot_two_beats[arrived_slot];
+  assign arrived_error = slot_error[arrived_slot];
+  assign atom_arrival_oldest = arrived && !head_valid[0]
+                            && (arrival_any || (arrival_single && !arrived_two_beats) || (arrival_first && !arrived_two_beats && !arrived_error));
 
 endmodule

@@ -16,6 +16,8 @@ module biau_m2s_in (
   output logic [127:0] request_hdr,
   input  logic         request_take,
   output logic [3:0]   request_stamp,
+  output logic [3:0]   request_stamp_taken,
+  output logic         request_arrival,
   output logic [3:0]   accepted_requests,
   output logic         release_valid,
   output logic [127:0] release_hdr,
@@ -88,6 +90,7 @@ module biau_m2s_in (
   logic [3:0] request_count;
 
   assign accepted_requests = request_count + {3'd0, pool_arrive[0]};
+  assign request_arrival = pool_arrive[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -158,6 +161,17 @@ module biau_m2s_in (
       end
 
       assign request_stamp = empty ? request_count : stamp[read_pointer];
+
+      // head stamp after this edge if the head is taken, as stage c registers its order one cycle ahead
+      always_comb begin
+        if (empty) begin
+          request_stamp_taken = accepted_requests;
+        end else if (count == 4'd1) begin
+          request_stamp_taken = request_count;
+        end else begin
+          request_stamp_taken = stamp[read_pointer + 3'd1];
+        end
+      end
     end
   end
 

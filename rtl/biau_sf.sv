@@ -6,6 +6,9 @@ module biau_sf (
   input  logic         request_valid,
   input  logic [127:0] request_hdr,
   input  logic [3:0]   request_stamp,
+  input  logic [3:0]   request_stamp_taken,
+  input  logic         request_arrival,
+  input  logic [3:0]   accepted_requests,
   output logic         request_take,
   input  logic         release_valid,
   input  logic [127:0] release_hdr,
@@ -14,8 +17,11 @@ module biau_sf (
   input  logic [5:0]   atom_head_index,
   input  logic [33:0]  atom_head_line,
   output logic         atom_take,
-  input  logic         atom_oldest_valid,
-  input  logic [3:0]   atom_oldest_stamp,
+  input  logic         atom_oldest_hold_valid,
+  input  logic [3:0]   atom_oldest_hold_stamp,
+  input  logic         atom_oldest_take_valid,
+  input  logic [3:0]   atom_oldest_take_stamp,
+  input  logic         atom_arrival_oldest,
   input  logic         east_host_room,
   output logic [33:0]  match_line,
   input  logic         match,
@@ -145,14 +151,45 @@ module biau_sf (
   end
 
   // stage c, acceptance order of the request and atomic heads
-  logic [3:0] stamp_difference;
-  logic       request_earlier;
+  // The order is registered one cycle ahead, for each outcome of this cycle's takes, and the takes only
+  // select. An atomic completed by the beat of the last edge is compared with the request count directly.
+  logic [3:0] hold_difference;
+  logic [3:0] atom_taken_difference;
+  logic [3:0] request_taken_difference;
+  logic [3:0] arrival_hold_difference;
+  logic [3:0] arrival_taken_difference;
+  logic [3:0] arrival_hold_late;
+  logic [3:0] arrival_taken_late;
+  logic       order_valid;
+  logic       order_request_earlier;
+  logic       arrival_earlier [2];
   logic       atomic_first;
 
   // equal stamps put the atomic first, because a request's stamp counts only the requests before it
-  assign stamp_difference = request_stamp - atom_oldest_stamp;
-  assign request_earlier = stamp_difference[3];
-  assign atomic_first = atom_oldest_valid && !(request_valid && request_earlier);
+  assign hold_difference = request_stamp - atom_oldest_hold_stamp;
+  assign atom_taken_difference = request_stamp - atom_oldest_take_stamp;
+  assign request_taken_difference = request_stamp_taken - atom_oldest_hold_stamp;
+  assign arrival_hold_difference = request_stamp - accepted_requests;
+  assign arrival_taken_difference = request_stamp_taken - accepted_requests;
+  assign arrival_hold_late = arrival_hold_difference - 4'd1;
+  assign arrival_taken_late = arrival_taken_difference - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_valid <= 1'b0;
+      order_request_earlier <= 1'b0;
+      arrival_earlier[0] <= 1'b0;
+      arrival_earlier[1] <= 1'b0;
+    end else begin
+      order_valid <= atom_take ? atom_oldest_take_valid : atom_oldest_hold_valid;
+      order_request_earlier <= atom_take ? atom_taken_difference[3] : request_take ? request_taken_difference[3] : hold_difference[3];
+      arrival_earlier[0] <= request_take ? arrival_taken_difference[3] : arrival_hold_difference[3];
+      arrival_earlier[1] <= request_take ? arrival_taken_late[3] : arrival_hold_late[3];
+    end
+  end
+
+  assign atomic_first = (order_valid && !(request_valid && order_request_earlier))
+                     || (atom_arrival_oldest && !(request_valid && arrival_earlier[request_arrival]));
 
   // stage c, candidate for the conflict match
   logic         use_atomic;
