@@ -13,16 +13,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test mode off
-# The flow sets flow_test_free and times scan_en and test_mode as inputs instead, so that scan_en gets a
-# buffer tree and the shift paths get hold repair.
+# The flow sets flow_test_free and times scan_en as an input instead, so that it gets a buffer tree and the
+# shift paths get hold repair.
 if {[info exists ::flow_test_free] && $::flow_test_free} {
-  set test_inputs [get_ports {scan_en test_mode}]
+  set test_inputs [get_ports scan_en]
 } else {
   # scan_en is held low in functional operation
   set_case_analysis 0 [get_ports scan_en]
-  # test_mode is held low in functional operation
-  set_case_analysis 0 [get_ports test_mode]
 }
+# test_mode is held low in functional operation
+set_case_analysis 0 [get_ports test_mode]
 
 # port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -107,7 +107,7 @@ set_input_delay {*}$core -min 0 $core_scan_inputs
 set_input_delay {*}$fabric -max 1100 [get_ports {scan_in[15]}]
 set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 
-# scan enable and test mode, in the flow only
+# scan enable, in the flow only
 if {[info exists test_inputs]} {
   set_input_delay {*}$core -max 420 $test_inputs
   set_input_delay {*}$core -min 0 $test_inputs

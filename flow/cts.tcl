@@ -227,6 +227,9 @@ write_db $build/cts_tree.odb
 set before [llength [$block getInsts]]
 repair_timing -setup -repair_tns 100
 set after_setup [llength [$block getInsts]]
+# The kit's hold buffers (HB1xp67 to HB4xp67) give four to six times the delay of a BUFx2 for their area, so
+# they are freed for hold repair only. No cell of the late kit update's ban is among them.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10
 set after_hold [llength [$block getInsts]]
 detailed_placement

@@ -52,6 +52,7 @@ global_route -end_incremental -congestion_report_file $build/route_congestion_de
 estimate_parasitics -global_routing
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
   repair_timing -setup -repair_tns 100
+  unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 10
   global_route -start_incremental
   detailed_placement
