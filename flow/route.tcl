@@ -86,7 +86,9 @@ report_checks -scenes slow -path_delay max -fields {slew cap fanout} -digits 1 >
 # within 50 ps and hold within 10 ps of closing. Otherwise the stage stops with its reports.
 set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 set hold [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
-if {$final_overflow > 0 || $setup < -50 || $hold < -10} {
+# ROUTE_DIRTY=1 routes a database that misses timing all the same, for a first look at every class of
+# violation; overflow always stops the stage.
+if {$final_overflow > 0 || (($setup < -50 || $hold < -10) && ![info exists ::env(ROUTE_DIRTY)])} {
   puts [exec cat $build/route.rpt]
   error "not routing in detail: overflow $final_overflow, setup [format %.1f $setup] ps, hold [format %.1f $hold] ps"
 }
