@@ -225,7 +225,11 @@ write_db $build/cts_tree.odb
 # Setup is repaired at the slow corner and hold at the fast one. The hold margin covers the step from placement
 # estimates to extracted parasitics.
 set before [llength [$block getInsts]]
-repair_timing -setup -repair_tns 100
+# CTS_SETUP_REPAIR=0 leaves setup to the routing stage: on the frozen RTL's first tree, repair_timing -setup
+# worked 16 minutes on 99 endpoints without finishing its first pass.
+if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
+  repair_timing -setup -repair_tns 100
+}
 set after_setup [llength [$block getInsts]]
 # The kit's hold buffers (HB1xp67 to HB4xp67) give four to six times the delay of a BUFx2 for their area, so
 # they are freed for hold repair only. No cell of the late kit update's ban is among them.

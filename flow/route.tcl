@@ -51,7 +51,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/route_congestion_design.rpt
 estimate_parasitics -global_routing
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
-  repair_timing -setup -repair_tns 100
+  if {![info exists ::env(CTS_SETUP_REPAIR)] || $::env(CTS_SETUP_REPAIR)} {
+    repair_timing -setup -repair_tns 100
+  }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 10
   global_route -start_incremental

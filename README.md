@@ -17,67 +17,58 @@ channels, the conflict table (orange) in the middle, the M2S inputs (blue) on th
 west edge, and the pending atomic table (purple), ALU (brown) and east arbiter
 (pink) beside the table macros on the east side.
 
-**Status: trial netlist, placed. Not routed and not signed off.** Figures below
-come from commit 34cc117 (run r04, `make place`) unless the run column says
-otherwise; runs are listed in `runs/table.rst`.
+**Status: RTL frozen at commit 96f3709. Not signed off.** @STATUS@
+
+## RTL freeze and outline
+
+The RTL is frozen at commit 96f3709 (`rtl/`, `models/`, `PENDING_ENTRIES` = 26).
+Its synthesized netlist has 79,574 cells and 11,193.2 um2 of standard cells,
+and the ten macros take 14,348.0 um2. At 53% utilization and 1.4:1 this gives
+the outline used from now on:
+
+| item | value |
+|---|---|
+| core | 185.544 x 259.740 um (48,193.2 um2), aspect 1.400, utilization 53.0% |
+| die | 194.184 x 268.380 um (52,115.1 um2), 4.32 um from core to die edge |
+| power feed | bumps on M9 every 50 um for each rail (`[power]` in `signoff/biau.toml`) |
 
 ## Targets and results
 
-| target | specification | measured | run |
-|---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | placed, ideal clocks: setup WNS +75.6 ps at SS | r04 |
-| clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | placed: met | r04 |
-| hold | 8 ps uncertainty, at FF too | placed, ideal clocks: WNS 0.0 ps at FF | r04 |
-| host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
-| atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
-| host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
-| size | about 50,000 cells | 79,634 synthesized, 80,627 placed (taps aside) | r01, r04 |
-| SLVT share | at most 28% of cells | 1.20% | r04 |
-| outline | rectangle 1.4:1, 53% utilization | core 185.54 x 259.74 um, 1.400, 53.0% | r04 |
-| pins | west and east on M4 and M6, south on M5 | met (floorplan check) | r04 |
-| banned cells (late kit update) | none | 0 NAND4, NOR4, xp33 AOI or OAI | r04 |
-| clock tree | insertion at most 350 ps, skew 80 ps | 583 ps and 128 ps at SS, not met | r06 |
-| port budgets | 420 / 450 / 600 / 1100 ps | constrained; timed with ideal clocks only | r04 |
-| IR drop | at most 3% per rail | not run | |
-| routing, DRC, LVS | clean | not run | |
+@TARGETS@
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/`), the protocol models (`make model`), the
-RTL of every unit with its wrappers, the self-checking testbench of twelve runs
-(lines 100%, branches 99.7%, 27 of 30 and 20 of 20 mutants caught), the
-constraints of both modes, and the flow through placement with slow-corner
-setup slack of +76 ps before the clock tree. `make ci` passed in a clean clone
-of commit 34cc117 in 47 minutes on 4 threads.
-
-Open: clock trees (the first trial misses insertion delay and skew, r05),
-routing, GDS, the whole sign-off, the late kit update by ECO, and RTL freeze.
-The back-end scripts in `flow/` (scan chains, clock tree, routing, final
-database, views) are first drafts that have not converged. The plan's size estimate of 50,000 cells
-is missed at every allowed value of `PENDING_ENTRIES` (r01).
+@OPEN@
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
-lock, design, bench and mutant checks; synthesis, floorplan, pins, macros, power
-grid, scan flops and global placement; the floorplan check; and the sign-off
-command's early constraint check on the placed database. It took 47 minutes on
-4 threads.
+lock, design, bench, coverage and mutant checks; synthesis, floorplan, pins,
+macros, power grid, scan flops and global placement; the floorplan check; and
+the sign-off command's early constraint check on the placed database. It took
+@CITIME@ on 4 threads in a clean clone.
 
 | target | what it does |
 |---|---|
 | `make ci` | the checks above |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage, into `build/biau` |
+| `make cts`, `make route`, `make final` | scan chains and clock trees, routing, filler, GDS |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
+| `make check-final` | outline, SLVT share, clock insertion and skew on the routed database |
+| `make scan-shift` | shift simulation through all 16 chains of the routed netlist (Icarus) |
 | `make xprop` | four-state simulation of the control outputs after reset (Icarus) |
 | `make model` | the protocol models (installs the Debian package `rumur`), outside CI |
-| `make signoff` | the flow and the whole sign-off |
+| `make signoff` | the flow to GDS, the whole sign-off and the own checks above |
+
+Each flow stage saves its database in `build/biau` and runs again only when
+the content of its script, the common setup, the functional constraints or
+the database before it changes.
 
 Tools the project needs, all installed on the build machine: the sign-off command
 `signoff` (only its SIGNOFF PASS is sign-off), OpenROAD-flow-scripts
 (`$FLOW_HOME`) with its ASAP7 platform, OpenROAD, Yosys with read_slang,
-Verilator and Icarus Verilog. `build/` is a link to a folder outside the
-repository and is not committed.
+Verilator, Icarus Verilog and KLayout. `build/` is a link to a folder outside
+the repository and is not committed.
 
 ## Layout of the repository
 
@@ -88,8 +79,8 @@ repository and is not committed.
 | `tb/` | the self-checking testbench and its reference model |
 | `model/` | the Murphi protocol models |
 | `constraints/` | SDC for the functional and scan shift modes |
-| `flow/` | synthesis settings and the OpenROAD stages |
-| `signoff/` | sign-off configuration and the locked limits |
-| `tests/` | the four-state check, a bad floorplan input and planted faults |
-| `doc/` | the specification, interface, pipeline and atomic chapters, models, integration notes, design review |
+| `flow/` | synthesis settings, the OpenROAD stages and the own checks on the layout |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `tests/` | the four-state check, the scan shift simulation, bad inputs and planted faults |
+| `doc/` | the specification, interface, pipeline and atomic chapters, models, verification, integration notes, design review |
 | `runs/` | the table of runs and their records |
