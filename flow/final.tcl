@@ -4,7 +4,7 @@ read_db $build/route.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
-set_thread_count 8
+set_thread_count [ord::thread_count]
 
 # filler
 # Decap cells carry M1 shapes of their own, which could break spacing to the routed pin access, so the rows

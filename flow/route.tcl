@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 read_constraints
 set_parasitics
 set_dont_use $dont_use
-set_thread_count 8
+set_thread_count [ord::thread_count]
 
 proc slack_lines {} {
   set lines {}
