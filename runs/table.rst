@@ -141,3 +141,36 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 
      - r06_clock_tree_26
 
+   * - r07
+     - 26 entries, r06 database
+     - clock tree probes, no repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r07_clock_tree_probes
+   * - r08
+     - commit e71cf7e (acceptance order)
+     - clock tree, stopped in legalization after hold repair
+     - -127 (placed); -344 (after tree)
+     - -157,747 (placed)
+     - -65.8 (after tree); -7.6 after 12,565 buffers
+     - 
+     - 
+     - 83,062 (placed)
+     - 11,282 (synthesized)
+     - r08_first_pass
+   * - r09
+     - commit 96f3709 (RTL freeze)
+     - placement, 95 ps margin
+     - +86.7
+     - 0
+     - -0.2
+     - 
+     - 
+     - 80,804
+     - 11,193 (synthesized)
+     - r09_frozen
