@@ -34,6 +34,17 @@ reset at the second rising edge of ``clk_fabric`` after ``fabric_rst_n`` rises,
 so the fabric's master must not sample an address phase to the block before the
 third edge.
 
+Coherence partners
+------------------
+
+The DDR front end answers each BIConflict that the block sends east with a
+BIConflictAck to the requesting host, after it has sent the completions of
+every earlier request of that host to the same line. It keeps the order of
+requests to one line, as the block relies on. The hosts' transaction layers
+answer a BISnpInv of a dirty line only after the front end has completed the
+writeback, and a host whose own read of the line is still open sends
+BIConflict first, as CXL.mem requires.
+
 Ports
 -----
 
