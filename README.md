@@ -9,15 +9,23 @@ and a byte-masked write. It is implemented flat on ASAP7 at 850 MHz with ten SRA
 macros, from SystemVerilog through OpenROAD-flow-scripts synthesis and the
 project's own OpenROAD stages.
 
-![placed layout, cells coloured by unit, macros in grey](doc/images/placed_r04.png)
+![frozen RTL after the clock tree, cells coloured by unit, macros dark](doc/images/cts_r09.png)
 
-The picture shows the placed design of run r04: the snoop filter's
-mirrored macro pairs north and south with the bank logic (green) in their
-channels, the conflict table (orange) in the middle, the M2S inputs (blue) on the
-west edge, and the pending atomic table (purple), ALU (brown) and east arbiter
-(pink) beside the table macros on the east side.
+The picture shows the frozen RTL after the clock tree stage of run r09
+(`flow/picture.tcl`): the snoop filter's mirrored macro pairs north and south
+with the bank logic (green) in their channels, the conflict table (orange) in
+the middle, the M2S input buffers (blue) and the atomic input (light blue) on
+the west side, the BI tracker (red), and the pending atomic table (purple), ALU
+(brown) and east arbiter (pink) beside the table macros on the east side.
+Clock, hold and repair buffers are grey.
 
-**Status: RTL frozen at commit 96f3709. Not signed off.** @STATUS@
+**Status: RTL frozen at commit 96f3709. Not signed off.** The frozen RTL is placed, its scan chains are stitched and its clock trees
+are built (run r09); routing was under way when this revision was written and
+is not part of it. Figures come from the runs named in each row, on commit
+96f3709's RTL unless the row says otherwise; `runs/table.rst` lists every run.
+The whole sign-off command has run once, on the unrouted clock-tree database of
+the RTL before the last timing fix (run r08); its findings are in the open
+list below. Nothing is signed off.
 
 ## RTL freeze and outline
 
@@ -34,11 +42,60 @@ the outline used from now on:
 
 ## Targets and results
 
-@TARGETS@
+| target | specification | measured | run |
+|---|---|---|---|
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | placed, ideal clocks: +86.7 ps at SS; after the tree (placement parasitics, no setup repair): -187.9 ps at SS on clock gating checks | r09 |
+| clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met after the tree | r09 |
+| hold | 8 ps uncertainty, at FF too | after the tree and 8,505 hold buffers: -13.2 ps at FF | r09 |
+| host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
+| atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
+| host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
+| coverage | 90% of lines and branches | 100% and 100% | bench |
+| mutants | 85% and 70% caught | 27 of 30, 19 of 20 | bench |
+| size | about 50,000 cells (ceiling 100,000) | 79,574 synthesized, 80,804 placed (taps aside) | r09 |
+| SLVT share | at most 28% of cells | 1.74% placed | r09 |
+| outline | rectangle 1.4:1, 53% utilization | core 185.54 x 259.74 um, 1.400, 53.0% | r09 |
+| pins | west and east on M4 and M6, south on M5 | met (floorplan check) | r09 |
+| banned cells (late kit update) | none | 0 NAND4, NOR4, xp33 AOI or OAI placed | r09 |
+| clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | clk_core 497.9 ps and 117.3 ps at SS, 298.7 ps and 80.7 ps at FF; clk_fabric 175 ps and 7 ps at SS | r09 |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | 24 to 48 ps at SS, 8 to 26 ps at FF | r09 |
+| global routing | no overflow before detailed routing | 0 overflow, 27.8% of resources | r09 |
+| port budgets | 420 / 450 / 600 / 1100 ps | constrained; the early sign-off check passes | r09 |
+| IR drop | at most 3% per rail, fed at M9 bumps | not run on a routed database | |
+| routing, DRC, LVS | clean | not run on a routed database | |
 
 ## What is closed and what is open
 
-@OPEN@
+Closed: the specification (`doc/`), with the six cases of the second reading
+of the plan settled (design review R16 to R21); the protocol models
+(`make model`); the RTL, frozen at 96f3709; the self-checking testbench (twelve
+runs, coverage 100% of lines and branches, four surviving mutants explained in
+the verification chapter); the constraints of both modes; the flow through
+placement, scan stitching and clock trees; the own checks that `make signoff`
+runs after the sign-off command (`make xprop`, `make scan-shift`,
+`make check-final`, `make check-floorplan`), each seen to fail on a planted
+bad input (`[[fault]]` entries in `signoff/biau.toml`).
+
+Open, each with its figure in `signoff/pending` where it is a miss:
+
+- Routing, the GDS and the whole sign-off run on the frozen RTL's layout. The
+  stages exist (`flow/route.tcl`, `flow/final.tcl`); the final stage has made a
+  GDS of an unrouted trial database, and r09's global route has no overflow.
+- Setup after the clock tree: the enables of the M2S slot gates miss their
+  clock gating checks by up to 188 ps, because the gates see the clock early.
+- Clock trees: 498 ps of insertion delay and 117 ps of skew at SS against 350
+  and 80. The probes of r07 found no setting of the stock builder that meets
+  both; a trunk built by hand, with the clock gates at the leaf level, is next.
+- The whole sign-off on the unrouted database of r08 (previous RTL) passed
+  design, bench, coverage, mutants, size, placement, grid, macros, equivalence,
+  gate-level simulation and DRC. It failed structure and crossings for want of
+  entries, which the configuration now has (not yet run again), and could not
+  time, route-check or power an unrouted database.
+- The four reset-synchronizer flops have no scan twin in the kit and are not
+  scanned.
+- The plan's 50,000 cells are missed at every allowed `PENDING_ENTRIES`;
+  26 is the smallest that meets the atomic target (r01).
+- The late kit update by ECO.
 
 ## Building and testing
 
@@ -46,7 +103,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 lock, design, bench, coverage and mutant checks; synthesis, floorplan, pins,
 macros, power grid, scan flops and global placement; the floorplan check; and
 the sign-off command's early constraint check on the placed database. It took
-@CITIME@ on 4 threads in a clean clone.
+41 minutes on 4 threads in a clean clone of commit 3e02b4e.
 
 | target | what it does |
 |---|---|
