@@ -160,14 +160,14 @@ says = "SCAN FAIL"
 
 [[fault]]
 name = "slvt_swap"
-build = "CASE_WRITE_ONLY=1 FLOW_BUILD=build/biau SCRATCH=build/fault_slvt openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl"
+build = "CASE_WRITE_ONLY=1 FLOW_BUILD=build/biau SCRATCH=build/biau openroad -no_init -no_splash -exit tests/cases/slvt_swap.tcl"
 needs = ["build/biau/final.odb", "build/biau/floorplan.odb"]
-command = "CHECK_CLOCKS=0 FLOW_BUILD=build/fault_slvt openroad -no_init -no_splash -exit flow/check_final.tcl"
+command = "CHECK_CLOCKS=0 FLOW_BUILD=build/biau openroad -no_init -no_splash -exit flow/check_final.tcl"
 says = "<=28 MISS"
 
 [[fault]]
 name = "shrunk_core"
-build = "CASE_WRITE_ONLY=1 FLOW_BUILD=build/biau SCRATCH=build/fault_core openroad -no_init -no_splash -exit tests/cases/shrunk_core.tcl"
+build = "CASE_WRITE_ONLY=1 FLOW_BUILD=build/biau SCRATCH=build/biau openroad -no_init -no_splash -exit tests/cases/shrunk_core.tcl"
 needs = ["build/biau/final.odb", "build/biau/floorplan.odb"]
-command = "CHECK_CLOCKS=0 FLOW_BUILD=build/fault_core openroad -no_init -no_splash -exit flow/check_final.tcl"
+command = "CHECK_CLOCKS=0 FLOW_BUILD=build/biau openroad -no_init -no_splash -exit flow/check_final.tcl"
 says = "1.4+-2% MISS"
