@@ -35,3 +35,31 @@ see the clock some 60 ps before the flops that launch it. The remaining hold
 misses are three BISnp output flops. The SRAM clock pins lead their feeding
 flops by 24 to 48 ps at SS and 8 to 26 ps at FF; the SRAM pins are also the
 earliest clock pins, which widens the slow-corner figure to 117 ps.
+
+Global routing (M2 to M7, a quarter of each layer held back) found no
+overflow, and the repair that followed added 948 cells. Setup repair was left
+out here too (``CTS_SETUP_REPAIR=0``), and the stage went on to detailed
+routing with ``ROUTE_DIRTY=1`` for this first pass.
+
+.. code-block:: text
+
+   global route overflow 0, after repair 0
+   at global route
+   slow  worst setup slack   -238.8 ps, total   -26699.8 ps
+   fast  worst hold  slack    -86.2 ps, total    -2709.8 ps
+   after repair
+   slow  worst setup slack   -203.1 ps, total   -25477.7 ps
+   fast  worst hold  slack      8.0 ps, total        0.0 ps
+
+   Total          6090586       1692180           27.78%             0 /  0 /  0
+
+The worst setup endpoints are again clock gating checks, now on the BI
+tracker's host gate clones (``bi.host_gate.gate_clone_*/ENA``, -203 ps). A
+cloned gate sits at its group of flops and is clocked at the leaf level
+while the logic that computes its enable is clocked through the full tree, and
+the enables come from stage C and the BIRsp match through 1 ns or more of
+logic. Registering these enables, or clocking the gates from a level above
+the leaves, are the two ways out; the RTL is frozen, so the second is next.
+
+Detailed routing was running when the session ended; no routed database,
+GDS or sign-off run of r09 exists yet.

@@ -174,3 +174,25 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 80,804
      - 11,193 (synthesized)
      - r09_frozen
+   * - r09
+     - commit 96f3709 (RTL freeze)
+     - clock tree, no setup repair
+     - -187.9
+     - -6,253
+     - -13.2
+     - 
+     - 
+     - 
+     - 
+     - r09_frozen
+   * - r09
+     - commit 96f3709 (RTL freeze)
+     - global route and repair, no setup repair
+     - -203.1
+     - -25,478
+     - +8.0
+     - 0
+     - 
+     - 
+     - 
+     - r09_frozen
