@@ -44,9 +44,9 @@ the outline used from now on:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | placed, ideal clocks: +86.7 ps at SS; after the tree (placement parasitics, no setup repair): -187.9 ps at SS on clock gating checks | r09 |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | placed, ideal clocks: +86.7 ps at SS; after global routing and repair (no setup repair): -203.1 ps at SS, TNS -25.5 ns, worst on clock gating checks | r09 |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met after the tree | r09 |
-| hold | 8 ps uncertainty, at FF too | after the tree and 8,505 hold buffers: -13.2 ps at FF | r09 |
+| hold | 8 ps uncertainty, at FF too | after global routing and repair: +8.0 ps at FF (8,505 hold buffers at the tree) | r09 |
 | host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
@@ -81,8 +81,10 @@ Open, each with its figure in `signoff/pending` where it is a miss:
 - Routing, the GDS and the whole sign-off run on the frozen RTL's layout. The
   stages exist (`flow/route.tcl`, `flow/final.tcl`); the final stage has made a
   GDS of an unrouted trial database, and r09's global route has no overflow.
-- Setup after the clock tree: the enables of the M2S slot gates miss their
-  clock gating checks by up to 188 ps, because the gates see the clock early.
+- Setup after global routing: -203 ps, worst on the clock gating checks of the
+  cloned gates (BI tracker, M2S slots), whose enables come through 1 ns or more
+  of logic while the gates see the clock at the leaves; setup repair stalled
+  on this database and was left out of the run.
 - Clock trees: 498 ps of insertion delay and 117 ps of skew at SS against 350
   and 80. The probes of r07 found no setting of the stock builder that meets
   both; a trunk built by hand, with the clock gates at the leaf level, is next.
