@@ -142,7 +142,14 @@ Results
    * - mutants
      - 27 of 30 over all modules and 19 of 20 in control logic caught
    * - four-state check (``make xprop``, Icarus)
-     - no unknown control output after reset on the RTL
+     - no unknown control output after reset on the RTL (332 cycles)
+   * - scan shift simulation (``make scan-shift``, Icarus)
+     - all 16 chains shift a pseudo-random load correctly on the netlist after
+       the clock tree of run r08 (the RTL before the last timing change); not
+       yet run on the frozen RTL's layout
+   * - bench on the synthesized and final netlists (sign-off gatesim)
+     - 24 of 24 on the netlists of run r08 (the RTL before the last timing
+       change); not yet run on the frozen RTL's layout
 
 Four mutants survive. No test was added for them, because none of them can
 change an outcome at the ports.
