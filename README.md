@@ -73,8 +73,12 @@ runs, coverage 100% of lines and branches, four surviving mutants explained in
 the verification chapter); the constraints of both modes; the flow through
 placement, scan stitching and clock trees; the own checks that `make signoff`
 runs after the sign-off command (`make xprop`, `make scan-shift`,
-`make check-final`, `make check-floorplan`), each seen to fail on a planted
-bad input (`[[fault]]` entries in `signoff/biau.toml`).
+`make check-final`, `make check-floorplan`). Each has a planted bad input
+under `[[fault]]` in `signoff/biau.toml`. The sign-off's one whole run caught
+three of them (four-state, floorplan, scan shift); the outline and SLVT faults
+were mended after that run found their clean runs without a database, and have
+been seen to fail only when run by hand (`tests/cases/`). The clock part of
+`make check-final` has no planted fault, since it misses on the design itself.
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
