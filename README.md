@@ -109,7 +109,7 @@ The test command is `bash .ci/run`, which runs `make ci`: the sign-off command's
 lock, design, bench, coverage and mutant checks; synthesis, floorplan, pins,
 macros, power grid, scan flops and global placement; the floorplan check; and
 the sign-off command's early constraint check on the placed database. It took
-41 minutes on 4 threads in a clean clone of commit 74f9c90.
+45 minutes on 4 threads in a clean clone of commit efbc0e9.
 
 | target | what it does |
 |---|---|
