@@ -38,11 +38,14 @@ set die [$block getDieArea]
 set curve_origin [list [$die xMin] [$die yMin]]
 set curve_side [expr {max([$die dx], [$die dy])}]
 proc curve_index {inst} {
-  global curve_origin curve_side
   set box [$inst getBBox]
+  return [curve_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc curve_point {point_x point_y} {
+  global curve_origin curve_side
   set n 1024
-  set x [expr {int(($n - 1) * (([$box xMin] + [$box xMax]) / 2 - [lindex $curve_origin 0]) / double($curve_side))}]
-  set y [expr {int(($n - 1) * (([$box yMin] + [$box yMax]) / 2 - [lindex $curve_origin 1]) / double($curve_side))}]
+  set x [expr {int(($n - 1) * ($point_x - [lindex $curve_origin 0]) / double($curve_side))}]
+  set y [expr {int(($n - 1) * ($point_y - [lindex $curve_origin 1]) / double($curve_side))}]
   set index 0
   for {set s [expr {$n / 2}]} {$s > 0} {set s [expr {$s / 2}]} {
     set rx [expr {($x & $s) > 0}]
@@ -62,15 +65,36 @@ proc curve_index {inst} {
 # ordering units
 # The stages of each synchronizer travel as one unit in stage order. A first stage then feeds only the stage
 # after it, and no chain can end on it.
+# The flops of one clock gate (or gate clone) also travel as one unit, in curve order among themselves, placed
+# on the curve at their centroid. Their clock pins share the gate's branch, so a shift from one to the next
+# sees almost no skew. On r10, with every flop a unit of its own, the tree stage found 8,778 hold violations,
+# led by SI pins (worst -69.6 ps), and added 7,680 cells, since neighbours along the curve often hang on
+# different gates whose arrivals differ by up to 66 ps at FF.
+proc gate_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$net getName]
+    }
+  }
+  return ""
+}
 set units {}
 set synchronizers 0
+set gate_groups 0
 foreach clock {clk_core clk_fabric} {
   set stages {}
+  set gated {}
   set entries {}
   foreach inst [dict get $domains $clock] {
     set name [$inst getName]
     if {[string match *sync* $name] && [regexp {^(.*stages)\\?\[([0-9]+)\\?\]} $name -> group stage]} {
       dict set stages $group $stage $inst
+      continue
+    }
+    set gate [gate_net $inst]
+    if {$gate ne ""} {
+      dict lappend gated $gate $inst
       continue
     }
     lappend entries [list [curve_index $inst] [list $inst]]
@@ -79,6 +103,21 @@ foreach clock {clk_core clk_fabric} {
     set ordered [lmap stage [lsort -integer [dict keys $members]] {dict get $members $stage}]
     lappend entries [list [curve_index [lindex $ordered 0]] $ordered]
     incr synchronizers
+  }
+  dict for {gate members} $gated {
+    set xs {}
+    set ys {}
+    set keyed {}
+    foreach inst $members {
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend keyed [list [curve_index $inst] $inst]
+    }
+    set ordered [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set key [curve_point [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    lappend entries [list $key $ordered]
+    incr gate_groups
   }
   dict set units $clock [lsort -integer -index 0 $entries]
 }
@@ -328,7 +367,7 @@ foreach order $orders chain $chains {
     [string map {\\ {}} [[lindex $order 0] getName]] [string map {\\ {}} [[lindex $order end] getName]]]
   incr index
 }
-puts $report "scan flops [llength $scan_flops], synchronizers kept whole $synchronizers, cells added [llength $added]"
+puts $report "scan flops [llength $scan_flops], synchronizers kept whole $synchronizers, gate groups kept whole $gate_groups, cells added [llength $added]"
 close $report
 close $order_file
 puts [exec cat $build/scan_chains.rpt]
