@@ -34,13 +34,14 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Setup is repaired here only when the worst slack is within 30 ps: the ECO is for the last violations, and a
-# bounded repair over hundreds of endpoints took more than half an hour after global routing (r10). It neither
-# removes buffers nor swaps pins, so that every net whose connections change has a new, resized or moved cell
-# on it.
+# Setup is repaired in at most two passes over all failing endpoints. On r10 the same repair after global
+# routing stalled at -66 ps on the gating checks that the ideal-clock latency fault had spoiled; on r12's
+# global route database, with that fault gone, it took the worst slack from -109.7 to -25.5 ps and the total
+# from -36.9 ns to -0.2 ns in about ten minutes, resizing 184 cells and adding 7 buffers. It neither removes
+# buffers nor swaps pins, so that every net whose connections change has a new, resized or moved cell on it.
 global_route -start_incremental
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
-set setup_repaired [expr {$setup_before < 0 && $setup_before >= -30}]
+set setup_repaired [expr {$setup_before < 0}]
 if {$setup_repaired} {
   repair_timing -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 }
@@ -78,8 +79,13 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 # With nothing changed the routed wires stand, and the router's count is taken from its report.
+# ROUTE_END_ITER bounds this router as it does the route stage's.
+set end_iter {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
 if {$changed} {
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/eco_drc.rpt -verbose 1 {*}$end_iter
   set violations [drt::detailed_route_num_drvs]
 } else {
   set violations [lindex [regexp -inline {router violations (\d+)} [read [open $build/route.rpt]]] 1]

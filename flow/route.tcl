@@ -39,7 +39,15 @@ if {$final_overflow > 0 || (($setup < -50 || $hold < -10) && ![info exists ::env
 }
 
 # detailed route
-detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 10 -verbose 1
+# ROUTE_END_ITER=N ends the router after its iteration N, counted from 0 as the router does, for a first look
+# at a whole pass when routing to the end does not fit the time at hand. On r12 the first iteration (0) took
+# 62 to 70 minutes on 12 to 14 threads and left 28,160 violations, and the second (1) ran about three times
+# slower over its first fifth.
+set end_iter {}
+if {[info exists ::env(ROUTE_END_ITER)]} {
+  set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
+}
+detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 10 -verbose 1 {*}$end_iter
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $build/route_antennas.rpt
 
@@ -60,6 +68,9 @@ set report [open $build/route.rpt a]
 puts $report "after detailed route, extracted"
 puts $report [join [slack_lines] \n]
 puts $report "router violations $violations"
+if {[llength $end_iter]} {
+  puts $report "detailed routing ended after iteration $::env(ROUTE_END_ITER) (ROUTE_END_ITER)"
+}
 close $report
 report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $build/route.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $build/route.rpt

@@ -1,0 +1,175 @@
+Scan order by clock gate: tree, global and detailed routing
+=============================================================
+
+RTL of commit 96f3709 (the freeze). Placement of run r11 (flow of commit
+5ad063b, same hash for every stage through placement repair), then the scan
+chain stage and everything after it with the flow of commit e544a32. Eight
+threads for the tree, twelve for global and detailed routing.
+
+What changed against r10 and r11, and why
+-----------------------------------------
+
+r10's tree stage found 8,778 hold violations, led by SI pins (worst
+-69.6 ps, ``m2s_in.response_slot[5][2]/SI``), and added 7,680 cells. The
+scan stage stitched the chains along a curve with every flop a unit of its
+own, so that neighbours on a chain often hung on different clock gates, whose
+arrivals differ by up to 66 ps at FF, while a shift path is only a
+clock-to-output and a short wire. The flops of one gate or gate clone now
+travel as one unit in the ordering, placed on the curve at their centroid and
+ordered along it among themselves (commit e544a32).
+
+Scan chains
+-----------
+
+.. code-block:: text
+
+   chain clock       flops   inverts    wire_um
+   0     clk_core     1283       yes       3357
+   1     clk_core     1282        no       6439
+   ...
+   7     clk_core     1260        no       4580
+   13    clk_core     1301       yes       3811
+   14    clk_core     1262        no       3822
+   15    clk_fabric     86        no        259
+   scan flops 19321, synchronizers kept whole 4, gate groups kept whole 757, cells added 33
+
+Chains now hold 1,260 to 1,301 flops on clk_core (r11: 1,282 to 1,283), since
+a gate's group of up to 24 is not split, and each has 3,357 to 8,196 um of
+stitching wire (r11: 1,706 to 2,479 um), about 58,000 um more in all, 7% of
+the placed wire length (834,000 um).
+
+Clock tree
+----------
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 2977 endpoints with hold violations.      (r10: 8778)
+        0 | ... | -60.500 | -69338.203 | east.read_slot[1].data[421]$_DFF_P_/D
+    final | ... |  10.009 |      0.000 | sf.bank[3].snoop_bank.ram.high_half/wd_in[124]
+
+   hold buffers added 1957                                           (r10: 7680)
+   slow  worst setup slack    -41.9 ps, total    -4405.8 ps          (r10: -97.7)
+   fast  worst hold  slack      9.2 ps, total        0.0 ps          (r10: -18.3)
+
+   clock      corner      min     mean      max     skew
+   clk_core   slow     379.5    431.6    484.6    105.1
+   clk_core   fast     218.0    245.4    277.1     59.1
+   clk_fabric slow     163.7    167.8    171.5      7.8
+   clk_fabric fast      83.2     85.5     87.8      4.6
+
+The worst hold endpoint is now a functional path, and hold repair closed to
+its 10 ps margin, where r10's stopped at -18.3 ps (RSZ-0064). Setup after the
+tree also gains from r11's placement (+48.6 ps against +2.1). The insertion
+delay and skew miss their 350 and 80 ps as before; SRAM clock pins lead their
+feeding flops by 7.1 to 49.2 ps at SS (``sf.bank[1].snoop_bank.ram.low_half``
+7.1 ps).
+
+The expanded clock path (placement parasitics, clock wires at M5's
+resistance) shows the gated branch as the long one: port and the builder's two
+root repeaters 106 ps, five tree levels and two or three delay buffers, the
+gate clone (15 ps into the one buffer that it drives), then two buffer levels
+below the clone (``clkbuf_0_<gate net>``, ``clkbuf_1_*__f_<gate net>``), about
+45 ps, for 14 to 24 flops. The ungated register tree gets five delay buffers
+at its root to match.
+
+A probe of the tree alone (not committed; three threads): with
+``-clk_nets {clk_core clk_fabric}`` the builder leaves the gate nets without a
+tree, so each clone drives its flops directly. The mean clk_core arrival fell
+from 431.6 to 375.1 ps at SS, but the latest rose to 486.3 ps and the skew to
+167.7 ps (113.0 ps at FF), since gated branches are then not balanced; fast
+hold before repair was -109.7 ps. Not taken.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              630174        254840           40.44%             0 /  0 /  0
+   M3             1001976        517568           51.65%             0 /  0 /  0
+   M4             1001761        289975           28.95%             0 /  0 /  0
+   M5             1118218        393461           35.19%             0 /  0 /  0
+   M6              850132        191031           22.47%             0 /  0 /  0
+   M7              860308        152312           17.70%             0 /  0 /  0
+   Total          5462569       1799187           32.94%             0 /  0 /  0
+
+   global route overflow 0, after repair 0
+   cells added by repair 358
+   at global route
+   slow  worst setup slack    -97.4 ps, total   -36925.8 ps
+   fast  worst hold  slack    -12.7 ps, total     -313.6 ps
+   after repair
+   slow  worst setup slack    -97.4 ps, total   -36827.6 ps
+   fast  worst hold  slack     -7.3 ps, total      -19.0 ps
+
+Resources are after the stage's layer adjustment (M2 0.5, M3 0.4, M4 to M7
+0.25). The worst path (``sf.bank[0].snoop_bank.buffer_set[1]`` to
+``sf.d_hit[2]``) is electrical as much as logical: an SDFHx1 output drives
+24 fF at a 306 ps slew, a BUFx2 drives 41 loads (25.9 fF, 165 ps slew) and an
+OA211x2 drives 26 fF, and the capture clock is 63 ps earlier than the launch
+clock. The stage repairs no setup, so these stand.
+
+Setup repair probe at global route
+----------------------------------
+
+A probe (not committed; two threads) read the stage's database, routed it
+globally again with the same layer adjustment, and ran the repair that the ECO
+stage now uses (``repair_timing -setup -repair_tns 100 -max_passes 2
+-skip_gate_cloning -skip_buffer_removal -skip_pin_swap``):
+
+.. code-block:: text
+
+   slow setup -109.7 ps, TNS -36908 ps, hold -4.8 ps          (global route again)
+   [INFO RSZ-0094] Found 1553 endpoints with setup violations.
+       final | 0 | 400 | 7 | 0 | 0 | +0.0% | -20.612 | -1369.9 | -42.2 | 4 | m2s_in.pool\[0\].entry\[0\].slot_gate.gate/ENA
+   [INFO RSZ-0040] Inserted 7 buffers.
+   [INFO RSZ-0051] Resized 400 instances: 43 up, 0 up match, 0 down, 357 VT
+   10 min 30 s
+
+The four endpoints left are gating checks of M2S slot gates. On r10 the same
+repair stalled at -66 ps on those gating checks; with the ideal-clock fault of
+r10 gone it now works, and the ECO stage repairs setup at any negative slack
+(commit of this record). The global route stage keeps its hash for this run
+and so still repairs no setup.
+
+A second tree probe (not committed; three threads) built the tree from
+BUFx16f and BUFx24 with a BUFx24 root: clk_core 397.0 to 510.6 ps at SS
+(skew 113.6), worse than the stage's BUFx12 tree. Not taken.
+
+Detailed routing
+----------------
+
+The first start (``ROUTE_DIRTY=1``, twelve threads) ran its first iteration in
+70 minutes and was on course for well over an hour in its second:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28160.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    352      0    562      0     50      0     18      0
+   EOL                  0   1097      0    215      0    168      0     39      0      1      0      1
+   Metal Spacing       25    577      0   1977      0    605      0    496      0     11      0      2
+   Recheck             27   4327      0   2962      0   1054      0    309      0     52      0      4
+   Short                0   1756     77    692     25    461     95    498     14    135      6     14
+   eolKeepOut           0   7566      0    786      0    903      0    195      0      3      0      3
+   [INFO DRT-0267] cpu time = 13:16:50, elapsed time = 01:09:40, memory = 32635.97 (MB), peak = 35058.11 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 10% with 28160 violations.
+       elapsed time = 00:06:24, memory = 34910.79 (MB).
+       Completing 20% with 28160 violations.
+       elapsed time = 00:17:52, memory = 35528.93 (MB).
+
+r10's first iteration left 34,027 violations in 67 minutes on 14 threads, so
+the fewer hold buffers and the M2/M3 hold-back changed the count by a sixth and
+the time by nothing. The router writes nothing until it ends, so this start
+was stopped, and the stage started again with ``ROUTE_END_ITER=1`` (the
+router's ``-droute_end_iter``, an option of the stage added for this) on
+fourteen threads, to carry a dirty database through the ECO, the GDS and the
+whole sign-off within the session. The router counts its iterations from 0,
+so ``-droute_end_iter 1`` ends after the second, not the first: this start
+repeated the first iteration exactly (28,160 violations, 62 minutes on
+fourteen threads) and went on into the second, whose first tenth took 7:53
+(2:07 for the first iteration's). Read over its first fifth, the second
+iteration runs about 3.4 times slower than the first, about three and a half
+hours, so it was stopped too, and the stage started a third time with
+``ROUTE_END_ITER=0``.
