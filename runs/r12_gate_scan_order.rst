@@ -173,3 +173,44 @@ fourteen threads) and went on into the second, whose first tenth took 7:53
 iteration runs about 3.4 times slower than the first, about three and a half
 hours, so it was stopped too, and the stage started a third time with
 ``ROUTE_END_ITER=0``.
+
+First iteration only (``ROUTE_DIRTY=1 ROUTE_END_ITER=0``, fourteen threads):
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 28160.
+   [INFO DRT-0267] cpu time = 14:21:22, elapsed time = 01:06:22, memory = 32403.21 (MB), peak = 36120.59 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+
+   from global route: overflow 0, setup -97.4 ps, hold -7.3 ps
+   after detailed route, extracted
+   slow  worst setup slack    -88.1 ps, total   -20362.3 ps
+   fast  worst hold  slack     -8.8 ps, total      -17.2 ps
+   router violations 28160
+   detailed routing ended after iteration 0 (ROUTE_END_ITER)
+
+   sf.d_hit[2]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1464.70 1552.81  -88.11 (VIOLATED)
+   sf.d_hit[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1460.53 1531.67  -71.14 (VIOLATED)
+   sf.d_hit[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1470.77 1529.34  -58.57 (VIOLATED)
+   east.eligible[9]$_SDFFE_PN0P_/D (SDFHx1_ASAP7_75t_L) 1488.58 1545.92  -57.34 (VIOLATED)
+   east.stamp[2][15]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1486.35 1541.19  -54.84 (VIOLATED)
+
+   clk_core, report_clock_latency, rise
+   slow   313.74 (pat.beat1_table.macro/clk) .. 462.77 (conflict.entry[16].line_value[6]/CLK), skew 149.03
+   fast   203.45 (pat.beat1_table.macro/clk) .. 301.66, skew 98.21
+
+Setup with extracted parasitics is 9 ps better than with global-route
+parasitics, hold 1.5 ps worse. The router's violations, mapped from its
+report (``route_drc.rpt``) in 10 um squares by a short script outside the
+project, cover all the logic: every square of the band between the north and
+south SRAM rows (y = 100 to 170 um) holds 90 or more, and the channels
+between the macros nearly as many; the die's edges and the macros themselves
+hold few. By type: end-of-line keep-out 9,456, recheck 8,735, metal spacing
+3,693, shorts 3,556, end-of-line spacing 1,521, cut spacing 982, cut shorts
+217; by layer M2 15,323, M3 6,632, M4 3,191, M5 1,537. Nothing points at one
+place, so the next step is the cell density in the logic band (placement at
+a density of 0.65 with one site of padding on each side), not a local fix.
+
+The ECO stage was started on this database as the session landed; its
+figures are not part of this record.

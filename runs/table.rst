@@ -240,3 +240,36 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 82,959
      - 
      - r11_gate_latency
+   * - r12
+     - commit 96f3709 (RTL freeze), scan order by clock gate
+     - clock tree and hold repair (placement of r11)
+     - -41.9
+     - -4,406
+     - +9.2
+     - 
+     - 
+     - 
+     - 
+     - r12_gate_scan_order
+   * - r12
+     - commit 96f3709 (RTL freeze), scan order by clock gate
+     - global route and repair, no setup repair
+     - -97.4
+     - -36,828
+     - -7.3
+     - 0
+     - 
+     - about 87,800
+     - 
+     - r12_gate_scan_order
+   * - r12
+     - commit 96f3709 (RTL freeze), scan order by clock gate
+     - detailed route, first iteration only (``ROUTE_END_ITER=0``), extracted
+     - -88.1
+     - -20,362
+     - -8.8
+     - 0
+     - 28,160
+     - about 87,800
+     - 
+     - r12_gate_scan_order

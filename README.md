@@ -9,28 +9,34 @@ and a byte-masked write. It is implemented flat on ASAP7 at 850 MHz with ten SRA
 macros, from SystemVerilog through OpenROAD-flow-scripts synthesis and the
 project's own OpenROAD stages.
 
-![frozen RTL after global routing, cells coloured by unit, macros dark](doc/images/global_route_r10.png)
+![frozen RTL after the first detailed routing iteration, cells coloured by unit, macros dark](doc/images/route_r12.png)
 
-The picture shows the frozen RTL after global routing in run r10
-(`flow/picture.tcl` on its global route database): the snoop filter's mirrored
-macro pairs north and south with the bank logic (green) in their channels, the
-conflict table (orange) in the middle, the M2S input buffers (blue) and the
-atomic input (light blue) on the west side, the BI tracker (red), and the
-pending atomic table (purple), ALU (brown) and east arbiter (pink) beside the
-table macros on the east side. Clock, hold and repair buffers are grey.
+The picture shows the frozen RTL after the first detailed routing iteration in
+run r12 (`flow/picture.tcl` on its route database): the snoop filter's
+mirrored macro pairs north and south with the bank logic (green) in their
+channels, the conflict table (orange) in the middle, the M2S input buffers
+(blue) and the atomic input (light blue) on the west side, the BI tracker
+(red), and the pending atomic table (purple), ALU (brown) and east arbiter
+(pink) beside the table macros on the east side. Clock, hold and repair
+buffers are grey. The router's 28,160 violations lie all over the logic
+between the macro rows (runs/r12).
 
-**Status: RTL frozen at commit 96f3709. Not signed off.** Run r10 (flow of
-commit e2bc568) placed, scan-stitched, clock-tree-built and globally routed
-the frozen RTL without overflow; it misses setup by 128.7 ps at SS after
-global routing. Its detailed routing, started regardless (`ROUTE_DIRTY=1`),
-left 34,027 violations after its first iteration (67 minutes on 14 threads)
-and was stopped in the second, so no routed database, GDS or whole sign-off
-run of the frozen RTL exists yet. Figures come from the runs named in each
-row; `runs/table.rst` lists every run. Run r11 (flow of commit 5ad063b) repeats r10's placement with the
-clock gates' ideal-clock lead kept off the gated flops: +48.6 ps at SS with
-465 hold buffers, where r10 had +2.1 ps with 7,175. The whole sign-off
-command has run once, on the unrouted clock-tree database of the RTL before
-the last timing fix (run r08); its findings are in the open list below.
+**Status: RTL frozen at commit 96f3709. Not signed off.** Run r12 (placement
+of r11, flow of commit 5ad063b; scan chains and later stages with the flow of
+commit 7267264) stitched the chains with each clock gate's flops kept
+together, built the clock trees with 1,957 hold buffers (r10: 7,680), and
+routed globally without overflow: -97.4 ps setup at SS and -7.3 ps hold at FF
+with global-route parasitics, before any setup repair. Its detailed routing
+was run for the router's first iteration only (`ROUTE_END_ITER=0`, 66 minutes
+on 14 threads) and left 28,160 violations; with extracted parasitics that
+database has -88.1 ps setup at SS and -8.8 ps hold at FF. The router's
+second iteration runs about 3.4 times slower than its first, so routing to
+the end does not fit a session as the flow stands. The ECO (setup and hold
+repair on the extracted parasitics), the GDS and the whole sign-off of the
+frozen RTL's layout have not run yet. Figures come from the runs named in
+each row; `runs/table.rst` lists every run. The whole sign-off command has run
+once, on the unrouted clock-tree database of the RTL before the last timing
+fix (run r08); its findings are in the open list below.
 
 ## RTL freeze and outline
 
@@ -49,25 +55,25 @@ the outline used from now on:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | placed, ideal clocks: +2.1 ps at SS; after the tree: -97.7 ps; after global routing and hold repair (no setup repair): -128.7 ps at SS, TNS -82.6 ns, worst on the snoop filter SRAM write data, then the M2S slot gates' gating checks | r10 |
-| clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met after global routing (+527 ps on the path group) | r10 |
-| hold | 8 ps uncertainty, at FF too | after global routing and repair: -5.3 ps at FF, TNS -23 ps (7,175 hold buffers at placement, 7,680 at the tree, 673 after global routing) | r10 |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | placed, ideal clocks: +48.6 ps at SS (r11); after the tree: -41.9 ps; after global routing and hold repair (no setup repair): -97.4 ps at SS, TNS -36.8 ns, worst `sf.d_hit[2]` behind weak drivers on long wires; routed (first router iteration only), extracted: -88.1 ps | r12 |
+| clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met after global routing (+849.5 ps on the path group) | r12 |
+| hold | 8 ps uncertainty, at FF too | after global routing and repair: -7.3 ps at FF, TNS -19 ps (465 hold buffers at placement, 1,957 at the tree, 173 after global routing); routed, extracted: -8.8 ps | r12 |
 | host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
 | coverage | 90% of lines and branches | 100% and 100% | bench |
 | mutants | 85% and 70% caught | 27 of 30, 19 of 20 | bench |
-| size | about 50,000 cells (ceiling 100,000) | 79,574 synthesized; 89,434 placed and about 99,900 after the tree (taps aside), mostly hold buffers | r10 |
-| SLVT share | at most 28% of cells | 2.57% placed | r10 |
+| size | about 50,000 cells (ceiling 100,000) | 79,574 synthesized; 82,959 placed (r11) and about 87,800 after global routing (taps aside) | r12 |
+| SLVT share | at most 28% of cells | 2.88% placed | r11 |
 | outline | rectangle 1.4:1, 53% utilization | core 185.54 x 259.74 um, 1.400, 53.0% | r09 |
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check) | r09 |
-| banned cells (late kit update) | none | 0 NAND4, NOR4, xp33 AOI or OAI placed | r10 |
-| clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | clk_core at SS: flops 379.0 to 473.4 ps (skew 94.3), SRAM clock pins from 334.5 ps, so 138.8 ps with them; at FF, flops 217.7 to 284.1 ps (66.4, early arrivals); clk_fabric 164.6 to 170.3 ps at SS | r10 |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | 22 to 48 ps at SS, 9 to 26 ps at FF | r10 |
-| global routing | no overflow before detailed routing | 0 overflow, 28.3% of resources, 1,181,067 um | r10 |
+| banned cells (late kit update) | none | 0 NAND4, NOR4, xp33 AOI or OAI placed | r11 |
+| clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | routed (first router iteration), extracted, report_clock_latency: clk_core 313.7 to 462.8 ps at SS (149.0, the earliest an SRAM clock pin) and 203.5 to 301.7 ps at FF (98.2); after the tree, placement parasitics: clk_core at SS (late arrivals, flops and SRAM clock pins): 379.5 to 484.6 ps, skew 105.1; report_clock_latency at SS: 333.4 to 484.6 ps (151.1); at FF 218.0 to 277.1 ps (59.1); clk_fabric 163.7 to 171.5 ps at SS; placement parasitics | r12 |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | 7.1 to 49.2 ps at SS, 2.4 to 27.7 ps at FF | r12 |
+| global routing | no overflow before detailed routing | 0 overflow, 32.9% of the resources left after the layer adjustment, 1,221,214 um | r12 |
 | port budgets | 420 / 450 / 600 / 1100 ps | constrained; the early sign-off check passes on r10's placement | r10 |
 | IR drop | at most 3% per rail, fed at M9 bumps | not run on a routed database | |
-| routing, DRC, LVS | clean | detailed routing stopped in its second iteration with 34,027 router violations after the first; DRC and LVS not run on a routed database | r10 |
+| routing, DRC, LVS | clean | first router iteration only: 28,160 violations (the same in two earlier starts), M2 15,323 and M3 6,632, spread over all the logic between the macro rows; check_antennas 0; DRC and LVS not run on a routed database | r12 |
 
 ## What is closed and what is open
 
@@ -87,25 +93,27 @@ been seen to fail only when run by hand (`tests/cases/`). The clock part of
 
 Open, each with its figure in `signoff/pending` where it is a miss:
 
-- Detailed routing, the GDS and the whole sign-off run on the frozen RTL's
-  layout. r10's router left 34,027 violations after its first iteration, most
-  on M2 and M3, and was stopped; more of M2 and M3 held back at global routing
-  and the hold buffer fix below are next (runs/r10). The stages exist
-  (`flow/global_route.tcl`, `flow/route.tcl`, `flow/eco.tcl`,
-  `flow/final.tcl`).
-- Setup: -128.7 ps at SS after global routing. The worst endpoints are the
-  snoop filter's SRAM write data, where the SRAM clock lead of R11 and hold
-  buffers added at placement both fall, then the gating checks of the M2S slot
-  gates (about -66 ps). Setup repair stalls on this design in every stage where
-  it was tried (r09, r10) and is left out of the tree and global route stages.
-  The ideal-clock latency on the gate clock pins reached the gated flops and
-  cost r10 7,175 surplus hold buffers at placement; the gate outputs now get a
-  latency of 0, and r11's placement came out at +48.6 ps with 465 hold buffers
-  (runs/r11).
-- Clock trees: 473 ps of insertion delay and, with the SRAM clock pins, 139 ps
-  of skew at SS against 350 and 80. The tree builder's own repeaters between
-  the port and the root buffer take 70 ps, and it delays the ungated register
-  tree by four buffers to match the gated branches (runs/r10).
+- Detailed routing to the end, the ECO, the GDS and the whole sign-off run on
+  the frozen RTL's layout. The router's first iteration takes 62 to 70
+  minutes on 12 to 14 threads and leaves 28,160 violations on r12 (34,027 on
+  r10), most of them on M2 and M3; its second ran about 3.4 times slower over
+  its first fifth (runs/r12). Until that is cured, a whole pass within one
+  session routes with `ROUTE_END_ITER=0` (the first iteration only) and goes
+  on dirty. The ECO stage (`flow/eco.tcl`) has not yet run on a routed
+  database; its steps up to the router ran on r12's global route database.
+- Setup: -97.4 ps at SS after global routing on r12, before any setup repair,
+  and -88.1 ps extracted after the first router iteration. A probe of
+  setup repair on r12's global route database reached -20.6 ps in ten and a
+  half minutes (400 cells resized, 7 buffers), leaving four gating checks of
+  M2S slot gates; the ECO stage now runs that repair at any negative slack.
+  r10's repair stalled because the ideal-clock latency on the gate clock pins
+  had reached the gated flops, which r11 fixed.
+- Clock trees: 484.6 ps of insertion delay and 105.1 ps of skew at SS (r12)
+  against 350 and 80. The gated branches are the long ones: port and the tree
+  builder's two root repeaters take 106 ps, then five tree levels, delay
+  buffers, the gate clone and two buffer levels below each clone; the ungated
+  register tree gets five delay buffers to match. Two probes (no tree below
+  the gates; BUFx16f and BUFx24 tree buffers) made it worse (runs/r12).
 - The whole sign-off on the unrouted database of r08 (previous RTL) passed
   design, bench, coverage, mutants, size, placement, grid, macros, equivalence,
   gate-level simulation and DRC. It failed structure and crossings for want of
