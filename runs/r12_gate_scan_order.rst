@@ -212,5 +212,24 @@ hold few. By type: end-of-line keep-out 9,456, recheck 8,735, metal spacing
 place, so the next step is the cell density in the logic band (placement at
 a density of 0.65 with one site of padding on each side), not a local fix.
 
-The ECO stage was started on this database as the session landed; its
-figures are not part of this record.
+ECO
+---
+
+The ECO stage (``ROUTE_END_ITER=0``, fourteen threads) read this database
+and its SPEF. Its repairs, from its log, with the route stage's parasitics on
+unchanged nets and estimates on changed ones:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 1229 endpoints with setup violations.
+       final | 0 | 155 | 0 | 0 | 0 | +0.0% | -6.005 | -1298.0 | -6.0 | 1 | m2s_in.pool\[0\].entry\[0\].slot_gate.gate/ENA
+   [INFO RSZ-0051] Resized 155 instances: 30 up, 0 up match, 0 down, 125 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 14 endpoints with hold violations.
+       final | 0 | 3 | 0 | +0.0% | 5.100 | 0.000 | east.read_slot[2].data[91]$_DFF_P_/D
+   [INFO RSZ-0032] Inserted 3 hold buffers.
+
+Setup went from -88.1 to -6.0 ps with one endpoint left, the gating check of
+an M2S slot gate. The stage's router was still routing the changed nets when
+the session landed; the extracted figures after it, the GDS and the sign-off
+are not part of this record.

@@ -31,9 +31,12 @@ was run for the router's first iteration only (`ROUTE_END_ITER=0`, 66 minutes
 on 14 threads) and left 28,160 violations; with extracted parasitics that
 database has -88.1 ps setup at SS and -8.8 ps hold at FF. The router's
 second iteration runs about 3.4 times slower than its first, so routing to
-the end does not fit a session as the flow stands. The ECO (setup and hold
-repair on the extracted parasitics), the GDS and the whole sign-off of the
-frozen RTL's layout have not run yet. Figures come from the runs named in
+the end does not fit a session as the flow stands. The ECO stage's repair on
+those parasitics took setup to -6.0 ps (one gating check of an M2S slot gate
+left; 155 cells resized, 3 hold buffers), figures before its router had
+routed the changed nets again; the router was still running when the
+session landed, so the ECO's extracted figures, the GDS and the whole
+sign-off of the frozen RTL's layout are not done. Figures come from the runs named in
 each row; `runs/table.rst` lists every run. The whole sign-off command has run
 once, on the unrouted clock-tree database of the RTL before the last timing
 fix (run r08); its findings are in the open list below.
@@ -99,13 +102,16 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   r10), most of them on M2 and M3; its second ran about 3.4 times slower over
   its first fifth (runs/r12). Until that is cured, a whole pass within one
   session routes with `ROUTE_END_ITER=0` (the first iteration only) and goes
-  on dirty. The ECO stage (`flow/eco.tcl`) has not yet run on a routed
-  database; its steps up to the router ran on r12's global route database.
+  on dirty. The ECO stage (`flow/eco.tcl`) ran its repairs on r12's routed
+  database (setup -88.1 to -6.0 ps before re-routing); its router had not
+  finished when the session landed.
 - Setup: -97.4 ps at SS after global routing on r12, before any setup repair,
   and -88.1 ps extracted after the first router iteration. A probe of
   setup repair on r12's global route database reached -20.6 ps in ten and a
   half minutes (400 cells resized, 7 buffers), leaving four gating checks of
-  M2S slot gates; the ECO stage now runs that repair at any negative slack.
+  M2S slot gates; the ECO stage now runs that repair at any negative slack,
+  and on r12's routed database it reached -6.0 ps (before re-routing), one
+  slot gate's gating check left.
   r10's repair stalled because the ideal-clock latency on the gate clock pins
   had reached the gated flops, which r11 fixed.
 - Clock trees: 484.6 ps of insertion delay and 105.1 ps of skew at SS (r12)
