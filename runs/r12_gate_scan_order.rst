@@ -230,6 +230,20 @@ unchanged nets and estimates on changed ones:
    [INFO RSZ-0032] Inserted 3 hold buffers.
 
 Setup went from -88.1 to -6.0 ps with one endpoint left, the gating check of
-an M2S slot gate. The stage's router was still routing the changed nets when
-the session landed; the extracted figures after it, the GDS and the sign-off
-are not part of this record.
+an M2S slot gate. The stage's router then took eight minutes for pin access
+and started its first iteration over the whole database, not only the
+changed nets, and ran it about three times slower than the route stage's
+first iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:06:34, memory = 18900.57 (MB).
+
+(the route stage's: 2:07 for its first tenth). It was still routing when the
+session landed; the extracted figures after it, the GDS and the sign-off are
+not part of this record. On a database that the router left dirty, an ECO
+that routes again is therefore not cheap: the setup repair belongs ahead of
+detailed routing, in the global route stage, where the probe above showed it
+works, and a dirty whole pass should route once.

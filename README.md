@@ -103,8 +103,11 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   its first fifth (runs/r12). Until that is cured, a whole pass within one
   session routes with `ROUTE_END_ITER=0` (the first iteration only) and goes
   on dirty. The ECO stage (`flow/eco.tcl`) ran its repairs on r12's routed
-  database (setup -88.1 to -6.0 ps before re-routing); its router had not
-  finished when the session landed.
+  database (setup -88.1 to -6.0 ps before re-routing); its router then worked
+  over the whole dirty database, about three times slower than the route
+  stage's first iteration, and had not finished when the session landed. On
+  a dirty database the setup repair belongs in the global route stage, ahead
+  of the only routing (runs/r12).
 - Setup: -97.4 ps at SS after global routing on r12, before any setup repair,
   and -88.1 ps extracted after the first router iteration. A probe of
   setup repair on r12's global route database reached -20.6 ps in ten and a
