@@ -56,12 +56,18 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_design.rpt
 estimate_parasitics -global_routing
 if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
-  # No setup repair here: on r10, repair_timing -setup over the worst fifth of the failing endpoints (two
-  # passes at most) took WNS from -106 to -66 ps in 15 minutes and then held it there for another 15, and was
-  # stopped. On r09 it did not finish a pass.
+  # Setup is repaired here, ahead of the only detailed routing of a dirty pass: on r12 the ECO's router
+  # reworked the whole dirty database about three times slower than the first routing iteration. A probe of
+  # this repair on r12's global route database took the worst slack from -109.7 to -20.6 ps in ten and a half
+  # minutes (400 cells resized, 7 buffers). On r10 it had stalled at -66 ps on gating checks spoiled by the
+  # ideal-clock latency fault that r11 fixed. The changes are made inside the incremental bracket, so that
+  # every net that they touch is routed again.
+  global_route -start_incremental
+  if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
+    repair_timing -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 10
-  global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/global_route_congestion_timing.rpt
   estimate_parasitics -global_routing

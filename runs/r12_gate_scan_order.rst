@@ -247,3 +247,6 @@ not part of this record. On a database that the router left dirty, an ECO
 that routes again is therefore not cheap: the setup repair belongs ahead of
 detailed routing, in the global route stage, where the probe above showed it
 works, and a dirty whole pass should route once.
+The global route stage now runs that repair inside its incremental bracket,
+ahead of its hold repair (the commit after this record); that stage has not
+yet run with it.

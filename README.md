@@ -107,7 +107,8 @@ Open, each with its figure in `signoff/pending` where it is a miss:
   over the whole dirty database, about three times slower than the route
   stage's first iteration, and had not finished when the session landed. On
   a dirty database the setup repair belongs in the global route stage, ahead
-  of the only routing (runs/r12).
+  of the only routing (runs/r12); the stage now runs it (commit after r12,
+  not yet run in the stage itself).
 - Setup: -97.4 ps at SS after global routing on r12, before any setup repair,
   and -88.1 ps extracted after the first router iteration. A probe of
   setup repair on r12's global route database reached -20.6 ps in ten and a
