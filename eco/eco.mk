@@ -25,7 +25,7 @@ $(ECO_BUILD)/eco.rules: $(FLOW_ROOT)/eco/rules.tcl $(FLOW_ROOT)/eco/update.tcl $
 	tclsh $(FLOW_ROOT)/eco/rules.tcl $(ECO_KIT_RULES) $@
 	tclsh $(FLOW_ROOT)/eco/check_rules.tcl $(ECO_KIT_RULES) $@
 
-ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/eco/,kit_update.tcl update.tcl extract.tcl shift_timing.tcl)
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/eco/,kit_update.tcl update.tcl extract.tcl shift_timing.tcl) $(FLOW_ROOT)/flow/eco_route.tcl
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.rules $(ECO_SCRIPTS) $(FLOW_COMMON) \
 		$(FLOW_ROOT)/constraints/shift.sdc

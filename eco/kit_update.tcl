@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source eco/update.tcl
+source flow/eco_route.tcl
 
 read_db $build/start.odb
 read_libraries
@@ -264,8 +265,9 @@ dict for {name net} $nets {
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
 set violations "not routed (ECO_ROUTE=0)"
+set access_retry {}
 if {[dict size $nets] && $route} {
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+  set access_retry [route_eco_nets $block $build/eco_drc.rpt]
   set violations [drt::detailed_route_num_drvs]
 }
 write_db $build/eco.odb
@@ -279,6 +281,9 @@ puts $report [join [slack_lines $build/eco.odb $build/eco.spef] \n]
 puts $report "banned instances [llength [banned_instances]]"
 puts $report "cells added [dict get $counts added], resized [dict get $counts resized], moved [dict get $counts moved], removed [dict get $counts removed]; nets whose pins changed [dict size $nets]"
 puts $report "router violations $violations"
+if {[llength $access_retry]} {
+  puts $report "router run twice: pins without access points on [join $access_retry {, }]"
+}
 close $report
 report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $build/eco.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $build/eco.rpt

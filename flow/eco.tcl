@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_route.tcl
 
 # ECO on the routed database
 # Timing is repaired on the extracted parasitics of the route stage, and only the nets whose cells were added,
@@ -56,7 +57,25 @@ if {$setup_repaired} {
 if {$repair} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin 5 -verbose
-  detailed_placement
+  # Cells that the repairs left as routed are locked while the new and resized ones are legalized, so that
+  # legalization moves no routed neighbour and only the repaired nets are routed again. Should that leave a
+  # new cell no legal site, legalization runs once more with every cell free, and the report says so.
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed $name]} continue
+    if {[dict get $routed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  set locked_legalization [expr {![catch {detailed_placement} message]}]
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  if {!$locked_legalization} {
+    puts "legalization with the routed cells locked failed ($message); legalizing with every cell free"
+    detailed_placement
+  }
 }
 check_placement -verbose
 check_supplies
@@ -94,8 +113,9 @@ set end_iter {}
 if {[info exists ::env(ROUTE_END_ITER)]} {
   set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
+set access_retry {}
 if {$changed} {
-  detailed_route -output_drc $build/eco_drc.rpt -verbose 1 {*}$end_iter
+  set access_retry [route_eco_nets $block $build/eco_drc.rpt {*}$end_iter]
   set violations [drt::detailed_route_num_drvs]
 } else {
   set violations [lindex [regexp -inline {router violations (\d+)} [read [open $build/route.rpt]]] 1]
@@ -119,10 +139,16 @@ set report [open $build/eco.rpt w]
 puts $report "before the ECO, route stage parasitics"
 puts $report [join $before_lines \n]
 puts $report [expr {$repair ? "setup repair [expr {$setup_repaired ? "run" : "left out, worst setup [format %.1f $setup_before] ps"}]" : "repairs left out (ECO_REPAIR=0)"}]
+if {$repair} {
+  puts $report "legalization [expr {$locked_legalization ? "with [llength $held] routed cells locked" : "with every cell free (locked legalization failed)"}]"
+}
 puts $report "cells changed or added $changed, removed $removed, nets routed again [dict size $nets]"
 puts $report "after the ECO, extracted"
 puts $report [join [slack_lines] \n]
 puts $report "router violations $violations"
+if {[llength $access_retry]} {
+  puts $report "router run twice: pins without access points on [join $access_retry {, }]"
+}
 close $report
 report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $build/eco.rpt
 report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $build/eco.rpt
