@@ -2,7 +2,7 @@ ECO_BUILD ?= $(FLOW_ROOT)/build/biau_eco
 ECO_KIT_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_RUN = cd $(FLOW_ROOT) && FLOW_BUILD=$(abspath $(ECO_BUILD))
 
-.PHONY: eco-final eco-check eco-test eco-signoff
+.PHONY: eco-final eco-check eco-test eco-signoff eco-table
 
 # late kit update, by ECO on a copy of the closed block's final database
 # The closed block is taken as it stands. Its files are named relative to the project's root, so that they
@@ -58,3 +58,7 @@ eco-signoff: $(ECO_BUILD)/final.odb
 	signoff run signoff/biau_eco.toml --out $(SIGNOFF_OUT)/biau_eco || status=1; \
 	$(MAKE) eco-check || status=1; \
 	exit $$status
+
+# timing before and after the update, in one table (runs/eco_timing.rst)
+eco-table: $(ECO_BUILD)/final.odb
+	$(ECO_RUN) python3 eco/timing_table.py build/biau $(abspath $(ECO_BUILD)) runs/eco_timing.rst

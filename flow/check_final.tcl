@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/corner_libraries.tcl
 
 set final_db [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "$build/final.odb"}]
 set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : ""}]
@@ -180,20 +181,7 @@ if {$corner eq ""} {
 
 # libraries of one corner
 # The same cells as flow/setup.tcl reads, taken at SS, TT or FF. The SRAM views are typical only.
-set tag [dict get {slow SS typical TT fast FF} $corner]
-define_corners $corner
-foreach vt {L SL} {
-  read_liberty $liberty/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  foreach group {AO OA SIMPLE} {
-    read_liberty $liberty/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_211120.lib.gz
-  }
-  read_liberty $liberty/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-}
-read_liberty $liberty/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
-read_liberty $liberty/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-foreach sram $srams {
-  read_liberty $liberty/$sram.lib
-}
+read_corner_libraries $corner
 
 # parasitics
 # The routed database's extraction; without it the check cannot judge the routed clock and fails.

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/corner_libraries.tcl
 
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
@@ -10,20 +11,7 @@ read_db $build/final.odb
 # libraries of one corner
 # Each corner is written in a session of its own. With several corners loaded, a fast view takes the slow
 # clock-to-output, which hides hold misses at the top.
-set tag [dict get {slow SS typical TT fast FF} $corner]
-define_corners $corner
-foreach vt {L SL} {
-  read_liberty $liberty/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
-  foreach group {AO OA SIMPLE} {
-    read_liberty $liberty/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_211120.lib.gz
-  }
-  read_liberty $liberty/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
-}
-read_liberty $liberty/asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib
-read_liberty $liberty/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-foreach sram $srams {
-  read_liberty $liberty/$sram.lib
-}
+read_corner_libraries $corner
 
 # parasitics
 # The scan shift constraints are written from the typical corner's SPEF, which its own session extracts.
