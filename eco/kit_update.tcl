@@ -103,7 +103,7 @@ proc banned_instances {} {
 
 # Extraction drops the router's patches from the database, so the start is extracted in a session of its own
 # and this one keeps every wire for the ECO.
-exec env EXTRACT_DB=$build/start.odb EXTRACT_SPEF=$build/start.spef \
+exec env EXTRACT_DB=$build/start.odb EXTRACT_RULES=$build/eco.rules EXTRACT_SPEF=$build/start.spef \
   openroad -no_init -no_splash -exit eco/extract.tcl >@ stdout 2>@ stderr
 read_parasitics $build/start.spef
 set banned [banned_instances]

@@ -12,8 +12,33 @@ set_parasitics
 set_dont_use $dont_use
 pad_cells
 set_thread_count [ord::thread_count]
+
+# net names that are instance names
+# A SPEF node is written as net:index and a pin as instance:pin, so a net that bears the name of an instance
+# loses those nodes when the SPEF is read (STA-1652): r18's tree stage named each delay buffer of the
+# free-register balance and its input net alike. Such nets are renamed, and the routed database is then
+# extracted again in a session of its own, since extraction drops the router's patches.
+set block [ord::get_db_block]
+set renamed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set new "${name}_net"
+  while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+    append new _
+  }
+  $net rename $new
+  lappend renamed $name
+}
+set route_spef $build/route.spef
+if {[llength $renamed]} {
+  write_db $build/eco_named.odb
+  set route_spef $build/eco_named.spef
+  exec env EXTRACT_DB=$build/eco_named.odb EXTRACT_RULES=$platform/rcx_patterns.rules EXTRACT_SPEF=$route_spef \
+    openroad -no_init -no_splash -exit eco/extract.tcl >@ stdout 2>@ stderr
+}
 foreach corner {slow fast} {
-  read_spef -corner $corner $build/route.spef
+  read_spef -corner $corner $route_spef
 }
 
 proc slack_lines {} {
@@ -26,7 +51,6 @@ proc slack_lines {} {
   return $lines
 }
 
-set block [ord::get_db_block]
 set before_lines [slack_lines]
 
 # cells as routed: master and location
@@ -136,6 +160,7 @@ foreach corner {slow fast} {
 }
 
 set report [open $build/eco.rpt w]
+puts $report "nets renamed that bore an instance's name [llength $renamed][expr {[llength $renamed] ? " ([join $renamed {, }]), route stage database extracted again" : ""}]"
 puts $report "before the ECO, route stage parasitics"
 puts $report [join $before_lines \n]
 puts $report [expr {$repair ? "setup repair [expr {$setup_repaired ? "run" : "left out, worst setup [format %.1f $setup_before] ps"}]" : "repairs left out (ECO_REPAIR=0)"}]
