@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/eco_route.tcl
+source flow/eco_clock.tcl
 
 # ECO on the routed database
 # Timing is repaired on the extracted parasitics of the route stage, and only the nets whose cells were added,
@@ -70,6 +71,12 @@ foreach inst [$block getInsts] {
 # about three times slower than the route stage's first router iteration (run r12).
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 global_route -start_incremental
+# Clock nets whose routed wires leave more than 120 ps of slew at their sinks are split first
+# (flow/eco_clock.tcl), so that the timing repairs see the clock as it will be.
+set clock_buffers {}
+if {$repair} {
+  set clock_buffers [split_slow_clock_nets 120]
+}
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 if {$repair} {
   repair_design -slew_margin 10 -cap_margin 10
@@ -162,6 +169,7 @@ foreach corner {slow fast} {
 set report [open $build/eco.rpt w]
 puts $report "nets renamed that bore an instance's name [llength $renamed][expr {[llength $renamed] ? " ([join $renamed {, }]), route stage database extracted again" : ""}]"
 puts $report "before the ECO, route stage parasitics"
+puts $report "clock nets split: [llength $clock_buffers] buffers added"
 puts $report [join $before_lines \n]
 puts $report [expr {$repair ? "setup repair [expr {$setup_repaired ? "run" : "left out, worst setup [format %.1f $setup_before] ps"}]" : "repairs left out (ECO_REPAIR=0)"}]
 if {$repair} {

@@ -78,3 +78,51 @@ enable comes through a long path while the gate sees its clock one level
 before its flops. The route stage's own bar (setup within 50 ps) stops
 detailed routing on this database unless ``ROUTE_DIRTY=1`` is given. Not run:
 detailed routing, the ECO stage, GDS and sign-off of r18.
+
+Detailed routing
+----------------
+
+The route stage ran on the global route database with ``ROUTE_DIRTY=1``
+(setup -57.5 ps is over the stage's 50 ps bar), 14 threads, nothing else
+heavy beside it, to the router's own end:
+
+.. code-block:: text
+
+   iteration            violations   elapsed    CPU
+   0                        26,943   34:23      6:55:41    (r17 leaf rule probe: 26,712 in 48.6 min on 10 threads)
+   1                         3,196   41:06      8:34:08
+   2                         2,001   24:43      4:30:21
+   3                            74    5:52      1:11:37
+   4 (guides tiles)              5    0:52
+   5 (guides tiles)              5    0:07
+   6 (stubborn tiles)            0    2:28
+   whole router                  0 1:50:03     21:43:48    peak 39.0 GB
+
+This is the first detailed route of the block that ends with no violation.
+The leaf clock nets on the default rule (r17's probe) and the east pins
+between the table macros are what changed against r14, whose second
+iteration alone was on course for over three hours.
+
+Timing from the stage's own extraction:
+
+.. code-block:: text
+
+   after detailed route, extracted
+   slow  worst setup slack   -116.4 ps, total   -25455.4 ps
+   fast  worst hold  slack     -6.9 ps, total      -67.4 ps
+
+Setup came out 59 ps worse than after global route repair, not better. The
+worst endpoints are again the line gates of conflict entries 16 to 19. The
+path starts at ``sf.order_valid``, whose clock arrives at 441.8 ps at SS, the
+latest of any sink, and ends at a gate clocked at 263.3 ps: 178.5 ps of the
+cycle go to that clock difference, and the enable path has 23 cells. The
+same flop's own input has 93.7 ps to spare and its fastest output path 22.4
+ps of hold at FF.
+
+The stage's SPEF names ten nets of the free-register balance after the delay
+buffers that drive them (``clkbuf_regs_N__delay_M``), and the SPEF reader
+takes ``net:index`` nodes of such a net for pins of the instance of the same
+name (136 STA-1652 warnings), so those ten clock nets were timed with part of
+their parasitics. The ECO stage now renames such nets and extracts the
+routed database again before it repairs (commit f27cfc7); the figures above
+are the route stage's as it reported them.

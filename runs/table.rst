@@ -482,3 +482,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 
      - 
      - r18_slot_gate_tree
+   * - r18
+     - commit 7257f34 (commit 3a13a7f flow)
+     - detailed route, extracted (router to its end)
+     - -116.4
+     - -25,455
+     - -6.9
+     - 
+     - 0 router violations
+     - 
+     - 
+     - r18_slot_gate_tree
