@@ -199,7 +199,8 @@ foreach iterm [[dict get $roots clk_core] getITerms] {
 set tree_roots [concat [dict values $taps] [list [dict get $roots clk_fabric]]]
 
 # trunk wiring rule
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# The width is three times the minimum: the deck bars an even multiple on M6 and M7 (M6.W.3).
+create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 assign_ndr -ndr clock_trunk -net [[dict get $roots clk_core] getName]
 assign_ndr -ndr clock_trunk -net [$centre_net getName]
 

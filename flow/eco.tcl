@@ -127,6 +127,30 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
+# trunk width
+# The deck bars an M6 or M7 wire whose width is an even multiple of the layer's minimum (M6.W.3), and the tree
+# stage of r18 gave the trunk and the H twice the minimum width: sign-off's DRC found one M6.W.3 marker on
+# the H. Where the rule's width on those layers is such a multiple it becomes three times the minimum, and
+# every net on the rule is routed again.
+set trunk_nets {}
+set tech [ord::get_db_tech]
+foreach rule [concat [$block getNonDefaultRules] [$tech getNonDefaultRules]] {
+  set widened 0
+  foreach name {M6 M7} {
+    set layer [$tech findLayer $name]
+    set layer_rule [$rule getLayerRule $layer]
+    if {$layer_rule eq "NULL" || [$layer_rule getWidth] % (2 * [$layer getWidth]) != 0} continue
+    $layer_rule setWidth [expr {3 * [$layer getWidth]}]
+    set widened 1
+  }
+  if {!$widened} continue
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq $rule} {
+      lappend trunk_nets [$net getName]
+      dict set nets [$net getName] $net
+    }
+  }
+}
 set removed [expr {[dict size $routed] - ([llength [$block getInsts]] - [llength [lmap inst [$block getInsts] {
   if {[dict exists $routed [$inst getName]]} continue
   set inst
@@ -145,7 +169,7 @@ if {[info exists ::env(ROUTE_END_ITER)]} {
   set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
 }
 set access_retry {}
-if {$changed} {
+if {$changed || [llength $trunk_nets]} {
   set access_retry [route_eco_nets $block $build/eco_drc.rpt {*}$end_iter]
   set violations [drt::detailed_route_num_drvs]
 } else {
@@ -176,6 +200,7 @@ if {$repair} {
   puts $report "legalization [expr {$locked_legalization ? "with [llength $held] routed cells locked" : "with every cell free (locked legalization failed)"}]"
 }
 puts $report "cells changed or added $changed, removed $removed, nets routed again [dict size $nets]"
+puts $report "trunk nets widened to three times the minimum on M6 and M7: [llength $trunk_nets]"
 puts $report "after the ECO, extracted"
 puts $report [join [slack_lines] \n]
 puts $report "router violations $violations"

@@ -126,3 +126,59 @@ name (136 STA-1652 warnings), so those ten clock nets were timed with part of
 their parasitics. The ECO stage now renames such nets and extracts the
 routed database again before it repairs (commit f27cfc7); the figures above
 are the route stage's as it reported them.
+
+ECO stage, first attempts
+-------------------------
+
+The ECO stage (commit f27cfc7, then 624bbab) renamed the six balance nets
+that bore their buffer's name, extracted the routed database again, inserted
+25 buffers for 26 slew misses, and repaired setup on 902 failing endpoints in
+two passes (648 resized, 33 buffers) to -92.2 ps, all still on the line gate
+checks, then hold with 87 buffers to +5.2 ps. Its router then stopped twice
+in its first iteration:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin east.read_slot\[2\].data\[465\]$_DFF_P_/SE does not have access point
+
+The first time the stage ended there (the Tcl error carries only the number,
+so the first version of the retry found no pin to free). With the pin read
+from the router's output, the second run freed that scan enable net and
+routed again in the same session, but its first iteration then left about
+17,000 violations (14,794 at 90%, against 2,031 at 70% before the stop), so a
+whole detailed route was ahead of it again. It was stopped at 15:22 to leave
+the session time for a whole sign-off. Not run: the ECO's routing to its end.
+
+Pass-through and sign-off database (folder r18p)
+------------------------------------------------
+
+``ECO_REPAIR=0`` takes the routed database through the ECO stage unchanged
+(the renaming and the new extraction only) and ``flow/final.tcl`` then adds
+filler and writes the GDS. Both ran by hand on copies of r18's route stage
+files in ``build/r18p`` (commit 64649a2, the clock split being left out with
+the repairs):
+
+.. code-block:: text
+
+   nets renamed that bore an instance's name 6, route stage database extracted again
+   slow  worst setup slack   -116.6 ps, total   -25531.1 ps
+   fast  worst hold  slack     -6.9 ps, total      -69.7 ps
+   router violations 0
+   cells 84719, SLVT 3055 (3.6%), macros 10, taps 9243, filler 561848
+   gds 161.1 MB
+
+``flow/check_final.tcl`` on that final database:
+
+.. code-block:: text
+
+   clock      corner    sinks     min    mean     max    skew
+   clk_core   slow      19244   290.7   361.2   441.9   151.3
+   clk_core   typical   19244   236.6   293.9   376.4   139.8
+   clk_core   fast      19244   208.3   258.8   342.5   134.2
+   clk_fabric slow         88   102.4   108.2   111.2     8.8
+   SRAM leads at SS 41.5 to 63.2 ps, every macro ahead of its flops
+   outline 1.3999, utilization 53.10% (57.73% final), SLVT 3.61% of cells
+
+The skew grew from 104.7 ps after the tree to 151.3 ps routed; the latest
+sinks are the ones behind the slow level net of the probe in
+``runs/probes/r18_eco_clock``.
