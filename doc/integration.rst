@@ -4,22 +4,93 @@ Integration notes
 These notes are for the expander's top level, which places four ``biau``
 instances, one per DDR5 channel.
 
+Instances
+---------
+
+The expander places four ``biau`` instances, one per DDR5 channel, each with
+its own ``clk_core`` and ``clk_fabric`` trees, resets and scan chains. The
+instances share nothing inside the block; their outline, pins and macros are
+identical, so one set of views serves all four.
+
 Views
 -----
 
-``make views`` writes the hand-off views of the signed-off block into
-``build/views``: GDS, LEF abstract, Liberty timing models for the slow,
-typical and fast corners, the final netlist, SPEF for each corner and the SDC
-of each mode. The Liberty models are written one corner per session, so that
-the fast view never carries the slow clock to output.
+``make views`` writes the hand-off views of the final database into
+``build/views`` (they are built, never committed): the GDS, a LEF abstract
+(``write_abstract_lef -bloat_occupied_layers``), a Liberty timing model for
+each of the slow, typical and fast corners, the final netlist without filler
+and taps, SPEF for each corner, and the SDC of each mode. Each Liberty model
+is written in an openroad session of its own with only that corner's
+libraries loaded, so that the fast view never carries the slow clock to
+output, and from the functional constraints with ``set_driving_cell`` left
+out, since ``write_timing_model`` would count the clock port's driving cell
+into every arc. The SRAM macros have typical views only, which serve every
+corner. One set of extraction rules serves the three corners, so the three
+SPEF files are the same extraction.
+
+The views were written from run r18's final database (folder ``r18p``),
+which is not signed off (see the README): a clock-to-output arc such as
+``ddr_req_valid`` reads 484.7, 378.3 and 319.6 ps at SS, TT and FF at the
+smallest load of the table. Views of a signed-off block replace them.
 
 Clocks and resets
 -----------------
 
-``clk_core`` and ``clk_fabric`` enter on the south edge. The block's clock
-trees have at most 350 ps of insertion delay and 80 ps of skew on both clocks,
-so that the top can balance them with its neighbours. The two clocks are
-asynchronous to each other. Both resets are asynchronous at the pins and
+``clk_core`` and ``clk_fabric`` enter on the south edge. The specification
+gives the block's clock trees at most 350 ps of insertion delay and 80 ps of
+skew on both clocks, so that the top can balance them with its neighbours.
+The two clocks are asynchronous to each other. Measured on run r18's routed,
+extracted database by ``flow/check_final.tcl`` (late arrivals from the clock
+pin to every register clock pin, SRAM pins included), for balancing with the
+neighbours' trees; ``clk_core`` still misses the specification at SS and TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest
+     - mean
+     - latest
+     - skew
+   * - ``clk_core``
+     - SS
+     - 290.7
+     - 361.2
+     - 441.9
+     - 151.3
+   * - ``clk_core``
+     - TT
+     - 236.6
+     - 293.9
+     - 376.4
+     - 139.8
+   * - ``clk_core``
+     - FF
+     - 208.3
+     - 258.8
+     - 342.5
+     - 134.2
+   * - ``clk_fabric``
+     - SS
+     - 102.4
+     - 108.2
+     - 111.2
+     - 8.8
+   * - ``clk_fabric``
+     - TT
+     - 78.9
+     - 82.7
+     - 84.8
+     - 5.9
+   * - ``clk_fabric``
+     - FF
+     - 65.9
+     - 68.8
+     - 70.3
+     - 4.4
+
+Times in ps. Both resets are asynchronous at the pins and
 synchronized inside.
 
 A reset of ``clk_core`` alone drops every pending line and the whole snoop
@@ -80,6 +151,15 @@ east pins are on M4 and M6, south pins on M5. The pins stand at these places
 
 The pins are frozen once the block is signed off, and the late kit update's
 ECO keeps them.
+
+Port timing: every port is budgeted against the mean clock arrival at its
+port registers, 420 ps for the M2S and BI channels, 450 ps for the DDR front
+end, 600 ps for the atomic channels and 1.1 ns for AHB-Lite (the
+specification's timing budgets). The functional SDC of the views carries
+these budgets as input and output delays, with a BUFx2 driver on each input
+and 4 fF on each output; the Liberty models give the block's own arcs at each
+corner. The sign-off command's port checks (clocks, sdc) judge the ports of
+run r18 as listed in the README.
 
 Each outbound credit counter is 8 bits wide, so no receiver may advertise more
 than 255 credits. ``s2m_bisnp_credit`` has one bit per host, and each host's

@@ -27,7 +27,7 @@ set ::clock_tree_built 1
 if {$mode eq "shift"} {
   read_sdc constraints/shift.sdc
   write_sdc -no_timestamp $views/biau_shift.sdc
-  return
+  exit
 }
 
 # timing model
