@@ -173,9 +173,29 @@ supplies on M9 at bump sites every 50 um for each rail, and its own grid
 reaches down from M7. The static IR drop limit of 3% per rail is the block's
 whole share, measured from those bump sites.
 
+On run r18 the sign-off command read 72.2 mW at TT on the sustained workload
+(the bench's activity at 850 MHz), of which the SRAM macros take 50.7 mW as
+their Liberty views give it, the clock trees 5.7 mW and leakage 1.5 mW; SS
+and FF power were not measured in that run, and leakage at SS is several
+times that at TT. At that power the static drop from the bump sites was
+1.63% on VDD (11.4 mV) and 1.37% on VSS (9.6 mV), about half of the block's
+3% share.
+
 Test
 ----
 
 The block has 16 scan chains (15 on ``clk_core`` and one on ``clk_fabric``),
 shifted at 10 ns with ``scan_en`` and ``test_mode`` high. ``scan_out`` is low
-in functional operation.
+in functional operation. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The
+kit's scan flop has only an inverted output, so a bit may be inverted at a
+flop; the flow's scan order file (``scan_chains.order``, written with the
+layout) lists each chain's flops in order with that inversion, and
+``tests/scan/run.sh`` shifts patterns through all 16 chains of the final
+netlist by it. The four reset-synchronizer flops are not scanned.
+
+ECO
+---
+
+The late kit update's ECO has not yet run on a closed block; what it will
+change is given in the specification and in ``runs/eco_kit_update.rst``, and
+this chapter will list it once it has run.

@@ -71,11 +71,12 @@ foreach inst [$block getInsts] {
 # about three times slower than the route stage's first router iteration (run r12).
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 global_route -start_incremental
-# Clock nets whose routed wires leave more than 120 ps of slew at their sinks are split first
-# (flow/eco_clock.tcl), so that the timing repairs see the clock as it will be.
+# Clock nets whose routed wires leave more than 70 ps of slew at their sinks at SS are split first, since
+# sign-off bars 60 ps at TT (r18: 111 clock pins over, 174.3 ps) (flow/eco_clock.tcl), so that the timing
+# repairs see the clock as it will be.
 set clock_buffers {}
 if {$repair} {
-  set clock_buffers [split_slow_clock_nets 120]
+  set clock_buffers [split_slow_clock_nets 70]
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 if {$repair} {

@@ -182,3 +182,42 @@ the repairs):
 The skew grew from 104.7 ps after the tree to 151.3 ps routed; the latest
 sinks are the ones behind the slow level net of the probe in
 ``runs/probes/r18_eco_clock``.
+
+Whole sign-off of r18p
+----------------------
+
+``signoff run signoff/biau.toml --record -j 15 --out build/signoff/biau``
+with ``build/biau`` pointing at ``build/r18p``, from 15:38 to 16:56 (78
+minutes), the own checks and the views running beside it at low priority:
+
+.. code-block:: text
+
+   SIGNOFF FAIL biau (not signed off): 21 passed; failed: rtl, routing, ir,
+   lvs, clocks; open: drc, slack, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, record
+
+   lvs          7 of 8   fail only: nothing fails under the pending row biau:lvs
+   rtl          7 of 8   fail only: nothing fails under the pending row biau:rtl
+                         (43 of 61,048 compare points on 20,000 random cycles)
+   ir           2 of 3   fail only: nothing fails under the pending row biau:ir
+                         (VDD 1.63%, 11.4 mV; VSS 1.37%, 9.6 mV)
+   routing      6 of 7   fail only: nothing fails under the pending row biau:routing
+   clocks      14 of 16  slew/func/TT and slew/shift/TT: 174.32 ps (at most 60),
+                         sf.bank[0].snoop_bank.buffer_row[248]/CLK; 111 of 19,322 pins over
+   slack       39 of 42  setup/func/SS -116.58 ps, 902 of 40,842 endpoints, 25.53 ns in all;
+                         hold/func/FF and hold/shift/FF -6.86 ps, 8 endpoints, 19.6 ps in all
+   electrical  11 of 13  slew/func/SS and slew/shift/SS: 18 pins over, worst place12570/A 380.5 ps
+   drc          3 of 5   M6.W.3 at (97.29, 190.42); V5.M5.EN.1 at (70.48, 177.63);
+                         108 of 540 windows
+   power                 72.2 mW at TT (SRAM macros 50.7 mW, clock 5.7, leakage 1.5)
+   setup TT +143.2 ps, FF +208.6 ps; hold SS +4.2 ps, TT +5.0 ps; shift setup SS +652.5 ps
+   synth_cells 80,080; placed 84,719; wire length 1.006 m
+
+Own checks on the same final database (by hand, not through make, since
+``build/r18p`` holds no stage hashes): ``flow/check_final.tcl`` misses the
+clock tree (five items, figures above) and meets the outline, utilization,
+SLVT share and every SRAM lead; ``flow/check_floorplan.tcl`` meets all;
+``tests/scan/run.sh`` SCAN PASS on all 16 chains; ``tests/xprop/run.sh``
+XPROP PASS. The views of ``make views`` were written from it by hand in the
+same way (``flow/views.tcl`` per corner; the shift session first ended with
+an error after writing its SDC, fixed in commit 2e9702a and run again).

@@ -493,3 +493,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 
      - 
      - r18_slot_gate_tree
+   * - r18p
+     - commit 7257f34 (commit 64649a2 flow from the ECO stage on)
+     - whole sign-off of r18's route, ECO stage without repairs
+     - -116.6
+     - -25,531
+     - -6.9
+     - 
+     - 2 DRC markers, routing and LVS pass
+     - 84,719
+     - 13,472
+     - r18_slot_gate_tree

@@ -9,46 +9,42 @@ and a byte-masked write. It is implemented flat on ASAP7 at 850 MHz with ten SRA
 macros, from SystemVerilog through OpenROAD-flow-scripts synthesis and the
 project's own OpenROAD stages.
 
-![run r17 after global routing, cells coloured by unit, macros dark](doc/images/global_route_r17.png)
+![run r18's final database, cells coloured by unit, macros dark](doc/images/final_r18.png)
 
-The picture shows run r17 after global routing (`flow/picture.tcl` on its
-global route database): the snoop filter's mirrored macro pairs north and
+The picture shows run r18's final database (`flow/picture.tcl` on
+`build/r18p/final.odb`): the snoop filter's mirrored macro pairs north and
 south with the bank logic (green) in their channels, the conflict table
-(orange) in the logic band between them, the M2S input buffers (blue) and the
-atomic input (light blue) on the west side, the BI tracker (red), the pending
-atomic table (purple), ALU (brown) and east arbiter (pink) beside the table
-macros on the east side, with the DDR pins only on the stretch between those
-macros, and the registers (cyan) and completion logic (olive) towards the
-south edge. Clock, hold and repair buffers are grey.
+(orange) in the logic band between them, the M2S input buffers (blue) on the
+west side, the BI tracker (red) in the south channels, the atomic input
+(light blue), the pending atomic table (purple), ALU (brown) and east arbiter
+(pink) towards the table macros on the east side, with the DDR pins only on
+the stretch between those macros, and the completion logic (olive) and
+registers (cyan) towards the south edge. Clock, hold and repair buffers are
+grey.
 
-**Status: not signed off.** The RTL was frozen at commit 96f3709 and changed
-once since, with a reason from the runs: the M2S slot gates take their enable
-from the arrival alone (commit 7257f34, the bench's twelve runs unchanged),
-because their gating checks were the worst setup endpoints after global
-routing. The last whole sign-off ran on r12 (first router iteration only): 21
-checks passed, and routing, DRC, LVS, IR drop, slew and setup failed
-(`runs/signoff.csv`). Detailed routing that finishes is the blocker. Its
-first iteration took 62 to 70 minutes on 14 threads and 12.6 h of CPU. The
-time grows from the west to the east of the core, a quarter of it in the
-easternmost tenth, where 470 DDR pins faced the table macros
-(`runs/r15_router_cause.rst`). Run r17 moved the east pins between those
-macros, kept the one-site padding through legalization, placed with
-routability-driven passes, put the clocks at the middle of the south edge
-and collapsed the gate clone subtrees; its router's first iteration reached
-60% with twice r14's violations and CPU time. The cause was found in the
-tree: the collapse carried the builder's double-spacing rule down to 16,000
-flop clock pins. With every leaf clock net on the default rule the
-same database ran that iteration in half of r14's CPU time, with as many
-violations. Run r18 (new RTL, every stage from synthesis) carries that fix
-and a designed top of the clock tree (port buffer, trunk and a four-tap H on
-M6 and M7): 386.8 ps of insertion delay and 104.7 ps of skew at SS after the
-tree, against 451.4 and 109.8 on r17, and 0 overflow with -57.5 ps of setup
-after global route repair, on the conflict table's line gate checks. r18's
-detailed routing, ECO, GDS and sign-off are the next steps. r17's figures
-come from the flow of commit 4772469, r18's from commit 3a13a7f with the RTL
-of 7257f34, and r12's sign-off was recorded in commit cb496d4.
-Figures come from the runs named in each row; `runs/table.rst` lists every
-run.
+**Status: not signed off.** Run r18 (RTL of commit 7257f34, flow of commit
+3a13a7f to global routing) is the first layout of the block whose detailed
+route ends with no violation: 1 h 50 min on 14 threads, from 26,943
+violations after the first iteration to 0 after the sixth. Its whole
+sign-off (`signoff run signoff/biau.toml --record`, on the route stage's
+database taken through the ECO stage unchanged with `ECO_REPAIR=0` and the
+final stage, folder `r18p`, commit 64649a2) passes LVS, IR drop (VDD 1.63%,
+VSS 1.37%), the rtl proof, placement, grid, macros, power and the function
+and logic checks, and fails setup (-116.6 ps at SS), hold (-6.9 ps at FF
+at 8 endpoints), slew (18 pins at SS) and two DRC markers; the results and
+their causes are in the targets table and in `signoff/pending`. Every failing
+setup path starts at one register, `sf.order_valid`, clocked at 441.9 ps
+behind a clock level net whose routed wire leaves 265 ps of slew at its leaf
+buffers, and ends on the conflict table's line gate checks, clocked at 263
+ps; the same net sets the clock tree's insertion delay and skew (441.9 and
+151.3 ps at SS against 350 and 80). The ECO stage now splits such clock nets,
+and on a probe that took setup from -116.6 to -47.5 ps on partial
+parasitics; its repair reached -92.2 ps, but its router stopped on a pin
+without an access point and then had a whole route ahead of it, so no ECO
+database is routed yet (`runs/r18_slot_gate_tree.rst`). The late kit
+update's ECO, the hand-off views' release and release 1.0 wait for a closed
+block. Figures come from the runs named in each row; `runs/table.rst` lists
+every run.
 
 ## RTL freeze and outline
 
@@ -71,27 +67,29 @@ about 800 cells rather than 190 (runs/r01).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r12 (routed, first router iteration only, no setup repair after global routing): -88.1 ps at SS, TNS -20.36 ns, worst `sf.d_hit[2]` behind a weak driver on a long wire; +169.6 ps at TT, +239.6 ps at FF. Global routing with setup repair: -4.9 ps at SS on r12's tree, -21.7 ps on r17, all on M2S slot gate checks (enable shortened since); -57.5 ps on r18, on the conflict table's line gate checks | r12, r13, r17, r18 |
-| clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met (+849.5 ps on the path group after global routing) | r13 |
-| hold | 8 ps uncertainty, at FF too | sign-off on r12: -0.75 ps at SS (`scan_in[5]` to an SI pin, both modes), +2.0 ps at TT, +2.6 ps at FF | r12 |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r18 (routed to 0 router violations, no ECO repair): -116.6 ps at SS in the functional mode, 902 of 40,842 endpoints, TNS -25.53 ns, every failing path from `sf.order_valid` (clocked 441.9 ps, behind a slow clock level net) to the conflict line gate checks (clocked 263 ps). The ECO's repair reached -92.2 ps before its router stopped; with the clock split, -47.5 ps on partial parasitics (probe, not routed). r12: -88.1 ps | r18, r18p |
+| clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met in sign-off on r18 (the functional mode's worst setup is on clk_core); clock insertion 111.2 ps and skew 8.8 ps at SS | r18p |
+| hold | 8 ps uncertainty, at FF too | sign-off on r18: -6.9 ps at FF in both modes at 8 endpoints (`atom_in.beat_slot[0].fields[67]` to `atom_in.head_entry[3].line[30]`), -19.6 ps in all; the ECO's hold repair had reached +5.2 ps before its router stopped | r18p |
 | host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
 | coverage | 90% of lines and branches | 100% and 100% | bench |
-| mutants | 85% and 70% caught | passed in sign-off; four survivors, explained in the verification chapter | r12 |
-| size | first estimate about 50,000 cells, corrected to about 80,000 (ceiling 100,000) | 79,564 synthesized (sign-off); 87,811 in the final database (taps and filler aside); 78,362 synthesized in r14, 80,090 with the slot gate change (r18) | r12, r14, r18 |
-| SLVT share | at most 28% of cells | 5.81% (5,102 of 87,811) | r12 |
-| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.0% (52.9% with r14's synthesis); die 52,115.1 um2 | r12, r14 |
+| mutants | 85% and 70% caught | passed in sign-off on r18; four survivors, explained in the verification chapter | r18p |
+| size | first estimate about 50,000 cells, corrected to about 80,000 (ceiling 100,000) | 80,080 synthesized (sign-off on r18); 84,719 in the final database (taps and filler aside) | r18p |
+| SLVT share | at most 28% of cells | 3.61% (3,055 of 84,719) | r18p |
+| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.1%; die 52,115.1 um2 (goal passed in sign-off) | r18p |
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check); since r17 the east pins stand between the table macros and the clocks at the middle of the south edge | r12, r17 |
 | banned cells (late kit update) | none | 0 NAND4, NOR4, xp33 AOI or OAI placed | r11 |
-| clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | routed, extracted (`flow/check_final.tcl`): clk_core 462.8 ps and 106.8 ps at SS, 358.3 and 83.8 at TT, 301.7 and 71.9 at FF; clk_fabric 156.9 and 8.1 at SS. Sign-off's clock slew (57.1 ps, limit 60) and port skew pass. After the tree (placement estimate): r17 451.4 ps and 109.8 ps at SS; r18 with the four-tap H 386.8 and 104.7 | r12, r17, r18 |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | routed: 19.2 to 57.2 ps at SS for nine macros; `sf.bank[1].snoop_bank.ram.low_half` 4.3 ps late at SS, 8.0 at FF. r18 after the tree: 27.4 to 52.2 ps at SS, 10.4 to 26.5 at FF | r12, r18 |
-| global routing | no overflow before detailed routing | 0 overflow, 32.9% of the resources left after the layer adjustment (r17: 0 overflow, 31.9%) | r12, r13, r17 |
-| port budgets | 420 / 450 / 600 / 1100 ps | met in sign-off; the scan inputs had no functional budget in the configuration, now given | r12 |
-| IR drop | at most 3% per rail, fed at M9 bumps | sign-off on r12: VDD 5.14%, VSS 3.14%; own probe of the new grid (M8 at 10 um): 2.2% and 2.0% at slow-corner power | r12 |
-| slew | Liberty limits | 36 pins over 320 ps at SS (380.1 ps), 8 at TT | r12 |
-| routing, DRC, LVS | clean | first router iteration only: 28,160 router violations; sign-off routing 38 of 42 items fail, DRC 15 of 18 rules, LVS 1,656 shorts. r17 with leaf clock nets on the default rule: first iteration in 6.65 h of CPU (r14: 12.6 h), 26,712 violations | r12, r17 |
-| equivalence to the RTL | proved | r12: 294 RTL registers without a partner (synthesis naming); a floorplan database of the new synthesis passed every item | r12, probe |
+| clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | routed, extracted (`flow/check_final.tcl`): clk_core 441.9 ps and 151.3 ps at SS, 376.4 and 139.8 at TT, 342.5 and 134.2 at FF; clk_fabric 111.2 and 8.8 at SS. The latest sinks sit behind one level net with 265 ps of slew at its leaf buffers. After the tree (placement estimate): 386.8 and 104.7 ps at SS | r18, r18p |
+| clock slew | at most 60 ps at the clock pins (sign-off) | 174.3 ps at TT at 111 of 19,322 clock pins, behind the same slow clock nets; the ECO stage now splits nets over 70 ps at SS, not yet routed | r18p |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | routed: every macro ahead, 41.5 to 63.2 ps at SS, 35.1 to 51.6 at TT, 29.7 to 46.7 at FF | r18p |
+| global routing | no overflow before detailed routing | 0 overflow, 31.9% of the resources used; detailed routing to 0 violations in 1 h 50 min on 14 threads (first iteration 26,943) | r18 |
+| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass in sign-off on r18; port skew 32.8 ps | r18p |
+| power | on the sustained workload, at TT | 72.2 mW in all, of which the SRAM macros 50.7 mW (their Liberty figures), the clock 5.7 mW and leakage 1.5 mW | r18p |
+| IR drop | at most 3% per rail, fed at M9 bumps | sign-off on r18: VDD 1.63% (11.4 mV), VSS 1.37% (9.6 mV) | r18p |
+| slew | Liberty limits (320 ps at SS) | sign-off on r18: 18 pins over at SS in both modes (worst 380.5 ps at `place12570/A`); the ECO's repair_design had mended them before its router stopped | r18p |
+| routing, DRC, LVS | clean | sign-off on r18: routing passes (every net routed, no open or short), LVS passes; DRC 2 markers in 108 of 540 windows (M6.W.3 on the clock H, whose trunk rule was an even multiple of the minimum width, now three times; V5.M5.EN.1 at (70.48, 177.63)) | r18p |
+| equivalence to the RTL | proved | sign-off on r18: rtl passes (43 of 61,048 compare points on 20,000 random cycles), equiv passes | r18p |
 
 ## What is closed and what is open
 
@@ -101,53 +99,51 @@ the clock tree budget by segment; the protocol models (`make model`); the RTL
 (frozen at 96f3709, one change at 7257f34 for the slot gates' enable); the
 self-checking testbench (twelve runs, coverage 100% of lines and branches,
 four surviving mutants explained in the verification chapter); the
-constraints of both modes; the flow from synthesis to GDS; the whole sign-off
-run in both modes at three corners on r12's layout (`runs/signoff.csv`); the
-own checks that `make signoff` runs after the sign-off command (`make xprop`,
-`make scan-shift`, `make check-final`, `make check-floorplan`), all run on
-r12's final database, each with a planted bad input under `[[fault]]` in
-`signoff/biau.toml` that the sign-off's faults check caught; the late kit
-update's ECO stage, its generated extraction rules and their check, the
-replacement table proved against Liberty, and `signoff/biau_eco.toml`
-(`runs/eco_kit_update.rst`; its routing step has not run, see below); CI in
-20 minutes.
+constraints of both modes; the flow from synthesis to GDS, now with a
+detailed route that ends clean (r18: 0 router violations); the whole
+sign-off run in both modes at three corners on r18's layout
+(`runs/signoff.csv`, commit 64649a2 for the flow, figures below), in which
+routing, LVS, IR drop, the rtl proof, placement, grid, macros, power, size,
+structure, crossings, equivalence, the function checks and the timing
+configuration checks pass; the own checks that `make signoff` runs after
+the sign-off command (`make xprop`, `make scan-shift`, `make check-final`,
+`make check-floorplan`), run on r18's final database by hand (xprop and
+scan shift pass; check-final misses the clock tree, see below; the
+floorplan check passes); the hand-off views of r18's final database (built,
+not committed; see the integration notes); the late kit update's ECO stage,
+its generated extraction rules and their check, the replacement table proved
+against Liberty, `signoff/biau_eco.toml` and the before-and-after timing
+table's generator (`make eco-table`; not yet run); CI in 20 minutes.
 
-Open, each with its figure and cause in `signoff/pending`:
+SIGNOFF FAIL on r18: `SIGNOFF FAIL biau (not signed off): 21 passed; failed:
+rtl, routing, ir, lvs, clocks; open: drc, slack, electrical`. Routing, LVS,
+IR drop and rtl failed only because their rows still stood in
+`signoff/pending` while each passed; the rows are gone now. Open, each with
+its figure and cause in `signoff/pending`:
 
-- Detailed routing to the end, the blocker. On r14 the router's first
-  iteration took 12.6 h of CPU (62 to 70 minutes on 14 threads) and left
-  27,689 violations; its second ran about 3.4 times slower. The time grew from
-  west to east, a quarter of it in the easternmost tenth where 470 DDR pins
-  faced the table macros (`runs/r15_router_cause.rst`). r17 moved those pins
-  and kept the padding, but its tree carried the builder's double-spacing rule
-  to 16,000 flop clock pins. The same r17 database with the leaf clock nets on
-  the default rule ran the first iteration in 48.6 minutes on ten threads
-  and 6.65 h of CPU, half of r14's, the eastern columns no longer the slow
-  ones, but with as many violations (26,712, mostly M2 end-of-line keep-out
-  and rechecks). Run r18 carries every
-  fix from synthesis on; its route is the next step.
-- Setup: -21.7 ps at SS after global route repair on r17, all on M2S slot
-  gate checks, whose enable no longer comes through the conflict check
-  (commit 7257f34). On r18 no slot gate is left among the worst endpoints;
-  after global route repair it reads -57.5 ps (TNS -5.1 ns), now on the
-  conflict table's line gate checks, with hold at +9.1 ps. The aim of about 95 ps of setup
-  margin at SS for the kit update is not yet reached on any routed database.
-  Hold -2.2 ps at FF after global routing on r17.
-- Clock trees: 451.4 ps of insertion delay and 109.8 ps of skew at SS on
-  r17's tree (placement estimate). The designed top of the tree (port buffer,
-  trunk and a four-tap H, probe B in `runs/probes/r17_clock`) gave 383.4 and
-  104.9 ps on the same placement; in r18's tree stage it gave 386.8 ps and 104.7 ps at
-  SS (236.9 and 66.0 at FF), with 1,626 hold buffers against r17's 2,022. The builder below the taps spreads the gate clock arrivals over
-  76 ps. The SRAM clock leads were 9 to 65 ps at SS on r17 and are 27 to 52 ps
-  on r18.
-- Slew at 36 pins at SS, IR drop 5.14% on VDD and the rtl proof, all from
-  r12; each has a fix in the flow since (slew margins, M8 at 10 um, element-
-  wise register names) that only a routed, signed-off database can confirm.
-- The late kit update: its ECO stage ran on r12's database without its
-  routing step, since that database is not routed clean; at the new
-  capacitance r12 reads -105.2 ps at SS before repair, and the repair reached
-  -20.6 ps on the same slot gate checks. The hand-off views of the closed
-  block and of the ECO and release 1.0 wait for a closed block.
+- Setup -116.6 ps at SS (TNS -25.5 ns, 902 endpoints) and hold -6.9 ps at FF
+  (8 endpoints). Every failing setup path starts at `sf.order_valid`, whose
+  clock comes 441.9 ps late through a level net of the free-register tree
+  with 265 ps of slew at its leaf buffers, and ends on a conflict line gate
+  check clocked at 263 ps. The ECO stage's repair reached -92.2 ps and +5.2 ps
+  hold, but its router stopped on a scan enable pin without an access point
+  (DRT-1231) and then faced a whole route again; the stage now reads such
+  pins from the router's output, and splits slow clock nets first (probe:
+  -47.5 ps on partial parasitics). The ECO has not yet been routed.
+- Clock trees: 441.9 ps of insertion delay and 151.3 ps of skew at SS, 376.4
+  and 139.8 at TT (limits 350 and 80); clock slew 174.3 ps at TT at 111 pins
+  (limit 60). The cause is the same handful of slow clock nets; the three
+  attempts so far (stock tree with tuned clusters, collapsed gate clones,
+  designed trunk and H) are in the pending rows.
+- Slew over 320 ps at 18 pins at SS, which the ECO's repair had mended.
+- DRC: two markers, one M6.W.3 on the clock H (its rule was twice the
+  minimum width, an even multiple the deck bars; the rule is now three times
+  the minimum and the ECO widens it on a routed database) and one
+  V5.M5.EN.1 at (70.48, 177.63), not yet traced.
+- The aim of about 95 ps of setup margin at SS for the kit update.
+- The late kit update: its ECO stage ran only on r12's database without its
+  routing step. The ECO on the closed block, its views, the timing table and
+  release 1.0 wait for a closed block.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
   scanned.
 
@@ -163,8 +159,9 @@ half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
 check, which run the same way. It passed in 20 minutes (eight threads, the
-default) in a clean clone of commit 4772469 and in 26 minutes in one of
-commit 2a2262b, each with an empty HOME while other runs shared the machine;
+default) in a clean clone of commit 4772469, in 26 minutes in one of commit
+2a2262b and in 19.8 minutes in one of commit 2e9702a, each with an empty HOME
+while other runs shared the machine;
 with the full placement it took 45 minutes before.
 
 | target | what it does |
@@ -179,6 +176,8 @@ with the full placement it took 45 minutes before.
 | `make model` | the protocol models (installs the Debian package `rumur`), outside CI |
 | `make signoff` | the flow to GDS, the whole sign-off and the own checks above, then the late kit update's ECO and its sign-off |
 | `make eco-final`, `make eco-check`, `make eco-test`, `make eco-signoff` | the late kit update on a copy of the closed block (`build/biau_eco`), its own checks, the checks of its rules and replacements on good and bad inputs, and its sign-off with `signoff/biau_eco.toml` |
+| `make views` | the hand-off views of the final database into `build/views`, one session per corner |
+| `make eco-table` | timing before and after the kit update, both modes and three corners (`runs/eco_timing.rst`) |
 
 Each flow stage saves its database in `build/biau` and runs again only when
 the content of its script, the common setup, the functional constraints or
