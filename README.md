@@ -28,10 +28,11 @@ route ends with no violation: 1 h 50 min on 14 threads, from 26,943
 violations after the first iteration to 0 after the sixth. Its whole
 sign-off (`signoff run signoff/biau.toml --record`, on the route stage's
 database taken through the ECO stage unchanged with `ECO_REPAIR=0` and the
-final stage, folder `r18p`, commit 64649a2) passes LVS, IR drop (VDD 1.63%,
-VSS 1.37%), the rtl proof, placement, grid, macros, power and the function
-and logic checks, and fails setup (-116.6 ps at SS), hold (-6.9 ps at FF
-at 8 endpoints), slew (18 pins at SS) and two DRC markers; the results and
+final stage, folder `r18p`, commit 64649a2) passes routing, LVS, IR drop
+(VDD 1.63%, VSS 1.37%), the rtl proof, placement, grid, macros, power and
+the function and logic checks, and fails setup (-116.6 ps at SS), hold (-6.9
+ps at FF at 8 endpoints), clock slew (174.3 ps at TT at 111 clock pins),
+slew (18 pins at SS) and two DRC markers; the results and
 their causes are in the targets table and in `signoff/pending`. Every failing
 setup path starts at one register, `sf.order_valid`, clocked at 441.9 ps
 behind a clock level net whose routed wire leaves 265 ps of slew at its leaf
