@@ -25,12 +25,22 @@ $(ECO_BUILD)/eco.rules: $(FLOW_ROOT)/eco/rules.tcl $(FLOW_ROOT)/eco/update.tcl $
 	tclsh $(FLOW_ROOT)/eco/rules.tcl $(ECO_KIT_RULES) $@
 	tclsh $(FLOW_ROOT)/eco/check_rules.tcl $(ECO_KIT_RULES) $@
 
-ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/eco/,kit_update.tcl update.tcl extract.tcl shift_timing.tcl) $(FLOW_ROOT)/flow/eco_route.tcl
+ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/eco/,kit_update.tcl kit_finish.tcl update.tcl extract.tcl shift_timing.tcl) \
+	$(addprefix $(FLOW_ROOT)/flow/,eco_detail.tcl route_eco.sh)
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.rules $(ECO_SCRIPTS) $(FLOW_COMMON) \
 		$(FLOW_ROOT)/constraints/shift.sdc
 	$(ECO_RUN) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 		-log $(ECO_BUILD)/kit_update.log eco/kit_update.tcl
+	if [ -f $(ECO_BUILD)/eco_route.todo ]; then \
+		cd $(FLOW_ROOT) && flow/route_eco.sh $(abspath $(ECO_BUILD))/eco_placed.odb $(abspath $(ECO_BUILD))/eco_routed.odb \
+			$(abspath $(ECO_BUILD))/eco_drc.rpt $(abspath $(ECO_BUILD))/eco_free.txt \
+			$(abspath $(ECO_BUILD))/eco_router.rpt $(abspath $(ECO_BUILD))/eco_detail.log $(FLOW_THREADS); \
+	else \
+		cp $(ECO_BUILD)/eco_placed.odb $(ECO_BUILD)/eco_routed.odb; \
+	fi
+	$(ECO_RUN) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		-log $(ECO_BUILD)/kit_finish.log eco/kit_finish.tcl
 
 # filler, netlist, GDS and final.spef by the block's own last stage
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.odb $(FLOW_ROOT)/flow/final.tcl

@@ -1,6 +1,5 @@
 source flow/setup.tcl
 source eco/update.tcl
-source flow/eco_route.tcl
 
 read_db $build/start.odb
 read_libraries
@@ -54,27 +53,6 @@ set_dont_use [concat $dont_use $banned_cells]
 
 # timing, in both modes, from the rules of the update
 # The scan shift mode is timed in a session of its own on the same database and parasitics.
-proc read_parasitics {spef} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc slack_lines {db spef} {
-  set lines {}
-  foreach {corner side label} {slow max setup slow min hold fast min hold} {
-    set scene [sta::find_scene $corner]
-    lappend lines [format "func  %-5s worst %-5s slack %8.1f ps, total %10.1f ps" $corner $label \
-      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
-  }
-  set shift [exec env SHIFT_DB=$db SHIFT_SPEF=$spef openroad -no_init -no_splash -exit -threads 4 eco/shift_timing.tcl 2>@1]
-  set shift_lines [lsearch -all -inline -regexp [split $shift \n] {^shift }]
-  if {[llength $shift_lines] != 3} {
-    error "the shift mode session gave no slack:\n$shift"
-  }
-  return [concat $lines $shift_lines]
-}
-
 # cells as they start: master, place and orientation
 # Fill is left out, since it is taken off here and placed again by flow/final.tcl.
 proc cell_state {inst} {
@@ -84,21 +62,6 @@ set start {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   dict set start [$inst getName] [cell_state $inst]
-}
-
-proc banned_instances {} {
-  global banned_cells
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    foreach pattern $banned_cells {
-      if {[string match $pattern $master]} {
-        lappend found $inst
-        break
-      }
-    }
-  }
-  return $found
 }
 
 # Extraction drops the router's patches from the database, so the start is extracted in a session of its own
@@ -264,28 +227,19 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
-set violations "not routed (ECO_ROUTE=0)"
-set access_retry {}
-if {[dict size $nets] && $route} {
-  set access_retry [route_eco_nets $block $build/eco_drc.rpt]
-  set violations [drt::detailed_route_num_drvs]
-}
-write_db $build/eco.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $build/eco.rules
-write_spef $build/eco.spef
-read_parasitics $build/eco.spef
-puts $report "after the update"
-puts $report [join [slack_lines $build/eco.odb $build/eco.spef] \n]
-puts $report "banned instances [llength [banned_instances]]"
-puts $report "cells added [dict get $counts added], resized [dict get $counts resized], moved [dict get $counts moved], removed [dict get $counts removed]; nets whose pins changed [dict size $nets]"
-puts $report "router violations $violations"
-if {[llength $access_retry]} {
-  puts $report "router run twice: pins without access points on [join $access_retry {, }]"
+# hand-over to the router's session
+# As in the block's ECO stage (flow/eco.tcl): the database goes to the router's own session with the changed
+# nets unrouted (flow/route_eco.sh), and eco/kit_finish.tcl extracts it at the new capacitance and reports.
+file delete $build/eco_route.todo
+write_db $build/eco_placed.odb
+if {[dict size $nets] && $route} {
+  close [open $build/eco_route.todo w]
+} else {
+  set file [open $build/eco_router.rpt w]
+  puts $file [expr {$route ? "router violations 0 (no net changed)" : "router violations not routed (ECO_ROUTE=0)"}]
+  close $file
 }
+puts $report "cells added [dict get $counts added], resized [dict get $counts resized], moved [dict get $counts moved], removed [dict get $counts removed]; nets whose pins changed [dict size $nets]"
 close $report
-report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $build/eco.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $build/eco.rpt
-report_checks -scenes slow -path_delay max -fields {slew cap fanout} -digits 1 >> $build/eco.rpt
 puts [exec cat $build/eco.rpt]

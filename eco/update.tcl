@@ -40,3 +40,41 @@ set replacements {
   OAI332xp33 {OA332x1 {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2 Y n} INVx1 {A n Y Y}}
   OAI333xp33 {OA333x1 {A1 A1 A2 A2 A3 A3 B1 B1 B2 B2 B3 B3 C1 C1 C2 C2 C3 C3 Y n} INVx1 {A n Y Y}}
 }
+
+# procedures shared by the update's sessions (eco/kit_update.tcl, eco/kit_finish.tcl)
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc slack_lines {db spef} {
+  set lines {}
+  foreach {corner side label} {slow max setup slow min hold fast min hold} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "func  %-5s worst %-5s slack %8.1f ps, total %10.1f ps" $corner $label \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+  }
+  set shift [exec env SHIFT_DB=$db SHIFT_SPEF=$spef openroad -no_init -no_splash -exit -threads 4 eco/shift_timing.tcl 2>@1]
+  set shift_lines [lsearch -all -inline -regexp [split $shift \n] {^shift }]
+  if {[llength $shift_lines] != 3} {
+    error "the shift mode session gave no slack:\n$shift"
+  }
+  return [concat $lines $shift_lines]
+}
+
+proc banned_instances {} {
+  global banned_cells
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach pattern $banned_cells {
+      if {[string match $pattern $master]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return $found
+}
+

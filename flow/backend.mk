@@ -9,8 +9,25 @@ $(FLOW_BUILD)/scan_chains.hash: $(FLOW_BUILD)/repair_timing.odb
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/scan_chains.odb
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/global_route.odb
-$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb $(FLOW_ROOT)/flow/eco_route.tcl $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/eco/extract.tcl
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/eco/extract.tcl \
+	$(FLOW_ROOT)/flow/eco_detail.tcl $(FLOW_ROOT)/flow/route_eco.sh $(FLOW_ROOT)/flow/eco_finish.tcl $(FLOW_ROOT)/flow/grid_vias.tcl
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.odb
+
+# The ECO stage runs in three sessions: repairs (flow/eco.tcl), detailed routing when the repairs changed any
+# net (flow/route_eco.sh), and antennas, extraction and the report (flow/eco_finish.tcl).
+FLOW_SESSION = cd $(FLOW_ROOT) && FLOW_BUILD=$(abspath $(FLOW_BUILD)) openroad -no_init -no_splash -exit \
+	-threads $(FLOW_THREADS)
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash
+	$(FLOW_SESSION) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
+	if [ -f $(FLOW_BUILD)/eco_route.todo ]; then \
+		cd $(FLOW_ROOT) && flow/route_eco.sh $(abspath $(FLOW_BUILD))/eco_placed.odb $(abspath $(FLOW_BUILD))/eco_routed.odb \
+			$(abspath $(FLOW_BUILD))/eco_drc.rpt $(abspath $(FLOW_BUILD))/eco_free.txt \
+			$(abspath $(FLOW_BUILD))/eco_router.rpt $(abspath $(FLOW_BUILD))/eco_detail.log $(FLOW_THREADS); \
+	else \
+		cp $(FLOW_BUILD)/eco_placed.odb $(FLOW_BUILD)/eco_routed.odb; \
+	fi
+	$(FLOW_SESSION) -log $(FLOW_BUILD)/eco_finish.log flow/eco_finish.tcl
 
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb

@@ -1,5 +1,4 @@
 source flow/setup.tcl
-source flow/eco_route.tcl
 source flow/eco_clock.tcl
 
 # ECO on the routed database
@@ -163,35 +162,28 @@ dict for {name net} $nets {
   }
 }
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
-# With nothing changed the routed wires stand, and the router's count is taken from its report.
-# ROUTE_END_ITER bounds this router as it does the route stage's.
-set end_iter {}
-if {[info exists ::env(ROUTE_END_ITER)]} {
-  set end_iter [list -droute_end_iter $::env(ROUTE_END_ITER)]
-}
-set access_retry {}
+
+# hand-over to the router's session
+# The repaired database is written with the changed nets unrouted and their guides, and eco_repair.rpt keeps
+# this session's figures. flow/route_eco.sh routes it in a session of its own (flow/eco_detail.tcl), since the
+# router needs about 39 GB at this size and this session's timer would sit beside it, and flow/eco_finish.tcl
+# then checks antennas, extracts and reports. With nothing changed the routed wires stand, no router runs and
+# the router's count is taken from the route stage's report.
+file delete $build/eco_route.todo
+write_db $build/eco_placed.odb
 if {$changed || [llength $trunk_nets]} {
-  set access_retry [route_eco_nets $block $build/eco_drc.rpt {*}$end_iter]
-  set violations [drt::detailed_route_num_drvs]
+  close [open $build/eco_route.todo w]
 } else {
   set violations [lindex [regexp -inline {router violations (\d+)} [read [open $build/route.rpt]]] 1]
   if {$violations eq ""} {
     error "route.rpt has no router violation count"
   }
-}
-check_antennas -report_file $build/eco_antennas.rpt
-
-write_db $build/eco.odb
-
-# timing from extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build/eco.spef
+  set file [open $build/eco_router.rpt w]
+  puts $file "router violations $violations"
+  close $file
 }
 
-set report [open $build/eco.rpt w]
+set report [open $build/eco_repair.rpt w]
 puts $report "nets renamed that bore an instance's name [llength $renamed][expr {[llength $renamed] ? " ([join $renamed {, }]), route stage database extracted again" : ""}]"
 puts $report "before the ECO, route stage parasitics"
 puts $report "clock nets split: [llength $clock_buffers] buffers added"
@@ -199,18 +191,10 @@ puts $report [join $before_lines \n]
 puts $report [expr {$repair ? "setup repair [expr {$setup_repaired ? "run" : "left out, worst setup [format %.1f $setup_before] ps"}]" : "repairs left out (ECO_REPAIR=0)"}]
 if {$repair} {
   puts $report "legalization [expr {$locked_legalization ? "with [llength $held] routed cells locked" : "with every cell free (locked legalization failed)"}]"
+  puts $report "after the repairs, route stage parasitics and estimates on the changed nets"
+  puts $report [join [slack_lines] \n]
 }
 puts $report "cells changed or added $changed, removed $removed, nets routed again [dict size $nets]"
 puts $report "trunk nets widened to three times the minimum on M6 and M7: [llength $trunk_nets]"
-puts $report "after the ECO, extracted"
-puts $report [join [slack_lines] \n]
-puts $report "router violations $violations"
-if {[llength $access_retry]} {
-  puts $report "router run twice: pins without access points on [join $access_retry {, }]"
-}
 close $report
-report_checks -scenes slow -path_delay max -group_path_count 5 -format end >> $build/eco.rpt
-report_checks -scenes fast -path_delay min -group_path_count 5 -format end >> $build/eco.rpt
-report_checks -scenes slow -path_delay max -fields {slew cap fanout} -digits 1 >> $build/eco.rpt
-report_checks -scenes fast -path_delay min -fields {slew cap fanout} -digits 1 >> $build/eco.rpt
-puts [exec cat $build/eco.rpt]
+puts [exec cat $build/eco_repair.rpt]

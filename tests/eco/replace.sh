@@ -1,6 +1,7 @@
 #!/bin/bash
 # tests/eco/replace.sh SOURCE_DB SCRATCH_FOLDER
-# Repairs and detailed routing are left out, and the stage still takes about 15 minutes at 87,000 cells.
+# Repairs and detailed routing are left out (the first session of the stage only, which writes eco_placed.odb),
+# and it still takes about 15 minutes at 87,000 cells.
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 source_db=$1
@@ -17,7 +18,7 @@ FLOW_BUILD=$(realpath "$scratch") ECO_REPAIR=0 ECO_ROUTE=0 openroad -no_init -no
 swapped=$(grep -c '^swapped ' "$scratch/banned_swap.log")
 replaced=$(grep -c '^replaced ' "$scratch/eco.rpt" 2>/dev/null)
 grep -E '^(replaced|banned instances)' "$scratch/eco.rpt"
-FLOW_BUILD=$(realpath "$scratch") FINAL_DB=$scratch/eco.odb openroad -no_init -no_splash -exit eco/check_eco.tcl \
+FLOW_BUILD=$(realpath "$scratch") FINAL_DB=$scratch/eco_placed.odb openroad -no_init -no_splash -exit eco/check_eco.tcl \
   > "$scratch/check_eco.log" 2>&1
 grep -E '^(check|note) ' "$scratch/check_eco.log"
 left=$(sed -n 's/^check banned_cells \([0-9]*\) .*/\1/p' "$scratch/check_eco.log")
