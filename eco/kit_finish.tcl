@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source eco/update.tcl
+source flow/grid_vias.tcl
 
 # Late kit update, after routing: antennas, the ECO's database, extraction at the new capacitance and the
 # report. Reads the routed database of flow/route_eco.sh (or the unrouted one, when nothing was routed) and
@@ -9,6 +10,8 @@ read_libraries
 set ::clock_tree_built 1
 read_constraints
 set_thread_count [ord::thread_count]
+# The block's ECO stage removes grid vias without enclosure; a start that did not pass through it is mended here.
+set grid_vias [remove_unenclosed_grid_vias V5 M5 0.011]
 check_antennas -report_file $build/eco_antennas.rpt
 
 # The database is written ahead of extraction, which drops the router's patches.
@@ -23,6 +26,7 @@ set report [open $build/eco.rpt a]
 set file [open $build/eco_router.rpt]
 puts -nonewline $report [read $file]
 close $file
+puts $report "grid vias removed for want of M5 enclosure (V5.M5.EN.1): $grid_vias"
 puts $report "after the update"
 puts $report [join [slack_lines $build/eco.odb $build/eco.spef] \n]
 puts $report "banned instances [llength [banned_instances]]"

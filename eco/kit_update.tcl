@@ -174,6 +174,13 @@ foreach inst $locked {
 set_placement_padding -global -left 0 -right 0
 check_placement -verbose
 check_supplies
+puts $report "after the replacements and repairs, functional mode, extracted parasitics and estimates on the changed nets"
+foreach {corner side label} {slow max setup slow min hold fast min hold} {
+  set scene [sta::find_scene $corner]
+  puts $report [format "func  %-5s worst %-5s slack %8.1f ps, total %10.1f ps" $corner $label \
+    [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]]
+}
+flush $report
 
 # cells added, resized, moved and removed
 set cells [open $build/eco_cells.rpt w]

@@ -40,6 +40,22 @@ foreach name $freed {
 if {[llength $freed]} {
   puts "routing without the wires of [llength $freed] nets whose pins had no access point: [join $freed {, }]"
 }
+# ECO_DETAIL_REROUTE=1 takes the wires off every signal and clock net, keeping their guides, so that the router
+# works as the route stage's does from a global route. On r18e the incremental router stopped three times on
+# pins without access points of flops that the ECO had not touched, twice in its third iteration after 52
+# minutes (runs/r18e_block_eco.rst), while the route stage itself had routed the same cells to the end.
+set rerouted 0
+if {[info exists ::env(ECO_DETAIL_REROUTE)] && $::env(ECO_DETAIL_REROUTE) eq "1"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "routing every net again from its guides: wires of $rerouted nets taken off (ECO_DETAIL_REROUTE=1)"
+}
 
 # ROUTE_END_ITER bounds this router as it does the route stage's.
 set end_iter {}
@@ -84,5 +100,8 @@ set report [open $::env(ECO_DETAIL_REPORT) w]
 puts $report "router violations $violations"
 if {[llength $freed]} {
   puts $report "pins without access points: wires of [join $freed {, }] routed again"
+}
+if {$rerouted} {
+  puts $report "every net routed again from its guides (ECO_DETAIL_REROUTE=1): $rerouted nets"
 }
 close $report

@@ -504,3 +504,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,719
      - 13,472
      - r18_slot_gate_tree
+   * - r18e
+     - commit 7257f34 (commit 7a75687 flow from the ECO stage on)
+     - ECO stage on r18's route: clock split and repairs (route stage parasitics, estimates on the changed nets); incremental routing stopped three times (DRT-1231)
+     - -17.6
+     - -58
+     - +5.1
+     - 
+     - not routed
+     - 
+     - 
+     - r18e_block_eco

@@ -38,14 +38,16 @@ setup path starts at one register, `sf.order_valid`, clocked at 441.9 ps
 behind a clock level net whose routed wire leaves 265 ps of slew at its leaf
 buffers, and ends on the conflict table's line gate checks, clocked at 263
 ps; the same net sets the clock tree's insertion delay and skew (441.9 and
-151.3 ps at SS against 350 and 80). The ECO stage now splits such clock nets,
-and on a probe that took setup from -116.6 to -47.5 ps on partial
-parasitics; its repair reached -92.2 ps, but its router stopped on a pin
-without an access point and then had a whole route ahead of it, so no ECO
-database is routed yet (`runs/r18_slot_gate_tree.rst`). The late kit
-update's ECO, the hand-off views' release and release 1.0 wait for a closed
-block. Figures come from the runs named in each row; `runs/table.rst` lists
-every run.
+151.3 ps at SS against 350 and 80). The ECO stage on r18's route (run r18e,
+commit 7a75687, `runs/r18e_block_eco.rst`) split 33 slow clock nets with 70
+buffers, and its repairs then took setup to -17.6 ps and hold to +5.1 ps
+(route stage parasitics, estimates on the 631 changed nets) with 253 cells
+changed; but its incremental router stopped three times on pins without
+access points (DRT-1231) of flops that the ECO had not touched, twice in
+its third iteration, so no ECO database is routed yet. A full route of the repaired placement from its guides (`ECO_DETAIL_REROUTE=1`), as the route stage routes, is the next step. The
+late kit update's ECO, the hand-off views' release and release 1.0 wait
+for a closed block. Figures come from the runs named in each row;
+`runs/table.rst` lists every run.
 
 ## RTL freeze and outline
 
@@ -68,9 +70,9 @@ about 800 cells rather than 190 (runs/r01).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r18 (routed to 0 router violations, no ECO repair): -116.6 ps at SS in the functional mode, 902 of 40,842 endpoints, TNS -25.53 ns, every failing path from `sf.order_valid` (clocked 441.9 ps, behind a slow clock level net) to the conflict line gate checks (clocked 263 ps). The ECO's repair reached -92.2 ps before its router stopped; with the clock split, -47.5 ps on partial parasitics (probe, not routed). r12: -88.1 ps | r18, r18p |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r18 (routed to 0 router violations, no ECO repair): -116.6 ps at SS in the functional mode, 902 of 40,842 endpoints, TNS -25.53 ns, every failing path from `sf.order_valid` (clocked 441.9 ps, behind a slow clock level net) to the conflict line gate checks (clocked 263 ps). ECO on r18 with the clock split (r18e): -17.6 ps at 7 endpoints before routing (route stage parasitics, estimates on the changed nets); not routed (DRT-1231) | r18p, r18e |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met in sign-off on r18 (the functional mode's worst setup is on clk_core); clock insertion 111.2 ps and skew 8.8 ps at SS | r18p |
-| hold | 8 ps uncertainty, at FF too | sign-off on r18: -6.9 ps at FF in both modes at 8 endpoints (`atom_in.beat_slot[0].fields[67]` to `atom_in.head_entry[3].line[30]`), -19.6 ps in all; the ECO's hold repair had reached +5.2 ps before its router stopped | r18p |
+| hold | 8 ps uncertainty, at FF too | sign-off on r18: -6.9 ps at FF in both modes at 8 endpoints (`atom_in.beat_slot[0].fields[67]` to `atom_in.head_entry[3].line[30]`), -19.6 ps in all; the ECO's hold repair (89 buffers) reached +5.1 ps before routing (r18e) | r18p, r18e |
 | host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
@@ -82,14 +84,14 @@ about 800 cells rather than 190 (runs/r01).
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check); since r17 the east pins stand between the table macros and the clocks at the middle of the south edge | r12, r17 |
 | banned cells (late kit update) | none | 0 NAND4, NOR4, xp33 AOI or OAI placed | r11 |
 | clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | routed, extracted (`flow/check_final.tcl`): clk_core 441.9 ps and 151.3 ps at SS, 376.4 and 139.8 at TT, 342.5 and 134.2 at FF; clk_fabric 111.2 and 8.8 at SS. The latest sinks sit behind one level net with 265 ps of slew at its leaf buffers. After the tree (placement estimate): 386.8 and 104.7 ps at SS | r18, r18p |
-| clock slew | at most 60 ps at the clock pins (sign-off) | 174.3 ps at TT at 111 of 19,322 clock pins, behind the same slow clock nets; the ECO stage now splits nets over 70 ps at SS, not yet routed | r18p |
+| clock slew | at most 60 ps at the clock pins (sign-off) | 174.3 ps at TT at 111 of 19,322 clock pins, behind the same slow clock nets; the ECO split the 33 nets over 70 ps at SS (r18e), not yet routed | r18p, r18e |
 | SRAM clock lead | about 40 ps ahead of the feeding flops | routed: every macro ahead, 41.5 to 63.2 ps at SS, 35.1 to 51.6 at TT, 29.7 to 46.7 at FF | r18p |
 | global routing | no overflow before detailed routing | 0 overflow, 31.9% of the resources used; detailed routing to 0 violations in 1 h 50 min on 14 threads (first iteration 26,943) | r18 |
 | port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass in sign-off on r18; port skew 32.8 ps | r18p |
 | power | on the sustained workload, at TT | 72.2 mW in all, of which the SRAM macros 50.7 mW (their Liberty figures), the clock 5.7 mW and leakage 1.5 mW | r18p |
 | IR drop | at most 3% per rail, fed at M9 bumps | sign-off on r18: VDD 1.63% (11.4 mV), VSS 1.37% (9.6 mV) | r18p |
 | slew | Liberty limits (320 ps at SS) | sign-off on r18: 18 pins over at SS in both modes (worst 380.5 ps at `place12570/A`); the ECO's repair_design had mended them before its router stopped | r18p |
-| routing, DRC, LVS | clean | sign-off on r18: routing passes (every net routed, no open or short), LVS passes; DRC 2 markers in 108 of 540 windows (M6.W.3 on the clock H, whose trunk rule was an even multiple of the minimum width, now three times; V5.M5.EN.1 at (70.48, 177.63)) | r18p |
+| routing, DRC, LVS | clean | sign-off on r18: routing passes (every net routed, no open or short), LVS passes; DRC 2 markers in 108 of 540 windows (M6.W.3 on the clock H, whose trunk rule was an even multiple of the minimum width, now three times; V5.M5.EN.1 at (70.48, 177.63), a grid via where a 24 nm M5 channel stripe ends inside an M6 strap, which the ECO stage now removes (`flow/grid_vias.tcl`; the only such via of the grid)) | r18p |
 | equivalence to the RTL | proved | sign-off on r18: rtl passes (43 of 61,048 compare points on 20,000 random cycles), equiv passes | r18p |
 
 ## What is closed and what is open
@@ -126,11 +128,12 @@ its figure and cause in `signoff/pending`:
   (8 endpoints). Every failing setup path starts at `sf.order_valid`, whose
   clock comes 441.9 ps late through a level net of the free-register tree
   with 265 ps of slew at its leaf buffers, and ends on a conflict line gate
-  check clocked at 263 ps. The ECO stage's repair reached -92.2 ps and +5.2 ps
-  hold, but its router stopped on a scan enable pin without an access point
-  (DRT-1231) and then faced a whole route again; the stage now reads such
-  pins from the router's output, and splits slow clock nets first (probe:
-  -47.5 ps on partial parasitics). The ECO has not yet been routed.
+  check clocked at 263 ps. The ECO stage on r18 (r18e) split that net and 32
+  other slow clock nets, and its repairs reached -17.6 ps and +5.1 ps before
+  routing; its incremental router stopped three times on DRT-1231 at flops
+  the ECO had not touched (runs/r18e_block_eco.rst).
+  Next: route the repaired placement whole from its guides
+  (`ECO_DETAIL_REROUTE=1`), then the final stage and a whole sign-off.
 - Clock trees: 441.9 ps of insertion delay and 151.3 ps of skew at SS, 376.4
   and 139.8 at TT (limits 350 and 80); clock slew 174.3 ps at TT at 111 pins
   (limit 60). The cause is the same handful of slow clock nets; the three
@@ -140,11 +143,16 @@ its figure and cause in `signoff/pending`:
 - DRC: two markers, one M6.W.3 on the clock H (its rule was twice the
   minimum width, an even multiple the deck bars; the rule is now three times
   the minimum and the ECO widens it on a routed database) and one
-  V5.M5.EN.1 at (70.48, 177.63), not yet traced.
+  V5.M5.EN.1 at (70.48, 177.63): the grid's one via where a 24 nm M5
+  channel stripe ends inside an M6 strap, which the ECO stage now removes
+  (`flow/grid_vias.tcl`, not yet on a signed-off database).
 - The aim of about 95 ps of setup margin at SS for the kit update.
 - The late kit update: its ECO stage ran only on r12's database without its
-  routing step. The ECO on the closed block, its views, the timing table and
-  release 1.0 wait for a closed block.
+  routing step; it now routes in a session of its own like the block's ECO
+  stage. The closed block has no NAND4, NOR4 or xp33 AOI or OAI cell (r18's
+  final database, counted), so the update's work is the timing at 10% more
+  M1 to M4 capacitance. The ECO on the closed block, its views, the timing
+  table and release 1.0 wait for a closed block.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
   scanned.
 
@@ -169,7 +177,7 @@ with the full placement it took 45 minutes before.
 |---|---|
 | `make ci` | the checks above |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage, into `build/biau` |
-| `make cts`, `make global_route`, `make route`, `make eco`, `make final` | scan chains and clock trees, global routing and repair, detailed routing, the ECO on the routed database, filler and GDS |
+| `make cts`, `make global_route`, `make route`, `make eco`, `make final` | scan chains and clock trees, global routing and repair, detailed routing, the ECO on the routed database (three sessions: repairs in `flow/eco.tcl`, the router in `flow/route_eco.sh`, started afresh on DRT-1231 with the stopped pins' nets freed, and extraction and report in `flow/eco_finish.tcl`), filler and GDS |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-final` | outline, SLVT share, clock insertion and skew on the routed database |
 | `make scan-shift` | shift simulation through all 16 chains of the routed netlist (Icarus) |
@@ -182,7 +190,7 @@ with the full placement it took 45 minutes before.
 
 Each flow stage saves its database in `build/biau` and runs again only when
 the content of its script, the common setup, the functional constraints or
-the database before it changes. Four settings of the environment steer the
+the database before it changes. Five settings of the environment steer the
 routing stages and are not part of that hash:
 
 | setting | effect |
@@ -191,6 +199,7 @@ routing stages and are not part of that hash:
 | `ROUTE_END_ITER=N` | end the detailed router after its iteration N, counted from 0 |
 | `ROUTE_RESUME=1` | route the route stage's own database again, keeping every routed net |
 | `ECO_REPAIR=0` | take the routed database through the ECO stage unchanged, with its own extraction |
+| `ECO_DETAIL_REROUTE=1` | the ECO's router takes the wires off every net and routes them all again from their guides, as the route stage does |
 
 Tools the project needs, all installed on the build machine: the sign-off command
 `signoff` (only its SIGNOFF PASS is sign-off), OpenROAD-flow-scripts
