@@ -87,8 +87,66 @@ a routed database, leaves these pins without an access point.
 Full route of the repaired placement (``ECO_DETAIL_REROUTE=1``)
 ----------------------------------------------------------------
 
-The fourth attempt takes the wires off every signal and clock net (86,623
-nets) and keeps their guides (the route stage's, with the global router's
-incremental update for the 631 changed nets), so that the router works as
-the route stage's did from r18's global route. Started at 20:50 on 14
-threads.
+The fourth attempt took the wires off every signal and clock net (86,623
+nets) and kept their guides (the route stage's, with the global router's
+incremental update for the 631 changed nets), so that the router worked as
+the route stage's did from r18's global route: 14 threads, from 20:50,
+nothing else heavy beside it.
+
+.. code-block:: text
+
+   iteration   violations   elapsed     (r18's route stage)
+   0               27,380     29:14      26,943  34:23
+   1                3,071     34:21       3,196  41:06
+   2                1,891     19:31       2,001  24:43
+   3                   62      9:24          74   5:52
+   4 to 7         6, 2, 2, 0   1:40       5, 5, 0
+   whole router         0   1:34:19     peak 38.2 GB  (r18: 1:50:03, 39.0 GB)
+
+No pin stopped it. Stage report (``flow/eco_finish.tcl``, extracted):
+
+.. code-block:: text
+
+   router violations 0
+   every net routed again from its guides (ECO_DETAIL_REROUTE=1): 86623 nets
+   grid vias removed for want of M5 enclosure (V5.M5.EN.1): 1
+   after the ECO, extracted
+   slow  worst setup slack    -45.9 ps, total    -1807.4 ps
+   fast  worst hold  slack     -9.9 ps, total     -128.0 ps
+
+Against r18's route (-116.6 ps, -25.5 ns, hold -6.9 ps) setup gained 70.7
+ps and 96% of its total; hold lost 3 ps. The worst path is still
+``sf.order_valid`` to ``conflict.entry[23].line_gate``, now clocked at 389.0
+ps instead of 441.9 (the split level net), with 23 cells of enable logic;
+the other failing endpoints are the neighbouring line gates and
+``conflict.generation[16..17]``. The repair's -17.6 ps before routing had
+the changed nets on estimates and every other net on r18's wires; routing
+everything again gave every net new wires and the clock nets new loads.
+
+The final stage on that database:
+
+.. code-block:: text
+
+   cells 84903, SLVT 3209 (3.8%), macros 10, taps 9243, filler 560833
+   gds 161.3 MB
+
+``flow/check_final.tcl`` on r18e's final database (run by hand, exit status
+1 for the five clock tree misses):
+
+.. code-block:: text
+
+   clock      corner    sinks     min    mean     max    skew    (r18p max, skew)
+   clk_core   slow      19244   302.8   372.7   441.1   138.3    441.9  151.3
+   clk_core   typical   19244   246.4   303.0   360.1   113.7    376.4  139.8
+   clk_core   fast      19244   216.5   266.3   319.5   103.0    342.5  134.2
+   clk_fabric slow         88   102.4   108.2   111.3     8.9
+   SRAM leads 38.3 to 73.4 ps at SS, 27.2 to 58.9 at TT, 21.7 to 51.5 at FF, every macro ahead
+   outline 1.3999, utilization 53.10% (57.79% final), SLVT 3.78% of cells
+
+The split took 13 to 31 ps off the skew at each corner and the insertion
+delay at TT and FF, but the latest sink at SS still arrives at 441.1 ps:
+the split moved ``sf.order_valid`` earlier (389.0 ps) without reaching the
+slowest branch, which was not traced in this session.
+
+Not run on r18e: the whole sign-off, a second ECO round on the routed
+database for the remaining setup and hold misses, the views.

@@ -504,7 +504,7 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,719
      - 13,472
      - r18_slot_gate_tree
-   * - r18e
+   * - r18e (before routing)
      - commit 7257f34 (commit 7a75687 flow from the ECO stage on)
      - ECO stage on r18's route: clock split and repairs (route stage parasitics, estimates on the changed nets); incremental routing stopped three times (DRT-1231)
      - -17.6
@@ -513,5 +513,16 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 
      - not routed
      - 
+     - 
+     - r18e_block_eco
+   * - r18e
+     - commit 7257f34 (commit b12d5cf flow from the ECO stage on)
+     - ECO stage on r18's route, the repaired placement routed whole again from its guides (ECO_DETAIL_REROUTE=1), extracted
+     - -45.9
+     - -1,807
+     - -9.9
+     - 
+     - 0 router violations
+     - 84,903
      - 
      - r18e_block_eco

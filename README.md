@@ -44,7 +44,11 @@ buffers, and its repairs then took setup to -17.6 ps and hold to +5.1 ps
 (route stage parasitics, estimates on the 631 changed nets) with 253 cells
 changed; but its incremental router stopped three times on pins without
 access points (DRT-1231) of flops that the ECO had not touched, twice in
-its third iteration, so no ECO database is routed yet. A full route of the repaired placement from its guides (`ECO_DETAIL_REROUTE=1`), as the route stage routes, is the next step. The
+its third iteration. Routed whole again from its guides instead
+(`ECO_DETAIL_REROUTE=1`, 1 h 34 min, 0 router violations), the repaired
+placement reads setup -45.9 ps (TNS -1.81 ns) and hold -9.9 ps on its own
+extraction, against -116.6 ps (-25.5 ns) and -6.9 ps on r18's route; its
+final database (r18e) has had no whole sign-off yet. The
 late kit update's ECO, the hand-off views' release and release 1.0 wait
 for a closed block. Figures come from the runs named in each row;
 `runs/table.rst` lists every run.
@@ -70,9 +74,9 @@ about 800 cells rather than 190 (runs/r01).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r18 (routed to 0 router violations, no ECO repair): -116.6 ps at SS in the functional mode, 902 of 40,842 endpoints, TNS -25.53 ns, every failing path from `sf.order_valid` (clocked 441.9 ps, behind a slow clock level net) to the conflict line gate checks (clocked 263 ps). ECO on r18 with the clock split (r18e): -17.6 ps at 7 endpoints before routing (route stage parasitics, estimates on the changed nets); not routed (DRT-1231) | r18p, r18e |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r18 (routed to 0 router violations, no ECO repair): -116.6 ps at SS in the functional mode, 902 of 40,842 endpoints, TNS -25.53 ns, every failing path from `sf.order_valid` (clocked 441.9 ps, behind a slow clock level net) to the conflict line gate checks (clocked 263 ps). ECO on r18 with the clock split (r18e): -17.6 ps before routing; routed whole again (0 router violations), -45.9 ps, TNS -1.81 ns on the stage's extraction (no sign-off yet) | r18p, r18e |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met in sign-off on r18 (the functional mode's worst setup is on clk_core); clock insertion 111.2 ps and skew 8.8 ps at SS | r18p |
-| hold | 8 ps uncertainty, at FF too | sign-off on r18: -6.9 ps at FF in both modes at 8 endpoints (`atom_in.beat_slot[0].fields[67]` to `atom_in.head_entry[3].line[30]`), -19.6 ps in all; the ECO's hold repair (89 buffers) reached +5.1 ps before routing (r18e) | r18p, r18e |
+| hold | 8 ps uncertainty, at FF too | sign-off on r18: -6.9 ps at FF in both modes at 8 endpoints (`atom_in.beat_slot[0].fields[67]` to `atom_in.head_entry[3].line[30]`), -19.6 ps in all; the ECO's hold repair (89 buffers) reached +5.1 ps before routing, -9.9 ps (TNS -128 ps) once routed whole again (r18e, stage extraction) | r18p, r18e |
 | host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
@@ -83,9 +87,9 @@ about 800 cells rather than 190 (runs/r01).
 | outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.1%; die 52,115.1 um2 (goal passed in sign-off) | r18p |
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check); since r17 the east pins stand between the table macros and the clocks at the middle of the south edge | r12, r17 |
 | banned cells (late kit update) | none | 0 NAND4, NOR4, xp33 AOI or OAI placed | r11 |
-| clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | routed, extracted (`flow/check_final.tcl`): clk_core 441.9 ps and 151.3 ps at SS, 376.4 and 139.8 at TT, 342.5 and 134.2 at FF; clk_fabric 111.2 and 8.8 at SS. The latest sinks sit behind one level net with 265 ps of slew at its leaf buffers. After the tree (placement estimate): 386.8 and 104.7 ps at SS | r18, r18p |
-| clock slew | at most 60 ps at the clock pins (sign-off) | 174.3 ps at TT at 111 of 19,322 clock pins, behind the same slow clock nets; the ECO split the 33 nets over 70 ps at SS (r18e), not yet routed | r18p, r18e |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | routed: every macro ahead, 41.5 to 63.2 ps at SS, 35.1 to 51.6 at TT, 29.7 to 46.7 at FF | r18p |
+| clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | routed, extracted (`flow/check_final.tcl`): r18: clk_core 441.9 ps and 151.3 ps at SS, 376.4 and 139.8 at TT, 342.5 and 134.2 at FF; with the ECO's clock split and the whole route again (r18e): 441.1 and 138.3 at SS, 360.1 and 113.7 at TT, 319.5 and 103.0 at FF; clk_fabric 111.3 and 8.9 at SS. After the tree (placement estimate): 386.8 and 104.7 ps at SS | r18p, r18e |
+| clock slew | at most 60 ps at the clock pins (sign-off) | 174.3 ps at TT at 111 of 19,322 clock pins, behind the same slow clock nets; the ECO split the 33 nets over 70 ps at SS (r18e, routed; not yet measured by sign-off) | r18p, r18e |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | routed: every macro ahead, 41.5 to 63.2 ps at SS, 35.1 to 51.6 at TT, 29.7 to 46.7 at FF (r18); 38.3 to 73.4, 27.2 to 58.9 and 21.7 to 51.5 on r18e | r18p, r18e |
 | global routing | no overflow before detailed routing | 0 overflow, 31.9% of the resources used; detailed routing to 0 violations in 1 h 50 min on 14 threads (first iteration 26,943) | r18 |
 | port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass in sign-off on r18; port skew 32.8 ps | r18p |
 | power | on the sustained workload, at TT | 72.2 mW in all, of which the SRAM macros 50.7 mW (their Liberty figures), the clock 5.7 mW and leakage 1.5 mW | r18p |
@@ -131,9 +135,11 @@ its figure and cause in `signoff/pending`:
   check clocked at 263 ps. The ECO stage on r18 (r18e) split that net and 32
   other slow clock nets, and its repairs reached -17.6 ps and +5.1 ps before
   routing; its incremental router stopped three times on DRT-1231 at flops
-  the ECO had not touched (runs/r18e_block_eco.rst).
-  Next: route the repaired placement whole from its guides
-  (`ECO_DETAIL_REROUTE=1`), then the final stage and a whole sign-off.
+  the ECO had not touched (runs/r18e_block_eco.rst). Routed whole again from
+  its guides, the repaired placement reads -45.9 ps (TNS -1.81 ns, still on
+  the line gates behind `sf.order_valid`, now clocked at 389.0 ps) and hold
+  -9.9 ps (stage extraction, r18e). Next: a second ECO round on r18e's routed
+  database, then the whole sign-off.
 - Clock trees: 441.9 ps of insertion delay and 151.3 ps of skew at SS, 376.4
   and 139.8 at TT (limits 350 and 80); clock slew 174.3 ps at TT at 111 pins
   (limit 60). The cause is the same handful of slow clock nets; the three
