@@ -148,5 +148,24 @@ delay at TT and FF, but the latest sink at SS still arrives at 441.1 ps:
 the split moved ``sf.order_valid`` earlier (389.0 ps) without reaching the
 slowest branch, which was not traced in this session.
 
+Sign-off's slack and electrical checks on r18e
+------------------------------------------------
+
+``signoff run signoff/biau.toml --only slack,electrical -j 15 --out
+build/signoff/r18e_timing`` with ``build/biau`` pointing at ``build/r18e``,
+14 minutes (its pending file was the one of commit b12d5cf):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed (every slew and capacitance item met; the row biau:electrical stood)
+   OPEN  slack        39 of 42 items passed
+     setup/func/SS  -45.9 ps  sf.order_valid$_SDFF_PN0_/QN to conflict.entry[23].line_gate.gate/ENA; 104 of 40842 endpoints, -1.807 ns
+     hold/func/FF    -9.9 ps  sf.u_row[199]$_DFF_P_/QN to sf.bank[0].snoop_bank.buffer_row[199]$_DFF_P_/D; 33 endpoints, -0.128 ns
+     hold/shift/FF   -9.9 ps  the same path
+   setup/func/TT +132.3 ps, setup/func/FF +200.5 ps, hold/func/SS +15.0 ps, hold/func/TT +4.2 ps
+   slew worst 295.3 ps at SS (place12563/A), capacitance worst 17.5 fF at FF, limits 320 ps and 23.04 fF
+
+The row biau:electrical is removed: r18e has no slew or capacitance miss.
+
 Not run on r18e: the whole sign-off, a second ECO round on the routed
 database for the remaining setup and hold misses, the views.

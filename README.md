@@ -46,9 +46,10 @@ changed; but its incremental router stopped three times on pins without
 access points (DRT-1231) of flops that the ECO had not touched, twice in
 its third iteration. Routed whole again from its guides instead
 (`ECO_DETAIL_REROUTE=1`, 1 h 34 min, 0 router violations), the repaired
-placement reads setup -45.9 ps (TNS -1.81 ns) and hold -9.9 ps on its own
-extraction, against -116.6 ps (-25.5 ns) and -6.9 ps on r18's route; its
-final database (r18e) has had no whole sign-off yet. The
+placement's final database (r18e) reads, in sign-off's slack and electrical
+checks (`--only slack,electrical`), setup -45.9 ps at SS (TNS -1.81 ns) and
+hold -9.9 ps at FF against -116.6 ps (-25.5 ns) and -6.9 ps on r18, with
+no slew or capacitance miss left; it has had no whole sign-off yet. The
 late kit update's ECO, the hand-off views' release and release 1.0 wait
 for a closed block. Figures come from the runs named in each row;
 `runs/table.rst` lists every run.
@@ -74,9 +75,9 @@ about 800 cells rather than 190 (runs/r01).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r18 (routed to 0 router violations, no ECO repair): -116.6 ps at SS in the functional mode, 902 of 40,842 endpoints, TNS -25.53 ns, every failing path from `sf.order_valid` (clocked 441.9 ps, behind a slow clock level net) to the conflict line gate checks (clocked 263 ps). ECO on r18 with the clock split (r18e): -17.6 ps before routing; routed whole again (0 router violations), -45.9 ps, TNS -1.81 ns on the stage's extraction (no sign-off yet) | r18p, r18e |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r18 (routed to 0 router violations, no ECO repair): -116.6 ps at SS in the functional mode, 902 of 40,842 endpoints, TNS -25.53 ns, every failing path from `sf.order_valid` (clocked 441.9 ps, behind a slow clock level net) to the conflict line gate checks (clocked 263 ps). ECO on r18 with the clock split (r18e): -17.6 ps before routing; routed whole again (0 router violations), sign-off's slack check (`--only slack,electrical`): -45.9 ps at SS, 104 endpoints, TNS -1.81 ns, the same line gate checks; TT +132.3 ps, FF +200.5 ps; shift met | r18p, r18e |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met in sign-off on r18 (the functional mode's worst setup is on clk_core); clock insertion 111.2 ps and skew 8.8 ps at SS | r18p |
-| hold | 8 ps uncertainty, at FF too | sign-off on r18: -6.9 ps at FF in both modes at 8 endpoints (`atom_in.beat_slot[0].fields[67]` to `atom_in.head_entry[3].line[30]`), -19.6 ps in all; the ECO's hold repair (89 buffers) reached +5.1 ps before routing, -9.9 ps (TNS -128 ps) once routed whole again (r18e, stage extraction) | r18p, r18e |
+| hold | 8 ps uncertainty, at FF too | sign-off on r18: -6.9 ps at FF in both modes at 8 endpoints (`atom_in.beat_slot[0].fields[67]` to `atom_in.head_entry[3].line[30]`), -19.6 ps in all; the ECO's hold repair (89 buffers) reached +5.1 ps before routing; r18e in sign-off's slack check: -9.9 ps at FF in both modes at 33 endpoints (`sf.u_row[199]` to `sf.bank[0].snoop_bank.buffer_row[199]`), -0.128 ns in all; met at SS and TT | r18p, r18e |
 | host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
@@ -94,7 +95,7 @@ about 800 cells rather than 190 (runs/r01).
 | port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass in sign-off on r18; port skew 32.8 ps | r18p |
 | power | on the sustained workload, at TT | 72.2 mW in all, of which the SRAM macros 50.7 mW (their Liberty figures), the clock 5.7 mW and leakage 1.5 mW | r18p |
 | IR drop | at most 3% per rail, fed at M9 bumps | sign-off on r18: VDD 1.63% (11.4 mV), VSS 1.37% (9.6 mV) | r18p |
-| slew | Liberty limits (320 ps at SS) | sign-off on r18: 18 pins over at SS in both modes (worst 380.5 ps at `place12570/A`); the ECO's repair_design had mended them before its router stopped | r18p |
+| slew | Liberty limits (320 ps at SS) | r18: 18 pins over at SS (worst 380.5 ps); r18e in sign-off's electrical check: 0 pins over slew or capacitance at every corner in both modes (worst 295.3 ps at SS), port buffers pass | r18p, r18e |
 | routing, DRC, LVS | clean | sign-off on r18: routing passes (every net routed, no open or short), LVS passes; DRC 2 markers in 108 of 540 windows (M6.W.3 on the clock H, whose trunk rule was an even multiple of the minimum width, now three times; V5.M5.EN.1 at (70.48, 177.63), a grid via where a 24 nm M5 channel stripe ends inside an M6 strap, which the ECO stage now removes (`flow/grid_vias.tcl`; the only such via of the grid)) | r18p |
 | equivalence to the RTL | proved | sign-off on r18: rtl passes (43 of 61,048 compare points on 20,000 random cycles), equiv passes | r18p |
 
@@ -145,7 +146,8 @@ its figure and cause in `signoff/pending`:
   (limit 60). The cause is the same handful of slow clock nets; the three
   attempts so far (stock tree with tuned clusters, collapsed gate clones,
   designed trunk and H) are in the pending rows.
-- Slew over 320 ps at 18 pins at SS, which the ECO's repair had mended.
+- Slew over 320 ps at 18 pins at SS on r18; none on r18e (sign-off's
+  electrical check), whose whole sign-off is still to run.
 - DRC: two markers, one M6.W.3 on the clock H (its rule was twice the
   minimum width, an even multiple the deck bars; the rule is now three times
   the minimum and the ECO widens it on a routed database) and one
