@@ -177,7 +177,7 @@ must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
 check, which run the same way. It passed in 20 minutes (eight threads, the
 default) in a clean clone of commit 4772469, in 26 minutes in one of commit
-2a2262b and in 19.8 minutes in one of commit 2e9702a, each with an empty HOME
+2a2262b and in 19.8 minutes in one of commit 2e9702a and in 19.3 minutes in one of commit 521844d, each with an empty HOME
 while other runs shared the machine;
 with the full placement it took 45 minutes before.
 
