@@ -1,8 +1,12 @@
 ECO_BUILD ?= $(FLOW_ROOT)/build/biau_eco
 ECO_KIT_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_RUN = cd $(FLOW_ROOT) && FLOW_BUILD=$(abspath $(ECO_BUILD))
+# The ECO's router routes every net again from its guides (flow/eco_detail.tcl): on this block the incremental
+# router stopped three times on pins without access points (DRT-1231) of flops that the ECO had not touched
+# (run r18e). ECO_KIT_REROUTE=0 routes only the nets that the ECO changed.
+ECO_KIT_REROUTE ?= 1
 
-.PHONY: eco-final eco-check eco-test eco-signoff eco-table
+.PHONY: eco-final eco-check eco-test eco-signoff eco-table eco-views
 
 # late kit update, by ECO on a copy of the closed block's final database
 # The closed block is taken as it stands. Its files are named relative to the project's root, so that they
@@ -26,14 +30,14 @@ $(ECO_BUILD)/eco.rules: $(FLOW_ROOT)/eco/rules.tcl $(FLOW_ROOT)/eco/update.tcl $
 	tclsh $(FLOW_ROOT)/eco/check_rules.tcl $(ECO_KIT_RULES) $@
 
 ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/eco/,kit_update.tcl kit_finish.tcl update.tcl extract.tcl shift_timing.tcl) \
-	$(addprefix $(FLOW_ROOT)/flow/,eco_detail.tcl route_eco.sh grid_vias.tcl)
+	$(addprefix $(FLOW_ROOT)/flow/,eco_detail.tcl eco_skew.tcl route_eco.sh grid_vias.tcl)
 
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.rules $(ECO_SCRIPTS) $(FLOW_COMMON) \
 		$(FLOW_ROOT)/constraints/shift.sdc
 	$(ECO_RUN) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
 		-log $(ECO_BUILD)/kit_update.log eco/kit_update.tcl
 	if [ -f $(ECO_BUILD)/eco_route.todo ]; then \
-		cd $(FLOW_ROOT) && flow/route_eco.sh $(abspath $(ECO_BUILD))/eco_placed.odb $(abspath $(ECO_BUILD))/eco_routed.odb \
+		cd $(FLOW_ROOT) && ECO_DETAIL_REROUTE=$(ECO_KIT_REROUTE) flow/route_eco.sh $(abspath $(ECO_BUILD))/eco_placed.odb $(abspath $(ECO_BUILD))/eco_routed.odb \
 			$(abspath $(ECO_BUILD))/eco_drc.rpt $(abspath $(ECO_BUILD))/eco_free.txt \
 			$(abspath $(ECO_BUILD))/eco_router.rpt $(abspath $(ECO_BUILD))/eco_detail.log $(FLOW_THREADS); \
 	else \
@@ -72,3 +76,14 @@ eco-signoff: $(ECO_BUILD)/final.odb
 # timing before and after the update, in one table (runs/eco_timing.rst)
 eco-table: $(ECO_BUILD)/final.odb
 	$(ECO_RUN) python3 eco/timing_table.py build/biau $(abspath $(ECO_BUILD)) runs/eco_timing.rst
+
+# hand-off views of the ECO's final database, extracted with the update's rules, one session per corner
+ECO_VIEWS ?= $(FLOW_ROOT)/build/views_eco
+eco-views: $(ECO_BUILD)/final.odb $(ECO_BUILD)/eco.rules
+	for corner in $(VIEW_CORNERS); do \
+		$(ECO_RUN) FLOW_VIEWS=$(abspath $(ECO_VIEWS)) VIEW_RULES=$(abspath $(ECO_BUILD))/eco.rules VIEW_CORNER=$$corner \
+			VIEW_MODE=func openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+			-log $(ECO_BUILD)/views_$$corner.log flow/views.tcl || exit 1; \
+	done
+	$(ECO_RUN) FLOW_VIEWS=$(abspath $(ECO_VIEWS)) VIEW_CORNER=typical VIEW_MODE=shift openroad -no_init -no_splash -exit \
+		-threads $(FLOW_THREADS) -log $(ECO_BUILD)/views_shift.log flow/views.tcl

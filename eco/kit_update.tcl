@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source eco/update.tcl
+source flow/eco_skew.tcl
 
 read_db $build/start.odb
 read_libraries
@@ -135,7 +136,11 @@ if {[llength [banned_instances]]} {
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 remove_fillers
 global_route -start_incremental
+set skew_buffers {}
 if {$repair} {
+  # registers that the clock tree clocks late are clocked from higher up their branch (flow/eco_skew.tcl)
+  set skew_buffers [advance_launch_clocks $report]
+  flush $report
   repair_design -slew_margin 10 -cap_margin 10
   if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} {
     repair_timing -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose

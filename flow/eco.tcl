@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/eco_clock.tcl
+source flow/eco_skew.tcl
 
 # ECO on the routed database
 # Timing is repaired on the extracted parasitics of the route stage, and only the nets whose cells were added,
@@ -76,6 +77,12 @@ global_route -start_incremental
 set clock_buffers {}
 if {$repair} {
   set clock_buffers [split_slow_clock_nets 70]
+}
+# Registers that the clock tree clocks late, and that launch failing setup paths, are then clocked from higher
+# up their branch (flow/eco_skew.tcl; r18e: sf.order_valid at 389.0 ps launched all 104 failing endpoints).
+set skew_buffers {}
+if {$repair} {
+  set skew_buffers [advance_launch_clocks stdout]
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 if {$repair} {
@@ -187,6 +194,7 @@ set report [open $build/eco_repair.rpt w]
 puts $report "nets renamed that bore an instance's name [llength $renamed][expr {[llength $renamed] ? " ([join $renamed {, }]), route stage database extracted again" : ""}]"
 puts $report "before the ECO, route stage parasitics"
 puts $report "clock nets split: [llength $clock_buffers] buffers added"
+puts $report "registers clocked from higher up their branch: [llength $skew_buffers] buffers added"
 puts $report [join $before_lines \n]
 puts $report [expr {$repair ? "setup repair [expr {$setup_repaired ? "run" : "left out, worst setup [format %.1f $setup_before] ps"}]" : "repairs left out (ECO_REPAIR=0)"}]
 if {$repair} {

@@ -15,9 +15,11 @@ read_corner_libraries $corner
 
 # parasitics
 # The scan shift constraints are written from the typical corner's SPEF, which its own session extracts.
+# VIEW_RULES names other extraction rules: the late kit update's views are extracted with its own.
+set rules [expr {[info exists ::env(VIEW_RULES)] ? $::env(VIEW_RULES) : "$platform/rcx_patterns.rules"}]
 if {$mode eq "func"} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $rules
   write_spef $views/biau_$corner.spef
 }
 read_spef $views/biau_$corner.spef
