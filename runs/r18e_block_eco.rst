@@ -167,5 +167,78 @@ build/signoff/r18e_timing`` with ``build/biau`` pointing at ``build/r18e``,
 
 The row biau:electrical is removed: r18e has no slew or capacitance miss.
 
-Not run on r18e: the whole sign-off, a second ECO round on the routed
-database for the remaining setup and hold misses, the views.
+The latest clock sinks at SS
+----------------------------
+
+A probe on r18e's final database (its SPEF, SS libraries, the functional
+constraints; late arrivals with the constraints' derates, as
+``flow/check_final.tcl`` counts them) lists the latest ``clk_core`` sinks:
+``sf.bank[0].snoop_bank.buffer_row[240..254]`` at 440.0 to 441.1 ps, then
+``sf.bank[2].snoop_bank.buffer_row[120..143]`` at 426.9 to 437.3 ps, all
+behind snoop filter buffer gate clones. Arrivals by 20 ps bin:
+
+.. code-block:: text
+
+   300 69   320 824   340 2446   360 9783   380 5172   400 867   420 69   440 14
+
+The clock path of the latest flop, late arrivals at each buffer's output:
+
+.. code-block:: text
+
+   clk_core (in)                          10.7
+   clk_core_port_buffer (BUFx16f)         32.3
+   clk_core_centre_buffer (BUFx16f)      109.9   73.8 fF of H wire, 64.0 ps slew
+   clk_core_quadrant_buffer_2 (BUFx16f)  200.8   90.9 ps for the H arm and the buffer
+   ... the quadrant's tree, the gate clone, its own tree ...
+   flop clock pin                        441.1
+
+The H alone, from the port to the quadrant buffers' outputs, takes 200.8
+ps at SS against the 60 ps that the specification's clocking section
+budgets from the port to the root; the segments below it take 240.3 ps,
+within the 250 ps budgeted for root to gate, gate and gate to flop. The centre buffer drives all four arms
+(73.8 fF) and each arm's wire delay lands on the quadrant buffer. This is
+the limit of the designed H as built, not of the builder below it.
+
+The failing setup paths
+-----------------------
+
+The worst path at SS, from the same probe: ``sf.order_valid`` is clocked at
+389.0 ps through ``clkbuf_2_1_0_clk_core_quadrant_2_regs`` at (51.8, 166.3)
+um, about 100 um from the split buffer at (93.8, 244.6) that feeds its leaf
+buffer (51.1 ps for that wire and buffer), while the line gate
+``conflict.entry[23].line_gate.gate`` is clocked at 275.5 ps in quadrant 0.
+The enable logic between them has 23 cells (1,043 ps). The paths into
+``sf.order_valid`` have 101.8 ps to spare. Setup repair cannot shorten a
+path that the skew loses: in the kit update's repairs on r18e it stalled at
+-43.9 ps on this endpoint (RSZ-0075 on ``sf.order_valid``'s driver).
+
+``flow/eco_skew.tcl`` (commit 3b02d0b) clocks such a launch register from
+higher up its own branch, through a new buffer beside it, skipping only
+buffers. It runs in both ECO stages before their repairs; this database
+(r18e) was made before it.
+
+Whole sign-off of r18e
+----------------------
+
+``signoff run signoff/biau.toml --record -j 15 --out build/signoff/biau``
+with ``build/biau`` pointing at ``build/r18e``, 1 h 31 min (commit
+3b23ba5's pending file; the ECO's router shared the machine for part of
+the run), figures in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL biau (not signed off): 26 passed; failed: drc; open: slack, clocks
+   FAIL  drc     nothing fails under the pending row biau:drc: remove the row
+   OPEN  slack   setup/func/SS -45.9 ps (104 of 40842 endpoints, -1.807 ns), hold/func/FF and hold/shift/FF -9.9 ps (33 endpoints, -0.128 ns)
+   OPEN  clocks  slew/func/TT and slew/shift/TT 63.228 ps (at most 60) at conflict.entry[24].payload_value[3]$_DFF_P_/CLK, 17 of 19322 pins over
+   PASS  routing, lvs, rtl, equiv, electrical, placement, grid, macros, power (72.41 mW at TT), ir (VDD 1.59%, VSS 1.32%), constrained, exceptions, sdc, faults and the function checks
+   port skew clk_core 26.7 ps at SS (at most 58.8)
+
+DRC has no marker left in its 108 windows: the M6.W.3 on the H and the
+V5.M5.EN.1 grid via are gone, so the row biau:drc is removed. Clock slew
+fell from 174.3 ps at 111 pins (r18) to 63.2 ps at 17.
+
+The own checks on r18e, run by hand: ``tests/xprop/run.sh`` passed (332
+cycles, no unknown control output), ``tests/scan/run.sh`` on r18e's final
+netlist and r18's chain order passed on all 16 chains, the floorplan check
+met every item, and ``flow/check_final.tcl`` misses the clock tree as above.

@@ -517,12 +517,12 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - r18e_block_eco
    * - r18e
      - commit 7257f34 (commit b12d5cf flow from the ECO stage on)
-     - ECO stage on r18's route, the repaired placement routed whole again from its guides (ECO_DETAIL_REROUTE=1), extracted
+     - ECO stage on r18's route, the repaired placement routed whole again from its guides (ECO_DETAIL_REROUTE=1), extracted; whole sign-off: 26 checks passed, open slack and clock slew (63.2 ps at TT, 17 pins)
      - -45.9
      - -1,807
      - -9.9
      - 
-     - 0 router violations
+     - 0 router violations; sign-off DRC clean
      - 84,903
      - 
      - r18e_block_eco
