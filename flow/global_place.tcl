@@ -13,7 +13,7 @@ set_thread_count 8
 # Routability-driven placement widens the cells where the placer's own routing estimate is congested, which
 # is the logic band between the macro rows. A lower target density is no cure here: at 0.50 (run r15) the
 # placer had to raise it to 0.56, the least that fits, spread the logic evenly over the whole core, and the
-# worst slack with ideal clocks fell from +68.1 to -231.7 ps.
+# worst slack with ideal clocks after global placement fell from -73.7 (r14) to -231.7 ps.
 # CI sets FLOW_PLACE_QUICK=1 and places without the timing-driven and routability-driven passes, which take
 # most of the stage's half hour. The failures that CI must see come from reading the constraints and from the
 # supply check, and both run the same way.

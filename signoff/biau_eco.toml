@@ -38,10 +38,14 @@ rcx = "build/biau_eco/eco.rules"
 # with its reason. The ECO routes signal nets, which stay on M7 and below, so the grid's M8 and M9 keep every
 # shape. Macro places are held by eco/check_eco.tcl, since fill and moved
 # cells rule out a frozen placement.
+# The ECO's repairs clock registers that launch failing setup paths from higher up their branch of the tree,
+# through a buffer of their own (flow/eco_skew.tcl): those buffers are the clock tree's only new cells.
 [frozen]
 start = "build/biau/final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "clock_tree", "logic"]
 layers = ["M8", "M9"]
+except = ["*_skew_buffer*"]
+reason = "useful skew buffers of the ECO's repairs (flow/eco_skew.tcl), each beside the one register that it clocks earlier"
 
 # supply feed
 # The chip's bumps on M9, every 50 um for each rail, from the grid database by flow/power_sources.tcl
