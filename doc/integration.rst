@@ -28,10 +28,13 @@ into every arc. The SRAM macros have typical views only, which serve every
 corner. One set of extraction rules serves the three corners, so the three
 SPEF files are the same extraction.
 
-The views were written from run r18's final database (folder ``r18p``),
-which is not signed off (see the README): a clock-to-output arc such as
-``ddr_req_valid`` reads 484.7, 378.3 and 319.6 ps at SS, TT and FF at the
-smallest load of the table. Views of a signed-off block replace them.
+``make eco-views`` writes the same views of the late kit update's ECO
+database into ``build/views_eco``, extracted with the update's rules (M1 to
+M4 capacitance 1.1 times the kit's, ``VIEW_RULES``).
+
+The block's views were written from run r18e's final database and the
+ECO's from run r18k's, neither of them signed off (see the README). Views of
+signed-off databases replace them.
 
 Clocks and resets
 -----------------
@@ -39,10 +42,11 @@ Clocks and resets
 ``clk_core`` and ``clk_fabric`` enter on the south edge. The specification
 gives the block's clock trees at most 350 ps of insertion delay and 80 ps of
 skew on both clocks, so that the top can balance them with its neighbours.
-The two clocks are asynchronous to each other. Measured on run r18's routed,
-extracted database by ``flow/check_final.tcl`` (late arrivals from the clock
-pin to every register clock pin, SRAM pins included), for balancing with the
-neighbours' trees; ``clk_core`` still misses the specification at SS and TT:
+The two clocks are asynchronous to each other. Measured by
+``flow/check_final.tcl`` (late arrivals from the clock pin to every register
+clock pin, SRAM pins included) on run r18e's routed, extracted database and
+on the kit update's ECO (run r18k) at the new capacitance, for balancing with
+the neighbours' trees; ``clk_core`` misses the specification at SS and TT:
 
 .. list-table::
    :header-rows: 1
@@ -53,45 +57,64 @@ neighbours' trees; ``clk_core`` still misses the specification at SS and TT:
      - mean
      - latest
      - skew
+     - ECO latest
+     - ECO skew
    * - ``clk_core``
      - SS
-     - 290.7
-     - 361.2
-     - 441.9
-     - 151.3
+     - 302.8
+     - 372.7
+     - 441.1
+     - 138.3
+     - 452.8
+     - 167.0
    * - ``clk_core``
      - TT
-     - 236.6
-     - 293.9
-     - 376.4
-     - 139.8
+     - 246.4
+     - 303.0
+     - 360.1
+     - 113.7
+     - 370.7
+     - 135.9
    * - ``clk_core``
      - FF
-     - 208.3
-     - 258.8
-     - 342.5
-     - 134.2
+     - 216.5
+     - 266.3
+     - 319.5
+     - 103.0
+     - 327.3
+     - 119.1
    * - ``clk_fabric``
      - SS
      - 102.4
      - 108.2
-     - 111.2
-     - 8.8
+     - 111.3
+     - 8.9
+     - 112.2
+     - 9.3
    * - ``clk_fabric``
      - TT
      - 78.9
      - 82.7
-     - 84.8
-     - 5.9
+     - 84.9
+     - 6.0
+     - 85.5
+     - 6.3
    * - ``clk_fabric``
      - FF
      - 65.9
-     - 68.8
-     - 70.3
-     - 4.4
+     - 68.7
+     - 70.4
+     - 4.5
+     - 70.9
+     - 4.7
 
-Times in ps. Both resets are asynchronous at the pins and
-synchronized inside.
+Times in ps. The ECO clocks nine registers earlier than the tree does
+(useful skew, ``runs/r18k_kit_eco.rst``), which is why its earliest arrival
+and skew differ most. The mean arrival at a port's registers, which the port
+budgets count from, is what the top balances against; the sign-off command
+read a port skew of 26.7 ps at SS for ``clk_core`` on r18e.
+
+Both resets are asynchronous at the pins and synchronized inside.
 
 A reset of ``clk_core`` alone drops every pending line and the whole snoop
 filter. The expander's reset flow must have every host write back and
@@ -158,8 +181,8 @@ end, 600 ps for the atomic channels and 1.1 ns for AHB-Lite (the
 specification's timing budgets). The functional SDC of the views carries
 these budgets as input and output delays, with a BUFx2 driver on each input
 and 4 fF on each output; the Liberty models give the block's own arcs at each
-corner. The sign-off command's port checks (clocks, sdc) judge the ports of
-run r18 as listed in the README.
+corner. The sign-off command's port checks (clocks, sdc, constrained) pass
+on run r18e, as listed in the README.
 
 Each outbound credit counter is 8 bits wide, so no receiver may advertise more
 than 255 credits. ``s2m_bisnp_credit`` has one bit per host, and each host's
@@ -173,13 +196,13 @@ supplies on M9 at bump sites every 50 um for each rail, and its own grid
 reaches down from M7. The static IR drop limit of 3% per rail is the block's
 whole share, measured from those bump sites.
 
-On run r18 the sign-off command read 72.2 mW at TT on the sustained workload
-(the bench's activity at 850 MHz), of which the SRAM macros take 50.7 mW as
-their Liberty views give it, the clock trees 5.7 mW and leakage 1.5 mW; SS
-and FF power were not measured in that run, and leakage at SS is several
-times that at TT. At that power the static drop from the bump sites was
-1.63% on VDD (11.4 mV) and 1.37% on VSS (9.6 mV), about half of the block's
-3% share.
+On run r18e the sign-off command read 72.4 mW at TT on the sustained
+workload (the bench's activity at 850 MHz), of which the SRAM macros take
+50.7 mW as their Liberty views give it, the clock trees 5.9 mW and leakage
+1.5 mW. SS and FF power were not measured: the sign-off command times power
+at one corner, and leakage at SS is several times that at TT. At that power
+the static drop from the bump sites was 1.59% on VDD (11.1 mV) and 1.32% on
+VSS (9.3 mV), about half of the block's 3% share.
 
 Test
 ----
@@ -196,6 +219,16 @@ netlist by it. The four reset-synchronizer flops are not scanned.
 ECO
 ---
 
-The late kit update's ECO has not yet run on a closed block; what it will
-change is given in the specification and in ``runs/eco_kit_update.rst``, and
-this chapter will list it once it has run.
+The late kit update (NAND4, NOR4 and the xp33 AOI and OAI cells banned,
+M1 to M4 capacitance 10% higher) was applied by ECO to a copy of run r18e's
+final database (run r18k, ``runs/r18k_kit_eco.rst``). The block had no
+banned cell, so nothing was replaced. The ECO clocked nine registers from
+higher up their branch of the clock tree (useful skew, each through a
+buffer of its own beside it), repaired slew, setup and hold by sizing and
+buffering (115 cells added, 88 resized, 4 moved, none removed;
+``eco_cells.rpt`` in its build folder lists each), and routed every net
+again from its guides, since incremental routing on this block stopped on
+pins without access points. Outline, pins, macros and the M8 and M9 grid
+are unchanged. The ECO's views differ from the block's in their timing
+(new capacitance) and in the clock arrivals above; the interface is the
+same.

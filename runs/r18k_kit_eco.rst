@@ -83,3 +83,92 @@ endpoints; hold repair 100 buffers):
 
 ``eco_cells.rpt`` lists each cell. No banned instance was found, so nothing
 was replaced.
+
+Routing, extraction and the final stage
+---------------------------------------
+
+``flow/route_eco.sh`` with ``ECO_DETAIL_REROUTE=1`` (``ECO_KIT_REROUTE``,
+the stage's default now): the wires of 86,797 nets taken off and every net
+routed again from its guides, 0 violations after eight iterations (26,962 /
+3,241 / 1,744 / 51 / 7 / 4 / 4 / 0), 2 h 6 min elapsed of which about 27
+minutes the router stood stopped while the block's whole sign-off needed
+the memory, so about 1 h 39 min of routing; peak 38.7 GB. Wire 1,007,310
+um (M2 134,705, M3 302,956, M4 170,089, M5 229,240, M6 100,949, M7 69,368).
+No grid via lacked M5 enclosure. Extracted with the update's rules
+(``eco/kit_finish.tcl``):
+
+.. code-block:: text
+
+   after the update
+   func  slow  worst setup slack    -40.9 ps, total    -2957.5 ps
+   func  slow  worst hold  slack     23.5 ps, total        0.0 ps
+   func  fast  worst hold  slack      0.6 ps, total        0.0 ps
+   shift slow  worst setup slack    735.1 ps, total        0.0 ps
+   shift slow  worst hold  slack     24.9 ps, total        0.0 ps
+   shift fast  worst hold  slack      1.4 ps, total        0.0 ps
+   banned instances 0
+
+Hold is met in both modes. Setup lost 27.3 ps between the repairs'
+estimate and the routed extraction (-13.6 to -40.9 ps), as r18e's ECO lost
+28.3 ps (-17.6 to -45.9): the repairs see the changed nets without wires
+and every other net on its old wires, and the whole route gives every net
+new ones. The worst path now starts at ``sf.retry_count[1]``, clocked at
+408.4 ps on the same leaf net as ``sf.order_valid``, and ends on
+``conflict.entry[23].line_gate`` (clocked 277.1 ps): the skew step advanced
+only the registers that launched the worst path before routing, and the
+leaf net's other registers (``sf.retry_count[0..1]`` among them) still
+launch into the same enable logic from the late branch. The fix that this
+points to is to advance the branch, not the register: feed the leaf buffer
+of ``clkbuf_leaf_10_clk_core_quadrant_2_regs`` (or the level buffer that
+stands 100 um from it) from higher up, bounded by the input slack of every
+register below it. Not run.
+
+``flow/final.tcl``: 85,018 cells, 3,304 SLVT (3.9%), 10 macros, 9,243 taps,
+560,362 filler cells, GDS 161.5 MB.
+
+Own checks (``make eco-check``)
+-------------------------------
+
+``tests/eco/run.sh``: the rules check passes on the generated rules and
+fails on each of seven wrong files, the replacement table passes and fails
+on a wrong gate and on a missing entry (ECO TESTS PASS). ``eco/check_rules.tcl``
+on the build's rules: RULES PASS (M1 to M4 coupling and fringe entries at
+1.1 times the kit's, 185 / 331 / 416 / 514 entries). ``eco/check_eco.tcl``:
+no banned cell, all ten macros where the start had them. ``flow/check_final.tcl``
+at the new capacitance (exit status 2 from the make target, for the clock
+tree misses):
+
+.. code-block:: text
+
+   clock      corner    sinks     min    mean     max    skew    (r18e at the kit's capacitance)
+   clk_core   slow      19244   285.8   381.7   452.8   167.0    441.1  138.3
+   clk_core   typical   19244   234.9   311.0   370.7   135.9    360.1  113.7
+   clk_core   fast      19244   208.1   273.7   327.3   119.1    319.5  103.0
+   clk_fabric slow         88   102.9   109.0   112.2     9.3    111.3    8.9
+   SRAM leads 44.1 to 81.7 ps at SS, 32.0 to 68.5 at TT, 26.2 to 61.8 at FF, every macro ahead
+   outline 1.3999, utilization 53.10% (57.82% final), SLVT 3.89% of cells
+
+The new capacitance adds about 10 ps to the latest sink at SS. The skew
+grows by 28.7 ps at SS because the nine advanced registers are now the
+earliest sinks (285.8 ps against 302.8): useful skew spends the skew
+budget that the specification's limit counts, which the limit does not
+distinguish from an unbalanced tree.
+
+Where the enable logic's slack goes
+-----------------------------------
+
+A probe on r18k's final database (SS, its SPEF) followed the register that
+the skew step left alone. ``sf.retry_count[0]`` hangs on another leaf net
+(``clkbuf_leaf_30``, behind the same distant level buffer
+``clkbuf_2_1_0_clk_core_quadrant_2_regs``, 51.5 ps), and its own input comes
+from ``m2s_in.pool[0].read_pointer[1]`` through the same OR tree of the
+conflict match (``_078402_``, ``place9494``, ``_078403_``, ``place9446``)
+that feeds the line gates: 44.3 ps to spare. The registers on both sides of
+that tree are clocked from quadrant 2's late branch, so moving clock edges
+only passes the shortage from one side of the tree to the other. What
+limits setup is the depth of the conflict match, about 1 ns of 23 cells at
+SS against a 1,176 ps period less 35 ps of uncertainty, with the
+distant level buffer adding about 50 ps to one side. Next: shorten the
+match in the RTL (the issue allows an RTL change for such a path, the
+bench's outcome unchanged cycle for cycle) or move the level buffer to its
+sinks in the tree stage; both need a new route.

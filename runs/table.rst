@@ -526,3 +526,25 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,903
      - 
      - r18e_block_eco
+   * - r18k (before routing)
+     - commit 7257f34; kit update ECO (commit 3b02d0b) on r18e's final database, new capacitance
+     - useful skew on ten launch registers, repairs (extracted start, estimates on the changed nets)
+     - -13.6
+     - -100
+     - +5.0
+     - 
+     - not routed
+     - 
+     - 
+     - r18k_kit_eco
+   * - r18k
+     - commit 7257f34; kit update ECO (commit 3b02d0b) on r18e's final database, new capacitance
+     - routed whole again from the guides (0 router violations), extracted with the update's rules; whole sign-off of biau_eco
+     - -40.9
+     - -2,924
+     - -6.6
+     - 
+     - 0 router violations
+     - 85,018
+     - 
+     - r18k_kit_eco
