@@ -242,3 +242,17 @@ The own checks on r18e, run by hand: ``tests/xprop/run.sh`` passed (332
 cycles, no unknown control output), ``tests/scan/run.sh`` on r18e's final
 netlist and r18's chain order passed on all 16 chains, the floorplan check
 met every item, and ``flow/check_final.tcl`` misses the clock tree as above.
+
+Clock tree picture
+------------------
+
+.. image:: ../doc/images/clock_r18e.png
+
+``flow/clock_picture.tcl`` on r18e's final database (its SPEF, SS): every
+``clk_core`` register clock pin as a dot and every clock buffer and gate as
+a square, coloured by late arrival from blue (302.8 ps) through green and
+yellow to red (441.1 ps), the bar along the bottom giving the scale; the
+SRAMs' clock pins are the squares on the macros. The latest sinks (orange
+and red) are the snoop filter bank 0 buffer rows in the north-west channel
+and the bank 2 rows in the south-west one, at the far ends of quadrant 2's
+and quadrant 0's branches.
