@@ -39,25 +39,26 @@ rcx = "build/biau_eco/eco.rules"
 # shape. Macro places are held by eco/check_eco.tcl, since fill and moved
 # cells rule out a frozen placement.
 # The ECO's repairs clock registers that launch failing setup paths from higher up their branch of the tree,
-# through a buffer of their own (flow/eco_skew.tcl): those registers change their clock driver, the clock
-# tree's only changes. The list is the one that run r18k made; another run may advance other registers.
+# through a buffer of their own (flow/eco_skew.tcl): the new buffers and those registers' new clock driver are
+# the clock tree's only changes. The list is the one that run r18k made; another run may advance others.
 [frozen]
 start = "build/biau/final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "clock_tree", "logic"]
 layers = ["M8", "M9"]
 except = [
+  "*_skew_buffer*",
   "sf.order_valid$_SDFF_PN0_",
-  "bi.queue?0?.read_pointer?0?$_SDFFE_PN0P_",
-  "atom_in.drain_pointer?0?$_SDFF_PN0_",
-  "m2s_in.response_read?2?$_SDFFE_PN0P_",
-  "bi.queue?3?.read_pointer?3?$_SDFFE_PN0P_",
-  "m2s_in.header?3?$_DFF_P_",
-  "atom_in.head_valid?0?$_SDFF_PN0_",
-  "bi.queue?0?.read_pointer?4?$_SDFFE_PN0P_",
-  "bi.queue?0?.read_pointer?1?$_SDFFE_PN0P_",
-  "bi.credit_count?2??3?$_SDFF_PN0_",
+  "bi.queue[0].read_pointer[0]$_SDFFE_PN0P_",
+  "atom_in.drain_pointer[0]$_SDFF_PN0_",
+  "m2s_in.response_read[2]$_SDFFE_PN0P_",
+  "bi.queue[3].read_pointer[3]$_SDFFE_PN0P_",
+  "m2s_in.header[3]$_DFF_P_",
+  "atom_in.head_valid[0]$_SDFF_PN0_",
+  "bi.queue[0].read_pointer[4]$_SDFFE_PN0P_",
+  "bi.queue[0].read_pointer[1]$_SDFFE_PN0P_",
+  "bi.credit_count[2][3]$_SDFF_PN0_",
 ]
-reason = "the registers that the ECO's repairs clock earlier, each through a useful skew buffer of its own (flow/eco_skew.tcl, run r18k); ? stands for a bracket of the name"
+reason = "useful skew: the ECO's repairs clock these registers earlier, each through a buffer of its own beside it that is fed from higher up its branch (flow/eco_skew.tcl, run r18k)"
 
 # supply feed
 # The chip's bumps on M9, every 50 um for each rail, from the grid database by flow/power_sources.tcl
