@@ -172,3 +172,29 @@ distant level buffer adding about 50 ps to one side. Next: shorten the
 match in the RTL (the issue allows an RTL change for such a path, the
 bench's outcome unchanged cycle for cycle) or move the level buffer to its
 sinks in the tree stage; both need a new route.
+
+Sign-off of the ECO
+-------------------
+
+``signoff run signoff/biau_eco.toml --record -j 14 --out
+build/signoff/biau_eco`` at commit e4698bd's flow, 1 h 22 min, beside the
+views and the timing table (figures in ``runs/signoff.csv`` under
+``biau_eco``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL biau_eco (not signed off): 26 passed; failed: frozen, slack, clocks, electrical
+   FAIL  frozen      clock_tree: 10 changes, each a register now clocked by its skew buffer (the except list named only the buffers)
+   FAIL  slack       setup/func/SS -40.9 ps, sf.retry_count[1]$_SDFF_PN0_/QN to conflict.entry[23].line_gate.gate/ENA; 345 of 40842 endpoints, -2.924 ns
+                     hold/func/FF and hold/shift/FF -6.6 ps, m2s_req_hdr[23] to m2s_in.header[23]$_DFF_P_/D; 9 endpoints, -0.0389 ns
+   FAIL  clocks      slew/func/TT and slew/shift/TT 65.5 ps (at most 60), conflict.entry[24].payload_value[3]$_DFF_P_/CLK; 29 of 19322 pins
+   FAIL  electrical  slew/func/SS and slew/shift/SS: 3 pins over, worst atom_in.beat_slot[3].fields[9]$_DFF_P_/D 352.7 ps (at most 320)
+   PASS  routing, drc, lvs, rtl, equiv, ir (VDD 1.61%, VSS 1.34%), power (72.87 mW at TT), constrained, exceptions, sdc, corners (every corner on the update's rules), macros, grid, placement and the function checks
+   port skew clk_core 54.9 ps at SS (at most 58.8), m2s_in.header[3], which the ECO clocks earlier
+
+With the ten registers added to the frozen check's except list by name,
+``--only frozen`` (out ``build/signoff/biau_eco_frozen``) passes 9 of 9:
+115 cells added, 88 resized, 4 moved, none removed, 41,936 nets rerouted.
+The pending rows ``biau_eco:slack``, ``biau_eco:clocks`` and
+``biau_eco:electrical`` carry the other misses. Views of r18k were written
+by ``make eco-views`` (one session per corner, the update's rules).

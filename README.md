@@ -9,50 +9,41 @@ and a byte-masked write. It is implemented flat on ASAP7 at 850 MHz with ten SRA
 macros, from SystemVerilog through OpenROAD-flow-scripts synthesis and the
 project's own OpenROAD stages.
 
-![run r18's final database, cells coloured by unit, macros dark](doc/images/final_r18.png)
+![run r18k's final database, cells coloured by unit, macros dark](doc/images/final_r18k.png)
 
-The picture shows run r18's final database (`flow/picture.tcl` on
-`build/r18p/final.odb`): the snoop filter's mirrored macro pairs north and
-south with the bank logic (green) in their channels, the conflict table
-(orange) in the logic band between them, the M2S input buffers (blue) on the
-west side, the BI tracker (red) in the south channels, the atomic input
-(light blue), the pending atomic table (purple), ALU (brown) and east arbiter
-(pink) towards the table macros on the east side, with the DDR pins only on
-the stretch between those macros, and the completion logic (olive) and
-registers (cyan) towards the south edge. Clock, hold and repair buffers are
-grey.
+The picture shows the kit update's ECO database (run r18k, `flow/picture.tcl`
+on `build/biau_eco/final.odb`; the block's r18e has the same placement but
+for the ECO's 115 added cells): the snoop filter's mirrored macro pairs
+north and south with the bank logic (green) in their channels, the conflict
+table (orange) in the logic band between them, the M2S input buffers (blue)
+on the west side, the BI tracker (red) in the south channels, the atomic
+input (light blue), the pending atomic table (purple), ALU (brown) and east
+arbiter (pink) towards the table macros on the east side, with the DDR pins
+only on the stretch between those macros, and the completion logic (olive)
+and registers (cyan) towards the south edge. Clock, hold and repair buffers
+are grey.
 
-**Status: not signed off.** Run r18 (RTL of commit 7257f34, flow of commit
-3a13a7f to global routing) is the first layout of the block whose detailed
-route ends with no violation: 1 h 50 min on 14 threads, from 26,943
-violations after the first iteration to 0 after the sixth. Its whole
-sign-off (`signoff run signoff/biau.toml --record`, on the route stage's
-database taken through the ECO stage unchanged with `ECO_REPAIR=0` and the
-final stage, folder `r18p`, commit 64649a2) passes routing, LVS, IR drop
-(VDD 1.63%, VSS 1.37%), the rtl proof, placement, grid, macros, power and
-the function and logic checks, and fails setup (-116.6 ps at SS), hold (-6.9
-ps at FF at 8 endpoints), clock slew (174.3 ps at TT at 111 clock pins),
-slew (18 pins at SS) and two DRC markers; the results and
-their causes are in the targets table and in `signoff/pending`. Every failing
-setup path starts at one register, `sf.order_valid`, clocked at 441.9 ps
-behind a clock level net whose routed wire leaves 265 ps of slew at its leaf
-buffers, and ends on the conflict table's line gate checks, clocked at 263
-ps; the same net sets the clock tree's insertion delay and skew (441.9 and
-151.3 ps at SS against 350 and 80). The ECO stage on r18's route (run r18e,
-commit 7a75687, `runs/r18e_block_eco.rst`) split 33 slow clock nets with 70
-buffers, and its repairs then took setup to -17.6 ps and hold to +5.1 ps
-(route stage parasitics, estimates on the 631 changed nets) with 253 cells
-changed; but its incremental router stopped three times on pins without
-access points (DRT-1231) of flops that the ECO had not touched, twice in
-its third iteration. Routed whole again from its guides instead
-(`ECO_DETAIL_REROUTE=1`, 1 h 34 min, 0 router violations), the repaired
-placement's final database (r18e) reads, in sign-off's slack and electrical
-checks (`--only slack,electrical`), setup -45.9 ps at SS (TNS -1.81 ns) and
-hold -9.9 ps at FF against -116.6 ps (-25.5 ns) and -6.9 ps on r18, with
-no slew or capacitance miss left; it has had no whole sign-off yet. The
-late kit update's ECO, the hand-off views' release and release 1.0 wait
-for a closed block. Figures come from the runs named in each row;
-`runs/table.rst` lists every run.
+**Status: not signed off.** Neither configuration passes sign-off yet, and
+release 1.0 has not been made. The best routed database of the block is run
+r18e (RTL of commit 7257f34; r18's route taken through the ECO stage with
+its clock split and repairs, then routed whole again to 0 router
+violations). Its whole sign-off (`signoff run signoff/biau.toml --record`,
+run at commit 23d7f8b, `runs/signoff.csv`) passed 26 checks, among
+them routing, DRC, LVS, IR drop (VDD 1.59%), the rtl proof, equivalence,
+electrical, power (72.4 mW) and the function checks, and left three items
+open: setup -45.9 ps at SS, hold -9.9 ps at FF, and clock slew 63.2 ps at
+TT at 17 of 19,322 clock pins. The project's own clock tree check misses
+the insertion delay (441.1 ps at SS, limit 350) and the skew (138.3 ps,
+limit 80). The late kit update's ECO on a copy of r18e (run r18k, flow of commit
+3b02d0b) found no banned cell, clocked ten late launch registers earlier,
+repaired and routed every net again to 0 router violations; its sign-off
+(`signoff/biau_eco.toml`) passed 26 checks and failed four: setup -40.9 ps at SS and hold -6.6 ps at
+FF (slack), clock slew 65.5 ps at TT at 29 pins (clocks), slew at 3 pins at
+SS (electrical), and frozen, whose except list did not yet name the
+registers that the ECO clocks earlier (named since; `--only frozen` passes 9
+of 9). The own clock check misses as on the block (452.8 and 167.0 ps at
+SS). Every miss stands with its figure and cause in
+`signoff/pending` and below; `runs/table.rst` lists every run.
 
 ## RTL freeze and outline
 
@@ -73,31 +64,54 @@ about 800 cells rather than 190 (runs/r01).
 
 ## Targets and results
 
-| target | specification | measured | run |
+Measured on the closed block's best routed database (r18e, whole sign-off
+and the own checks) and on the late kit update's ECO of it at 10% more M1 to
+M4 capacitance (r18k, useful skew, repairs and a whole route again). Times in ps; SS for setup, FF for hold.
+
+| target | specification | block (r18e) | kit update ECO (r18k) |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | sign-off on r18 (routed to 0 router violations, no ECO repair): -116.6 ps at SS in the functional mode, 902 of 40,842 endpoints, TNS -25.53 ns, every failing path from `sf.order_valid` (clocked 441.9 ps, behind a slow clock level net) to the conflict line gate checks (clocked 263 ps). ECO on r18 with the clock split (r18e): -17.6 ps before routing; routed whole again (0 router violations), sign-off's slack check (`--only slack,electrical`): -45.9 ps at SS, 104 endpoints, TNS -1.81 ns, the same line gate checks; TT +132.3 ps, FF +200.5 ps; shift met | r18p, r18e |
-| clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met in sign-off on r18 (the functional mode's worst setup is on clk_core); clock insertion 111.2 ps and skew 8.8 ps at SS | r18p |
-| hold | 8 ps uncertainty, at FF too | sign-off on r18: -6.9 ps at FF in both modes at 8 endpoints (`atom_in.beat_slot[0].fields[67]` to `atom_in.head_entry[3].line[30]`), -19.6 ps in all; the ECO's hold repair (89 buffers) reached +5.1 ps before routing; r18e in sign-off's slack check: -9.9 ps at FF in both modes at 33 endpoints (`sf.u_row[199]` to `sf.bank[0].snoop_bank.buffer_row[199]`), -0.128 ns in all; met at SS and TT | r18p, r18e |
-| host throughput | at most 1.0 cycle per request | 1.00 | bench, workload |
-| atomic throughput | at most 2.0 cycles per atomic | 2.00 | bench, workload |
-| host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | bench, workload |
-| coverage | 90% of lines and branches | 100% and 100% | bench |
-| mutants | 85% and 70% caught | passed in sign-off on r18; four survivors, explained in the verification chapter | r18p |
-| size | first estimate about 50,000 cells, corrected to about 80,000 (ceiling 100,000) | 80,080 synthesized (sign-off on r18); 84,719 in the final database (taps and filler aside) | r18p |
-| SLVT share | at most 28% of cells | 3.61% (3,055 of 84,719) | r18p |
-| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.1%; die 52,115.1 um2 (goal passed in sign-off) | r18p |
-| pins | west and east on M4 and M6, south on M5 | met (floorplan check); since r17 the east pins stand between the table macros and the clocks at the middle of the south edge | r12, r17 |
-| banned cells (late kit update) | none | 0 NAND4, NOR4, xp33 AOI or OAI placed | r11 |
-| clock tree | insertion at most 350 ps, skew 80 ps, SRAM pins included | routed, extracted (`flow/check_final.tcl`): r18: clk_core 441.9 ps and 151.3 ps at SS, 376.4 and 139.8 at TT, 342.5 and 134.2 at FF; with the ECO's clock split and the whole route again (r18e): 441.1 and 138.3 at SS, 360.1 and 113.7 at TT, 319.5 and 103.0 at FF; clk_fabric 111.3 and 8.9 at SS. After the tree (placement estimate): 386.8 and 104.7 ps at SS | r18p, r18e |
-| clock slew | at most 60 ps at the clock pins (sign-off) | 174.3 ps at TT at 111 of 19,322 clock pins, behind the same slow clock nets; the ECO split the 33 nets over 70 ps at SS (r18e, routed; not yet measured by sign-off) | r18p, r18e |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | routed: every macro ahead, 41.5 to 63.2 ps at SS, 35.1 to 51.6 at TT, 29.7 to 46.7 at FF (r18); 38.3 to 73.4, 27.2 to 58.9 and 21.7 to 51.5 on r18e | r18p, r18e |
-| global routing | no overflow before detailed routing | 0 overflow, 31.9% of the resources used; detailed routing to 0 violations in 1 h 50 min on 14 threads (first iteration 26,943) | r18 |
-| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass in sign-off on r18; port skew 32.8 ps | r18p |
-| power | on the sustained workload, at TT | 72.2 mW in all, of which the SRAM macros 50.7 mW (their Liberty figures), the clock 5.7 mW and leakage 1.5 mW | r18p |
-| IR drop | at most 3% per rail, fed at M9 bumps | sign-off on r18: VDD 1.63% (11.4 mV), VSS 1.37% (9.6 mV) | r18p |
-| slew | Liberty limits (320 ps at SS) | r18: 18 pins over at SS (worst 380.5 ps); r18e in sign-off's electrical check: 0 pins over slew or capacitance at every corner in both modes (worst 295.3 ps at SS), port buffers pass | r18p, r18e |
-| routing, DRC, LVS | clean | sign-off on r18: routing passes (every net routed, no open or short), LVS passes; DRC 2 markers in 108 of 540 windows (M6.W.3 on the clock H, whose trunk rule was an even multiple of the minimum width, now three times; V5.M5.EN.1 at (70.48, 177.63), a grid via where a 24 nm M5 channel stripe ends inside an M6 strap, which the ECO stage now removes (`flow/grid_vias.tcl`; the only such via of the grid)) | r18p |
-| equivalence to the RTL | proved | sign-off on r18: rtl passes (43 of 61,048 compare points on 20,000 random cycles), equiv passes | r18p |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | -45.9 at SS (104 endpoints, TNS -1.81 ns), every failing path from `sf.order_valid` or its leaf neighbours to the conflict line gates; TT +132.3, FF +200.5; shift met | -40.9 at SS (345 endpoints, TNS -2.92 ns), from `sf.retry_count[1]` on the same late branch to the same line gates; TT +128.9, FF +196.2; shift met |
+| clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met | met |
+| hold | 8 ps uncertainty, at FF too | -9.9 at FF in both modes (33 endpoints, -0.128 ns, `sf.u_row[199]` to `sf.bank[0].snoop_bank.buffer_row[199]`); SS +15.0, TT +4.2 | -6.6 at FF in both modes at 9 endpoints (input port `m2s_req_hdr[23]` to `m2s_in.header[23]`), -38.9 ps in all; SS +20.4, TT +11.2 |
+| host throughput | at most 1.0 cycle per request | 1.00 (bench, workload) | the same netlist function (equiv, rtl) |
+| atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload) | the same |
+| host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | the same |
+| coverage | 90% of lines and branches | 100% and 100% | the same bench |
+| mutants | 85% and 70% caught | passed; four survivors, explained in the verification chapter | the same bench |
+| size | about 80,000 cells (ceiling 100,000) | 80,080 synthesized; 84,903 in the final database (taps and filler aside) | 85,018 in the final database (115 added) |
+| SLVT share | at most 28% of cells | 3.78% | 3.89% |
+| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.1%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed; check-final 1.3999, 53.1%) |
+| pins | west and east on M4 and M6, south on M5 | met (floorplan check) | unchanged (frozen pins and pin order passed) |
+| banned cells (kit update) | none, every Vt | 0 | 0 (`eco/check_eco.tcl`); none was there to replace |
+| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 441.1 at SS, 360.1 at TT, 319.5 at FF; clk_fabric 111.3 at SS | clk_core 452.8 at SS, 370.7 at TT, 327.3 at FF; clk_fabric 112.2 at SS |
+| clock skew | at most 80 ps | clk_core 138.3 at SS, 113.7 at TT, 103.0 at FF; clk_fabric 8.9 | clk_core 167.0 at SS, 135.9 at TT, 119.1 at FF (the ten advanced registers are the earliest sinks); clk_fabric 9.3 |
+| clock slew | at most 60 ps at the clock pins | 63.2 at TT at 17 of 19,322 pins (`conflict.entry[24].payload_value[3]`) | 65.5 at TT at 29 pins, the same worst pin |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 38.3 to 73.4 at SS, 27.2 to 58.9 at TT, 21.7 to 51.5 at FF | every macro ahead: 44.1 to 81.7 at SS, 32.0 to 68.5 at TT, 26.2 to 61.8 at FF |
+| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew 26.7 at SS | sdc, constrained and exceptions pass; port skew 54.9 at SS (limit 58.8), since the ECO clocks the port register `m2s_in.header[3]` earlier |
+| power | on the sustained workload, at TT | 72.4 mW, of which the SRAM macros 50.7 mW (their Liberty figures), the clock 5.9 mW, leakage 1.5 mW | 72.9 mW, the clock 6.1 mW, leakage 1.5 mW |
+| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.59% (11.1 mV), VSS 1.32% (9.3 mV) | VDD 1.61% (11.2 mV), VSS 1.34% (9.4 mV) |
+| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst 295.3 at SS) | 3 pins over at SS (352.7 at `atom_in.beat_slot[1,3].fields[9]`), both modes; TT and FF met |
+| routing, DRC, LVS | clean | routing, DRC (108 of 540 windows) and LVS pass | routing, DRC and LVS pass |
+| equivalence to the RTL | proved | rtl and equiv pass (43 of 61,048 rtl compare points on 20,000 random cycles) | rtl and equiv pass |
+
+### Late kit update: timing before and after
+
+From `runs/eco_timing.rst` (`make eco-table`, `eco/timing_table.py`; one
+openroad session per point, functional mode unless named; ps). The closed
+block is r18e, the ECO r18k.
+
+| configuration | setup SS worst / total | setup TT | setup FF | hold SS | hold TT | hold FF worst / total | shift hold FF | clk_core insertion / skew SS | TT | FF |
+|---|---|---|---|---|---|---|---|---|---|---|
+| closed block, kit capacitance | -45.9 / -1,807 | +132.3 | +200.5 | +15.0 | +4.2 | -9.9 / -128.0 | -2.6 | 441.1 / 138.3 | 360.1 / 113.7 | 319.5 / 103.0 |
+| closed block, new capacitance | -62.9 / -4,214 | +119.2 | +186.9 | +15.2 | +4.3 | -8.8 / -111.4 | -2.6 | 445.6 / 141.4 | 364.1 / 116.3 | 322.2 / 104.5 |
+| ECO, new capacitance | -40.9 / -2,924 | +128.9 | +196.2 | +20.4 | +11.2 | -6.6 / -38.9 | -2.2 | 452.8 / 167.0 | 370.7 / 135.9 | 327.3 / 119.1 |
+
+Shift setup is met at every corner in all three (at least +734 ps). The
+table's shift hold at FF on r18e (-2.6 ps) differs from sign-off's (-9.9
+ps, the same path as in the functional mode); the cause is not traced. The
+ECO replaced no cell (none was banned) and changed 115 added, 88 resized
+and 4 moved cells (`eco_cells.rpt` in the ECO's build folder lists each;
+sign-off's frozen check counts the same and 41,936 nets rerouted).
 
 ## What is closed and what is open
 
@@ -107,60 +121,70 @@ the clock tree budget by segment; the protocol models (`make model`); the RTL
 (frozen at 96f3709, one change at 7257f34 for the slot gates' enable); the
 self-checking testbench (twelve runs, coverage 100% of lines and branches,
 four surviving mutants explained in the verification chapter); the
-constraints of both modes; the flow from synthesis to GDS, now with a
-detailed route that ends clean (r18: 0 router violations); the whole
-sign-off run in both modes at three corners on r18's layout
-(`runs/signoff.csv`, commit 64649a2 for the flow, figures below), in which
-routing, LVS, IR drop, the rtl proof, placement, grid, macros, power, size,
-structure, crossings, equivalence, the function checks and the timing
-configuration checks pass; the own checks that `make signoff` runs after
-the sign-off command (`make xprop`, `make scan-shift`, `make check-final`,
-`make check-floorplan`), run on r18's final database by hand (xprop and
-scan shift pass; check-final misses the clock tree, see below; the
-floorplan check passes); the hand-off views of r18's final database (built,
-not committed; see the integration notes); the late kit update's ECO stage,
-its generated extraction rules and their check, the replacement table proved
-against Liberty, `signoff/biau_eco.toml` and the before-and-after timing
-table's generator (`make eco-table`; not yet run); CI in 20 minutes.
+constraints of both modes; the flow from synthesis to GDS with a detailed
+route that ends clean, and an ECO stage that repairs the routed database,
+clocks late launch registers earlier (`flow/eco_skew.tcl`) and routes it
+again to 0 router violations; the whole sign-off in both modes at three
+corners on r18e (`runs/signoff.csv`), in which routing, DRC, LVS, IR drop,
+the rtl proof, equivalence, electrical, placement, grid, macros, power,
+size, structure, crossings, the function checks and the timing
+configuration checks pass; the own checks that `make signoff` runs after the
+sign-off command, run on r18e by hand (xprop and scan shift pass, the
+floorplan check passes, check-final misses the clock tree); the late kit
+update's ECO on r18e (run r18k) with its own checks (no banned cell, macros
+held, rules and replacement table checked on good and bad inputs) and
+its whole sign-off (26 checks pass; setup, hold, clock slew and slew at 3 pins open); the hand-off views of both, built by `make views` and
+`make eco-views` (not committed; integration notes); the timing table before
+and after the update (`runs/eco_timing.rst`, `make eco-table`); CI in 21
+minutes.
 
-SIGNOFF FAIL on r18: `SIGNOFF FAIL biau (not signed off): 21 passed; failed:
-rtl, routing, ir, lvs, clocks; open: drc, slack, electrical`. Routing, LVS,
-IR drop and rtl failed only because their rows still stood in
-`signoff/pending` while each passed; the rows are gone now. Open, each with
-its figure and cause in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending` and the run
+records:
 
-- Setup -116.6 ps at SS (TNS -25.5 ns, 902 endpoints) and hold -6.9 ps at FF
-  (8 endpoints). Every failing setup path starts at `sf.order_valid`, whose
-  clock comes 441.9 ps late through a level net of the free-register tree
-  with 265 ps of slew at its leaf buffers, and ends on a conflict line gate
-  check clocked at 263 ps. The ECO stage on r18 (r18e) split that net and 32
-  other slow clock nets, and its repairs reached -17.6 ps and +5.1 ps before
-  routing; its incremental router stopped three times on DRT-1231 at flops
-  the ECO had not touched (runs/r18e_block_eco.rst). Routed whole again from
-  its guides, the repaired placement reads -45.9 ps (TNS -1.81 ns, still on
-  the line gates behind `sf.order_valid`, now clocked at 389.0 ps) and hold
-  -9.9 ps (stage extraction, r18e). Next: a second ECO round on r18e's routed
-  database, then the whole sign-off.
-- Clock trees: 441.9 ps of insertion delay and 151.3 ps of skew at SS, 376.4
-  and 139.8 at TT (limits 350 and 80); clock slew 174.3 ps at TT at 111 pins
-  (limit 60). The cause is the same handful of slow clock nets; the three
-  attempts so far (stock tree with tuned clusters, collapsed gate clones,
-  designed trunk and H) are in the pending rows.
-- Slew over 320 ps at 18 pins at SS on r18; none on r18e (sign-off's
-  electrical check), whose whole sign-off is still to run.
-- DRC: two markers, one M6.W.3 on the clock H (its rule was twice the
-  minimum width, an even multiple the deck bars; the rule is now three times
-  the minimum and the ECO widens it on a routed database) and one
-  V5.M5.EN.1 at (70.48, 177.63): the grid's one via where a 24 nm M5
-  channel stripe ends inside an M6 strap, which the ECO stage now removes
-  (`flow/grid_vias.tcl`, not yet on a signed-off database).
-- The aim of about 95 ps of setup margin at SS for the kit update.
-- The late kit update: its ECO stage ran only on r12's database without its
-  routing step; it now routes in a session of its own like the block's ECO
-  stage. The closed block has no NAND4, NOR4 or xp33 AOI or OAI cell (r18's
-  final database, counted), so the update's work is the timing at 10% more
-  M1 to M4 capacitance. The ECO on the closed block, its views, the timing
-  table and release 1.0 wait for a closed block.
+- Setup at SS: -45.9 ps on the block (r18e), -40.9 ps (345 endpoints) on the ECO.
+  Every failing path starts at a register of one leaf net of the quadrant 2
+  register tree (`sf.order_valid`, `atom_in.head_valid[0]`,
+  `sf.retry_count[0..1]`), clocked at about 390 to 410 ps through a level
+  buffer that stands about 100 um away, and ends on the conflict table's
+  line gate checks, clocked at about 275 ps, behind 23 cells of enable
+  logic. Setup repair cannot recover what the skew loses. The ECO stages now
+  clock such registers from higher up their branch; in r18k that took the
+  repairs from -43.9 to -13.6 ps before routing, and the whole route gave
+  back 27 ps, the worst path then starting at `sf.retry_count[1]` of the
+  same branch. The conflict match's OR tree also feeds registers of that
+  branch (`sf.retry_count[0]`, 44.3 ps to spare), so moving clock edges
+  only moves the shortage (`runs/r18k_kit_eco.rst`). Next: shorten the
+  match in the RTL, as the closure issue allows for such a path, or move
+  the distant level buffer to its sinks in the tree stage; both need a new
+  route, then a repair round on the routed database.
+- Hold at FF: -9.9 ps on the block (33 endpoints, `sf.u_row[199]` to
+  `sf.bank[0].snoop_bank.buffer_row[199]`); -6.6 ps on the ECO (9
+  endpoints, from the input port `m2s_req_hdr[23]` to `m2s_in.header[23]`),
+  which the ECO stage's own extraction read as met (+0.6 ps); not traced.
+- Slew on the ECO: 352.7 ps at 3 pins at SS (limit 320), nets that the
+  whole route made longer than the repairs' estimate.
+- Clock insertion delay and skew (`flow/check_final.tcl`): clk_core 441.1
+  and 138.3 ps at SS on the block, 452.8 and 167.0 on the ECO, against 350
+  and 80. The designed H takes 200.8 ps from the port to the quadrant
+  buffers at SS against the 60 ps that the specification budgets from port
+  to root; the segments below fit their 250 ps. The ECO's useful skew adds
+  to the skew by design. Attempts so far: the stock tree with tuned clusters
+  (r12), collapsed gate clones (r17), the designed port buffer, trunk and H
+  (r18), the ECO's split of slow clock nets (r18e). Next: a buffer for each
+  arm of the H at the centre, at the tree stage, which means a new route.
+- Clock slew 63.2 ps at TT at 17 clock pins on the block (limit 60) and 65.5 ps at 29 pins on the ECO; not traced.
+- The ECO's whole sign-off failed frozen because its except list did not
+  yet name the ten registers that the ECO clocks earlier; with them named,
+  `signoff run signoff/biau_eco.toml --only frozen` passes 9 of 9. The whole
+  run has not been repeated.
+- Power at SS and FF: the sign-off command measures power at TT only; the
+  other corners were not measured.
+- The aim of about 95 ps of setup margin at SS for the kit update was not
+  reached: the block starts below zero.
+- Release 1.0: not made. `make signoff` from a clean checkout (synthesis to
+  the ECO's sign-off, about eight hours on this machine) and `signoff run
+  --release` on both configurations have not been run; with the items above
+  open, the release bars would fail.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
   scanned.
 
@@ -177,7 +201,8 @@ must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
 check, which run the same way. It passed in 20 minutes (eight threads, the
 default) in a clean clone of commit 4772469, in 26 minutes in one of commit
-2a2262b and in 19.8 minutes in one of commit 2e9702a and in 19.3 minutes in one of commit 521844d, each with an empty HOME
+2a2262b, in 19.8 minutes in one of 2e9702a, in 19.3 minutes in one of
+521844d and in 20.6 minutes in one of 19a8660, each with an empty HOME
 while other runs shared the machine;
 with the full placement it took 45 minutes before.
 
@@ -194,11 +219,12 @@ with the full placement it took 45 minutes before.
 | `make signoff` | the flow to GDS, the whole sign-off and the own checks above, then the late kit update's ECO and its sign-off |
 | `make eco-final`, `make eco-check`, `make eco-test`, `make eco-signoff` | the late kit update on a copy of the closed block (`build/biau_eco`), its own checks, the checks of its rules and replacements on good and bad inputs, and its sign-off with `signoff/biau_eco.toml` |
 | `make views` | the hand-off views of the final database into `build/views`, one session per corner |
+| `make eco-views` | the same views of the kit update's ECO database into `build/views_eco`, extracted with the update's rules |
 | `make eco-table` | timing before and after the kit update, both modes and three corners (`runs/eco_timing.rst`) |
 
 Each flow stage saves its database in `build/biau` and runs again only when
 the content of its script, the common setup, the functional constraints or
-the database before it changes. Five settings of the environment steer the
+the database before it changes. These settings of the environment steer the
 routing stages and are not part of that hash:
 
 | setting | effect |
@@ -208,6 +234,7 @@ routing stages and are not part of that hash:
 | `ROUTE_RESUME=1` | route the route stage's own database again, keeping every routed net |
 | `ECO_REPAIR=0` | take the routed database through the ECO stage unchanged, with its own extraction |
 | `ECO_DETAIL_REROUTE=1` | the ECO's router takes the wires off every net and routes them all again from their guides, as the route stage does |
+| `ECO_KIT_REROUTE=0` | (make variable) the kit update's ECO routes only the nets that it changed; by default (1) it routes every net again, since the incremental router stopped on pins without access points on this block (r18e) |
 
 Tools the project needs, all installed on the build machine: the sign-off command
 `signoff` (only its SIGNOFF PASS is sign-off), OpenROAD-flow-scripts
@@ -225,7 +252,8 @@ the repository and is not committed.
 | `model/` | the Murphi protocol models |
 | `constraints/` | SDC for the functional and scan shift modes |
 | `flow/` | synthesis settings, the OpenROAD stages and the own checks on the layout |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `eco/` | the late kit update: its ECO stage, the generator and check of its extraction rules, the replacement table and the timing table |
+| `signoff/` | sign-off configurations of the block and of the kit update's ECO, the locked limits and the pending list |
 | `tests/` | the four-state check, the scan shift simulation, bad inputs and planted faults |
 | `doc/` | the specification, interface, pipeline and atomic chapters, models, verification, integration notes, design review |
 | `runs/` | the table of runs and their records |
