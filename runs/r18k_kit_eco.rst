@@ -169,15 +169,14 @@ only passes the shortage from one side of the tree to the other. What
 limits setup is the depth of the conflict match, about 1 ns of 23 cells at
 SS against a 1,176 ps period less 35 ps of uncertainty, with the
 distant level buffer adding about 50 ps to one side. Next: shorten the
-match in the RTL (the issue allows an RTL change for such a path, the
-bench's outcome unchanged cycle for cycle) or move the level buffer to its
+match in the RTL (the bench's outcome unchanged cycle for cycle) or move the level buffer to its
 sinks in the tree stage; both need a new route.
 
 Sign-off of the ECO
 -------------------
 
 ``signoff run signoff/biau_eco.toml --record -j 14 --out
-build/signoff/biau_eco`` at commit e4698bd's flow, 1 h 22 min, beside the
+build/signoff/biau_eco`` started at commit 19a8660, 1 h 22 min, beside the
 views and the timing table (figures in ``runs/signoff.csv`` under
 ``biau_eco``):
 

@@ -154,7 +154,7 @@ records:
   same branch. The conflict match's OR tree also feeds registers of that
   branch (`sf.retry_count[0]`, 44.3 ps to spare), so moving clock edges
   only moves the shortage (`runs/r18k_kit_eco.rst`). Next: shorten the
-  match in the RTL, as the closure issue allows for such a path, or move
+  match in the RTL, its cycle-by-cycle behaviour unchanged, or move
   the distant level buffer to its sinks in the tree stage; both need a new
   route, then a repair round on the routed database.
 - Hold at FF: -9.9 ps on the block (33 endpoints, `sf.u_row[199]` to
