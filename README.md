@@ -202,7 +202,8 @@ unconnected supplies) come from reading the constraints and from the supply
 check, which run the same way. It passed in 20 minutes (eight threads, the
 default) in a clean clone of commit 4772469, in 26 minutes in one of commit
 2a2262b, in 19.8 minutes in one of 2e9702a, in 19.3 minutes in one of
-521844d and in 20.6 minutes in one of 19a8660, each with an empty HOME
+521844d, in 20.6 minutes in one of 19a8660 and in 15.9 minutes in one of
+95ff747, each with an empty HOME
 while other runs shared the machine;
 with the full placement it took 45 minutes before.
 
