@@ -18,10 +18,15 @@ $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.odb
 FLOW_SESSION = cd $(FLOW_ROOT) && FLOW_BUILD=$(abspath $(FLOW_BUILD)) openroad -no_init -no_splash -exit \
 	-threads $(FLOW_THREADS)
 
+# ECO_BLOCK_REROUTE=1 (the default) routes every net again from its guides once the repairs changed any, since
+# the incremental router stopped three times on pins without access points on this block (run r18e);
+# ECO_BLOCK_REROUTE=0 routes only the changed nets.
+ECO_BLOCK_REROUTE ?= 1
+
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash
 	$(FLOW_SESSION) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 	if [ -f $(FLOW_BUILD)/eco_route.todo ]; then \
-		cd $(FLOW_ROOT) && flow/route_eco.sh $(abspath $(FLOW_BUILD))/eco_placed.odb $(abspath $(FLOW_BUILD))/eco_routed.odb \
+		cd $(FLOW_ROOT) && ECO_DETAIL_REROUTE=$(ECO_BLOCK_REROUTE) flow/route_eco.sh $(abspath $(FLOW_BUILD))/eco_placed.odb $(abspath $(FLOW_BUILD))/eco_routed.odb \
 			$(abspath $(FLOW_BUILD))/eco_drc.rpt $(abspath $(FLOW_BUILD))/eco_free.txt \
 			$(abspath $(FLOW_BUILD))/eco_router.rpt $(abspath $(FLOW_BUILD))/eco_detail.log $(FLOW_THREADS); \
 	else \

@@ -61,7 +61,8 @@ foreach inst [$block getInsts] {
 }
 
 # repair
-# Setup is repaired in at most two passes over all failing endpoints. On r10 the same repair after global
+# Setup is repaired in at most two passes over all failing endpoints, to a margin of 10 ps, since the whole
+# route after the kit update's repairs on r18e gave back 27 ps of what they reached on estimates (run r18k). On r10 the same repair after global
 # routing stalled at -66 ps on the gating checks that the ideal-clock latency fault had spoiled; on r12's
 # global route database, with that fault gone, it took the worst slack from -109.7 to -25.5 ps and the total
 # from -36.9 ns to -0.2 ns in about ten minutes, resizing 184 cells and adding 7 buffers. It neither removes
@@ -74,9 +75,14 @@ global_route -start_incremental
 # Clock nets whose routed wires leave more than 70 ps of slew at their sinks at SS are split first, since
 # sign-off bars 60 ps at TT (r18: 111 clock pins over, 174.3 ps) (flow/eco_clock.tcl), so that the timing
 # repairs see the clock as it will be.
+# The H gets a buffer for each arm first (flow/eco_clock.tcl), since its single net set the quadrant buffers'
+# slew and lateness on r18e. The limit for the sink slew is 60 ps at SS: with 70 the split left 17 clock
+# pins of r18e over sign-off's 60 ps at TT, behind nets of 59 to 68 ps at SS.
+set arm_buffers {}
 set clock_buffers {}
 if {$repair} {
-  set clock_buffers [split_slow_clock_nets 70]
+  set arm_buffers [split_h_arms]
+  set clock_buffers [split_slow_clock_nets 60]
 }
 # Registers that the clock tree clocks late, and that launch failing setup paths, are then clocked from higher
 # up their branch (flow/eco_skew.tcl; r18e: sf.order_valid at 389.0 ps launched all 104 failing endpoints).
@@ -90,11 +96,13 @@ if {$repair} {
 }
 set setup_repaired [expr {$repair && $setup_before < 0}]
 if {$setup_repaired} {
-  repair_timing -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 }
 if {$repair} {
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5 -verbose
+  # The margin covers what the whole route and sign-off's own reference pins for the port budgets moved:
+  # with 5 ps, r18e's hold read +5.1 ps here and -9.9 ps at sign-off.
+  repair_timing -hold -hold_margin 12 -verbose
   # Cells that the repairs left as routed are locked while the new and resized ones are legalized, so that
   # legalization moves no routed neighbour and only the repaired nets are routed again. Should that leave a
   # new cell no legal site, legalization runs once more with every cell free, and the report says so.
@@ -193,7 +201,8 @@ if {$changed || [llength $trunk_nets]} {
 set report [open $build/eco_repair.rpt w]
 puts $report "nets renamed that bore an instance's name [llength $renamed][expr {[llength $renamed] ? " ([join $renamed {, }]), route stage database extracted again" : ""}]"
 puts $report "before the ECO, route stage parasitics"
-puts $report "clock nets split: [llength $clock_buffers] buffers added"
+puts $report "H arms given a buffer each: [llength $arm_buffers] buffers added"
+puts $report "clock nets split: [llength $clock_buffers] buffers added; clock drivers resized: [llength $::clock_drivers_resized]"
 puts $report "registers clocked from higher up their branch: [llength $skew_buffers] buffers added"
 puts $report [join $before_lines \n]
 puts $report [expr {$repair ? "setup repair [expr {$setup_repaired ? "run" : "left out, worst setup [format %.1f $setup_before] ps"}]" : "repairs left out (ECO_REPAIR=0)"}]
