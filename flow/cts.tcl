@@ -161,7 +161,8 @@ proc clear_of_macros {x y} {
 
 # clock trunk and h-tree
 # The trunk runs from the port buffer up the channel between the snoop filter banks to a buffer at the centre
-# of the core, which drives an H of four arms to a tap buffer at the centre of each quadrant.
+# of the core, which drives an H of four arms, each through a buffer of its own, to a tap buffer at the
+# centre of each quadrant.
 set low_x [$core xMin]
 set low_y [$core yMin]
 set width [expr {[$core xMax] - $low_x}]
@@ -174,13 +175,25 @@ set centre_net [odb::dbNet_create $block clk_core_centre]
 $centre_net setSigType CLOCK
 [$centre findITerm Y] connect $centre_net
 set taps {}
+set arm_nets {}
 foreach quadrant {0 1 2 3} {
   set column [expr {$quadrant % 2}]
   set row [expr {$quadrant / 2}]
   lassign [clear_of_macros [expr {$low_x + (2 * $column + 1) * $width / 4}] \
     [expr {$low_y + (2 * $row + 1) * $height / 4}]] x y
   set buffer [place_buffer clk_core_quadrant_buffer_$quadrant $x $y]
-  [$buffer findITerm A] connect $centre_net
+  # Each arm has a buffer of its own beside the centre buffer and a point-to-point net to its quadrant
+  # buffer. With one net for all four arms (r18) the router joined them as one Steiner tree of 73.8 fF, and
+  # the quadrant buffers saw 136 to 177 ps of slew at SS, 150 to 167 ps after the port (run r18e).
+  set arm [place_buffer clk_core_arm_buffer_$quadrant \
+    [expr {$centre_x + (2 * $column - 1) * [[$centre getMaster] getWidth]}] \
+    [expr {$centre_y + (2 * $row - 1) * [[$centre getMaster] getHeight]}]]
+  [$arm findITerm A] connect $centre_net
+  set arm_net [odb::dbNet_create $block clk_core_arm_$quadrant]
+  $arm_net setSigType CLOCK
+  [$arm findITerm Y] connect $arm_net
+  lappend arm_nets $arm_net
+  [$buffer findITerm A] connect $arm_net
   set tap [odb::dbNet_create $block clk_core_quadrant_$quadrant]
   $tap setSigType CLOCK
   [$buffer findITerm Y] connect $tap
@@ -203,6 +216,9 @@ set tree_roots [concat [dict values $taps] [list [dict get $roots clk_fabric]]]
 create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 assign_ndr -ndr clock_trunk -net [[dict get $roots clk_core] getName]
 assign_ndr -ndr clock_trunk -net [$centre_net getName]
+foreach arm_net $arm_nets {
+  assign_ndr -ndr clock_trunk -net [$arm_net getName]
+}
 
 # clock trees
 # Dummy loads are left out because the builder stops on them with CTS-0118 (no physical master for
