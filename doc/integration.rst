@@ -199,8 +199,36 @@ whole share, measured from those bump sites.
 On run r18e the sign-off command read 72.4 mW at TT on the sustained
 workload (the bench's activity at 850 MHz), of which the SRAM macros take
 50.7 mW as their Liberty views give it, the clock trees 5.9 mW and leakage
-1.5 mW. SS and FF power were not measured: the sign-off command times power
-at one corner, and leakage at SS is several times that at TT. At that power
+1.5 mW. The same check at the other corners (``signoff/biau_power.toml``,
+``--only power`` with ``-D power_corner=SS`` and ``FF``, on r18e's final
+database):
+
+.. list-table:: power on the sustained workload, mW (run r18e)
+   :header-rows: 1
+
+   * - corner
+     - total
+     - SRAM macros
+     - clock
+     - leakage
+   * - SS
+     - 70.3
+     - 50.7
+     - 5.4
+     - 3.1
+   * - TT
+     - 72.4
+     - 50.7
+     - 5.9
+     - 1.5
+   * - FF
+     - 79.3
+     - 50.7
+     - 8.0
+     - 1.4
+
+The SRAM macros' views are typical only, so their share is the same at each
+corner. At the typical power
 the static drop from the bump sites was 1.59% on VDD (11.1 mV) and 1.32% on
 VSS (9.3 mV), about half of the block's 3% share.
 

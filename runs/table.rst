@@ -548,3 +548,36 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 85,018
      - 
      - r18k_kit_eco
+   * - r19p
+     - commit 7257f34 (commit 86416df tree stage)
+     - probe: the tree stage with a buffer for each arm of the H, on r18's scan-chained placement (placement estimate)
+     - -80.4
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - r18f_block_eco2
+   * - r18f (before routing)
+     - commit 7257f34 (commit 84f880d flow from the ECO stage on), on r18e's final database
+     - second block ECO round: arm buffers, clock drivers resized, three launch registers clocked earlier, repairs with 10 ps setup and 12 ps hold margin (estimates)
+     - +9.9
+     - 
+     - +12.0
+     - 
+     - not routed
+     - 
+     - 
+     - r18f_block_eco2
+   * - r18f
+     - commit 7257f34 (commit 84f880d flow from the ECO stage on), on r18e's final database
+     - routed whole again (0 router violations), extracted; whole sign-off partly read: slack open, slew at 3 pins failed, 21 checks read as passed
+     - -51.3
+     - -2,929
+     - +4.5
+     - 
+     - 0 router violations; sign-off DRC clean
+     - 85,240
+     - 13,542
+     - r18f_block_eco2
