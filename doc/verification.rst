@@ -165,7 +165,7 @@ change an outcome at the ports.
      - entry 6's BIRsp match reads bit 4 of the index as 0
      - only entry 22's BIRsp reaches the changed compare, and entry 22's own
        match takes priority
-   * - 29
+   * - 28 (29 in an earlier draw)
      - the east stamp of table index 46 is written to row 44
      - index 46 is never used (see below)
    * - 103
@@ -180,7 +180,7 @@ conflict table entry, which makes 30 with ``PENDING_ENTRIES`` of 26. Because
 the lowest free index is given out, no index above 29 is ever written or read.
 A temporary monitor on the DDR request port, not kept in the bench, found 29 as
 the highest tag in the twelve runs (in ``test=workload`` and ``test=full``).
-Mutants 1 and 29 would become reachable with ``PENDING_ENTRIES`` of 36 and 43
+Mutants 1 and 28 would become reachable with ``PENDING_ENTRIES`` of 36 and 43
 or more.
 
 Not yet run: the four-state check on a netlist. The mutant numbers are those

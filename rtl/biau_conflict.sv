@@ -173,6 +173,20 @@ module biau_conflict #(
   end
 
   // wide fields behind clock gates
+  // The line gate of the lowest free entry opens whether or not the candidate
+  // is allocated, so that its enable does not wait for the conflict match and
+  // the take decision. A free entry's line is read only behind its valid bit
+  // (match, pending ways) or through the tracker's read ports for entries that
+  // it holds, and an allocation writes the line at the edge that sets valid,
+  // as before; what a free entry holds is never used.
+  logic [N-1:0] line_capture;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      line_capture[e] = (low_found && low_free == 6'(e)) || victim_taking[e];
+    end
+  end
+
   for (genvar e = 0; e < N; e++) begin : entry
     logic        line_clock;
     logic        payload_clock;
@@ -181,7 +195,7 @@ module biau_conflict #(
 
     biau_clock_gate line_gate (
       .clk         (clk),
-      .enable      (taking[e] | victim_taking[e]),
+      .enable      (line_capture[e]),
       .test_enable (scan_en),
       .gated_clk   (line_clock)
     );

@@ -28,13 +28,23 @@ release 1.0 has not been made. The best routed database of the block is run
 r18e (RTL of commit 7257f34; r18's route taken through the ECO stage with
 its clock split and repairs, then routed whole again to 0 router
 violations). Its whole sign-off (`signoff run signoff/biau.toml --record`,
-run at commit 23d7f8b, `runs/signoff.csv`) passed 26 checks, among
+run at commit 23d7f8b) passed 26 checks, among
 them routing, DRC, LVS, IR drop (VDD 1.59%), the rtl proof, equivalence,
 electrical, power (72.4 mW) and the function checks, and left three items
 open: setup -45.9 ps at SS, hold -9.9 ps at FF, and clock slew 63.2 ps at
 TT at 17 of 19,322 clock pins. The project's own clock tree check misses
 the insertion delay (441.1 ps at SS, limit 350) and the skew (138.3 ps,
-limit 80). The late kit update's ECO on a copy of r18e (run r18k, flow of commit
+limit 80). A second ECO round on r18e (run r18f, flow of commit 84f880d: a
+buffer for each arm of the H, 59 clock drivers resized, repairs with more
+margin, a whole route again to 0 router violations) lowered the clock
+insertion delay to 428.1 ps and the skew to 135.0 ps at SS and met hold at
+FF (+4.5 ps), but left setup at -51.3 ps and failed slew at 3 pins at SS;
+its whole sign-off recorded its figures in `runs/signoff.csv` and was read
+only in part before the build machine was replaced (`runs/r18f_block_eco2.rst`).
+The RTL since commit 7257f34 opens the conflict table's line gate of the
+lowest free entry without waiting for the conflict match, which takes the
+worst setup paths of every run off the line gates; it has passed the
+design, bench, coverage and mutant checks and has not been laid out. The late kit update's ECO on a copy of r18e (run r18k, flow of commit
 3b02d0b) found no banned cell, clocked ten late launch registers earlier,
 repaired and routed every net again to 0 router violations; its sign-off
 (`signoff/biau_eco.toml`) passed 26 checks and failed four: setup -40.9 ps at SS and hold -6.6 ps at
@@ -51,8 +61,14 @@ The RTL was frozen at commit 96f3709 (`rtl/`, `models/`, `PENDING_ENTRIES` = 26)
 Its synthesized netlist has 79,574 cells and 11,193.2 um2 of standard cells,
 and the ten macros take 14,348.0 um2. At 53% utilization and 1.4:1 this gives
 the outline used from now on, which the locked limits now hold as a goal on
-the die area. The one change since (commit 7257f34, the M2S slot gates'
-enable) synthesizes to 80,090 cells (r18). The specification's first estimate
+the die area. The changes since: commit 7257f34, the M2S slot gates'
+enable, which synthesizes to 80,090 cells (r18); and the conflict table's
+line gates, which now open for the lowest free entry every cycle instead
+of waiting for the conflict match and the take decision (79,078 cells in
+the flow's synthesis statistics, run r19; not laid out further yet). The
+twelve bench runs print the same figures and cycles before and after it
+(their logs differ only in wall time), coverage stays at 100%, and the
+mutant check catches 27 of 30 and 19 of 20 with the same four survivors. The specification's first estimate
 was about 50,000 cells; it now plans about 80,000, since a pending entry costs
 about 800 cells rather than 190 (runs/r01).
 
@@ -67,6 +83,12 @@ about 800 cells rather than 190 (runs/r01).
 Measured on the closed block's best routed database (r18e, whole sign-off
 and the own checks) and on the late kit update's ECO of it at 10% more M1 to
 M4 capacitance (r18k, useful skew, repairs and a whole route again). Times in ps; SS for setup, FF for hold.
+
+Run r18f, the second ECO round on r18e, differs from the r18e column as
+follows: setup -51.3 ps at SS (193 endpoints, TNS -2.93 ns), hold +4.5 ps at
+FF, clk_core insertion 428.1/350.9/310.0 ps and skew 135.0/112.6/101.8 ps at
+SS/TT/FF, slew 344.2 ps at 3 pins at SS (failed), power 72.55 mW at TT,
+85,240 cells; its other checks as read are in its record.
 
 | target | specification | block (r18e) | kit update ECO (r18k) |
 |---|---|---|---|
@@ -141,7 +163,10 @@ minutes.
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
 
-- Setup at SS: -45.9 ps on the block (r18e), -40.9 ps (345 endpoints) on the ECO.
+- Setup at SS: -45.9 ps on the block (r18e), -51.3 ps after the second
+  block ECO round (r18f, whose repairs estimated +9.9 ps before the whole
+  route: the ECO times the clock nets it adds or changes without wires),
+  -40.9 ps (345 endpoints) on the ECO.
   Every failing path starts at a register of one leaf net of the quadrant 2
   register tree (`sf.order_valid`, `atom_in.head_valid[0]`,
   `sf.retry_count[0..1]`), clocked at about 390 to 410 ps through a level
@@ -153,32 +178,39 @@ records:
   back 27 ps, the worst path then starting at `sf.retry_count[1]` of the
   same branch. The conflict match's OR tree also feeds registers of that
   branch (`sf.retry_count[0]`, 44.3 ps to spare), so moving clock edges
-  only moves the shortage (`runs/r18k_kit_eco.rst`). Next: shorten the
-  match in the RTL, its cycle-by-cycle behaviour unchanged, or move
-  the distant level buffer to its sinks in the tree stage; both need a new
-  route, then a repair round on the routed database.
-- Hold at FF: -9.9 ps on the block (33 endpoints, `sf.u_row[199]` to
+  only moves the shortage (`runs/r18k_kit_eco.rst`). The RTL now takes the
+  match off the line gates' enable (the lowest free entry's gate opens every
+  cycle; a free entry's line is never read), with the bench's figures
+  unchanged; it needs a new layout from synthesis, then a repair round on
+  the routed database with the clock routed first.
+- Hold at FF: met on r18f (+4.5 ps); -9.9 ps on r18e (33 endpoints, `sf.u_row[199]` to
   `sf.bank[0].snoop_bank.buffer_row[199]`); -6.6 ps on the ECO (9
   endpoints, from the input port `m2s_req_hdr[23]` to `m2s_in.header[23]`),
   which the ECO stage's own extraction read as met (+0.6 ps); not traced.
-- Slew on the ECO: 352.7 ps at 3 pins at SS (limit 320), nets that the
-  whole route made longer than the repairs' estimate.
+- Slew at 3 pins at SS (limit 320, `atom_in.beat_slot[1,3].fields[9]`):
+  344.2 ps on r18f and 352.7 ps on the ECO r18k, nets that the whole route
+  made longer than the repairs' estimate; met on r18e.
 - Clock insertion delay and skew (`flow/check_final.tcl`): clk_core 441.1
-  and 138.3 ps at SS on the block, 452.8 and 167.0 on the ECO, against 350
-  and 80. The designed H takes 200.8 ps from the port to the quadrant
+  and 138.3 ps at SS on r18e, 428.1 and 135.0 on r18f, 452.8 and 167.0 on
+  the ECO, against 350 and 80. On r18f the H takes 173.7 to 183.7 ps from
+  the port to the quadrant buffers' outputs; its trunk reaches the centre
+  buffer with 121.9 ps of slew. The designed H takes 200.8 ps from the port to the quadrant
   buffers at SS against the 60 ps that the specification budgets from port
   to root; the segments below fit their 250 ps. The ECO's useful skew adds
   to the skew by design. Attempts so far: the stock tree with tuned clusters
   (r12), collapsed gate clones (r17), the designed port buffer, trunk and H
-  (r18), the ECO's split of slow clock nets (r18e). Next: a buffer for each
-  arm of the H at the centre, at the tree stage, which means a new route.
-- Clock slew 63.2 ps at TT at 17 clock pins on the block (limit 60) and 65.5 ps at 29 pins on the ECO; not traced.
+  (r18), the ECO's split of slow clock nets (r18e), a buffer for each arm
+  of the H and resized clock drivers (r18f). Next: a repeater midway on
+  the trunk, and the tree stage's arm buffers (commit 86416df) in a new
+  route.
+- Clock slew 63.2 ps at TT at 17 clock pins on r18e (limit 60) and 65.5 ps at 29 pins on the ECO; not traced. r18f's clocks check ran in its whole sign-off but its result was not read.
 - The ECO's whole sign-off failed frozen because its except list did not
   yet name the ten registers that the ECO clocks earlier; with them named,
   `signoff run signoff/biau_eco.toml --only frozen` passes 9 of 9. The whole
   run has not been repeated.
-- Power at SS and FF: the sign-off command measures power at TT only; the
-  other corners were not measured.
+- Power at SS and FF is measured with `signoff/biau_power.toml` (`--only
+  power -D power_corner=SS` or `FF`; integration notes: 70.3 and 79.3 mW on
+  r18e, 70.4 and 79.5 mW on r18f); it is not part of `make signoff`.
 - The aim of about 95 ps of setup margin at SS for the kit update was not
   reached: the block starts below zero.
 - Release 1.0: not made. `make signoff` from a clean checkout (synthesis to
