@@ -65,7 +65,9 @@ the die area. The changes since: commit 7257f34, the M2S slot gates'
 enable, which synthesizes to 80,090 cells (r18); and the conflict table's
 line gates, which now open for the lowest free entry every cycle instead
 of waiting for the conflict match and the take decision (79,078 cells in
-the flow's synthesis statistics, run r19; not laid out further yet). The
+the flow's synthesis statistics, run r19: after global routing and repair
+setup -15.8 ps at SS and hold +10.0 ps at FF with 0 overflow, against r18's
+-57.5 ps, `runs/r19_line_gate.rst`; not routed in detail yet). The
 twelve bench runs print the same figures and cycles before and after it
 (their logs differ only in wall time), coverage stays at 100%, and the
 mutant check catches 27 of 30 and 19 of 20 with the same four survivors. The specification's first estimate
@@ -231,7 +233,8 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 20 minutes (eight threads, the
+check, which run the same way. It passed in 7.8 minutes in a clean clone of 9d26ab7 with an empty HOME (a
+placement run shared the machine). It passed in 20 minutes (eight threads, the
 default) in a clean clone of commit 4772469, in 26 minutes in one of commit
 2a2262b, in 19.8 minutes in one of 2e9702a, in 19.3 minutes in one of
 521844d, in 20.6 minutes in one of 19a8660 and in 15.9 minutes in one of
