@@ -12,6 +12,9 @@ proc split_slow_clock_nets {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added {}
+  # Every net is measured before any is changed: with parasitics estimated from the global routes, a timing
+  # query after a master swap stops with EST-0104 (inconsistent parasitics state).
+  set slow {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
     set driver ""
@@ -36,6 +39,12 @@ proc split_slow_clock_nets {limit} {
       lappend pins [list $pin [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
     if {$worst <= $limit} continue
+    lappend slow [list $net $driver $sinks $worst $pins]
+  }
+  # Splits go first, resizes last, so that insert_buffer never times a net after a master swap.
+  foreach pass {split resize} {
+  foreach entry $slow {
+    lassign $entry net driver sinks worst pins
     # A net that misses by little keeps its structure and gets a stronger driver, so that its sinks take no
     # extra buffer stage and no skew against their neighbours: an ICGx4 gate becomes an ICGx5 (one site
     # wider), a BUFx12 or BUFx12f level a BUFx16f. Only a buffered net that misses by more than a third, or
@@ -47,7 +56,9 @@ proc split_slow_clock_nets {limit} {
     if {[dict exists $stronger_masters [$master getName]]} {
       set stronger [dict get $stronger_masters [$master getName]]
     }
-    if {$stronger ne "" && ([string match ICG* [$master getName]] || $worst <= 1.33 * $limit)} {
+    set resize [expr {$stronger ne "" && ([string match ICG* [$master getName]] || $worst <= 1.33 * $limit)}]
+    if {$resize != ($pass eq "resize")} continue
+    if {$resize} {
       [$driver getInst] swapMaster [[ord::get_db] findMaster $stronger]
       lappend ::clock_drivers_resized [[$driver getInst] getName]
       puts [format "clock net %s: worst sink slew %.1f ps, driver %s resized from %s to %s" [$net getName] $worst \
@@ -99,6 +110,7 @@ proc split_slow_clock_nets {limit} {
         [$net getName] $worst [llength $group] {*}$centre $name]
       incr index
     }
+  }
   }
   return $added
 }

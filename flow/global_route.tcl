@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/eco_clock.tcl
 
 read_db $build/cts.odb
 read_libraries
@@ -58,19 +59,39 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_design.rpt
 estimate_parasitics -global_routing
-if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0 || [sta::worst_slack_scene [sta::find_scene fast] min] < 0} {
+
+# clock nets with slow sinks
+# Clock nets whose sinks see more than 60 ps of slew at SS on the global routes get a stronger driver or are
+# split (flow/eco_clock.tcl), here rather than in the ECO stage, so that the route stage routes them and the
+# repairs below see the clock as it will be. On r18e and r18f the ECO stage made these changes after the
+# route and timed the changed clock nets without wires (EST-0027), and the whole route that followed gave back
+# 61 ps of setup (runs/r18f_block_eco2.rst); r18e's sign-off had found 17 clock pins over the 60 ps limit at
+# TT.
+global_route -start_incremental
+set clock_buffers [split_slow_clock_nets 60]
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/global_route_congestion_clock.rpt
+estimate_parasitics -global_routing
+set after_clock [slack_lines]
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 40 || [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < 20} {
   # Setup is repaired here, ahead of the only detailed routing of a dirty pass: on r12 the ECO's router
   # reworked the whole dirty database about three times slower than the first routing iteration. A probe of
   # this repair on r12's global route database took the worst slack from -109.7 to -20.6 ps in ten and a half
   # minutes (400 cells resized, 7 buffers). On r10 it had stalled at -66 ps on gating checks spoiled by the
   # ideal-clock latency fault that r11 fixed. The changes are made inside the incremental bracket, so that
   # every net that they touch is routed again.
+  #
+  # Both repairs keep a margin for what detailed routing gives back: on r18 setup at SS fell from -57.5 ps
+  # after this repair to -116.4 ps after the route stage's extraction (59 ps), and hold at FF from +9.1 to
+  # -6.9 ps (16 ps), since the routed clock nets arrive later than this estimate at the latest launch
+  # registers (runs/r18_slot_gate_tree.rst). The setup margin of 40 ps is about the give-back of the ECO
+  # rounds since (27 and 61 ps), the hold margin of 20 ps covers the route's 16 ps.
   global_route -start_incremental
-  if {[sta::worst_slack_scene [sta::find_scene slow] max] < 0} {
-    repair_timing -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 40} {
+    repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 10
+  repair_timing -hold -hold_margin 20
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/global_route_congestion_timing.rpt
   estimate_parasitics -global_routing
@@ -87,6 +108,9 @@ set after_repair [slack_lines]
 set report [open $build/global_route.rpt w]
 puts $report "global route overflow $first_overflow, after repair $final_overflow"
 puts $report "cells added by repair $repair_cells"
+puts $report "clock nets split [llength $clock_buffers] (buffers added), clock drivers resized [llength $::clock_drivers_resized]"
+puts $report "after the clock nets' repair"
+puts $report [join $after_clock \n]
 puts $report "at global route"
 puts $report [join $at_global_route \n]
 puts $report "after repair"
