@@ -73,7 +73,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_clock.rpt
 estimate_parasitics -global_routing
 set after_clock [slack_lines]
-if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 40 || [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < 20} {
+if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 40 || [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < 10} {
   # Setup is repaired here, ahead of the only detailed routing of a dirty pass: on r12 the ECO's router
   # reworked the whole dirty database about three times slower than the first routing iteration. A probe of
   # this repair on r12's global route database took the worst slack from -109.7 to -20.6 ps in ten and a half
@@ -85,13 +85,15 @@ if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 40 
   # after this repair to -116.4 ps after the route stage's extraction (59 ps), and hold at FF from +9.1 to
   # -6.9 ps (16 ps), since the routed clock nets arrive later than this estimate at the latest launch
   # registers (runs/r18_slot_gate_tree.rst). The setup margin of 40 ps is about the give-back of the ECO
-  # rounds since (27 and 61 ps), the hold margin of 20 ps covers the route's 16 ps.
+  # rounds since (27 and 61 ps). The hold margin stays at 10 ps: with 20 ps (run r20, probe r20h) the repair
+  # added 15,016 cells, a delay cell on nearly every scan hop, and on the global routes' parasitics each one
+  # set off an incremental global route, so that the repair had not ended after an hour.
   global_route -start_incremental
   if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 40} {
     repair_timing -setup -setup_margin 40 -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 20
+  repair_timing -hold -hold_margin 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/global_route_congestion_timing.rpt
   estimate_parasitics -global_routing
