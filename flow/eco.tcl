@@ -94,7 +94,9 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow
 if {$repair} {
   repair_design -slew_margin 10 -cap_margin 10
 }
-set setup_repaired [expr {$repair && $setup_before < 0}]
+# The repair runs whenever setup is within its margin: on r20 the clock splits left +4.3 ps on estimates, the
+# repair with a condition of < 0 was then left out, and the margin never applied.
+set setup_repaired [expr {$repair && $setup_before < 10}]
 if {$setup_repaired} {
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
 }

@@ -124,3 +124,78 @@ parasitics resizes. The ECO stage ran with ``ECO_REPAIR=0`` (no repairs,
 its own extraction only: setup -2.9 ps, hold +0.6 ps), since a repair
 round takes a whole route again and the session's time was given to a
 whole sign-off of this database.
+
+Whole sign-off of r20
+---------------------
+
+``signoff run signoff/biau.toml --record -j 12`` on r20's final database
+(ECO stage passed through with ``ECO_REPAIR=0``, then ``make final``), at
+commit 97b3339 with that commit's pending file; 42 minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL biau (not signed off): 26 passed; failed: electrical; open: slack, clocks;
+     not applicable: frozen, antenna, rebuilt, levels, record
+   electrical   13 of 14: every limit met; failed only on the pending row biau:electrical, which
+                nothing fails under any more (row removed since)
+   slack        41 of 42: setup/func/SS -2.875 ps, 1 of 40,842 endpoints
+   clocks       14 of 16: slew/func/TT and slew/shift/TT 69.489 ps (at most 60),
+                sf.bank[1].snoop_bank.buffer_row[242]/CLK, 23 of 19,322 pins
+   ir           VDD 1.54% (10.8 mV), VSS 1.30%
+   drc          pass, 108 of 540 windows
+   figures      setup -0.002875 ns, hold +0.001721 ns, power 72.19 mW, cell area 13,410.1 um2,
+                wire 963,621 um, synthesized cells 79,068 (runs/signoff.csv)
+
+Worst slack per mode and corner, from the sign-off's timing reports (ps):
+
+.. code-block:: text
+
+   mode    corner   setup     hold
+   func    SS        -2.9    +17.1
+   func    TT      +150.0    +11.0
+   func    FF      +220.1     +1.7
+   shift   SS      +631.9    +17.1
+   shift   TT      +768.2    +11.0
+   shift   FF      +840.7     +1.7
+
+Own checks (``make check-final``, ``make xprop``, ``make scan-shift``,
+``make check-floorplan``):
+
+.. code-block:: text
+
+   clk_core insertion   380.4 SS   306.4 TT   267.7 FF     (r18f 428.1 / 350.9 / 310.0)
+   clk_core skew         91.6 SS    69.2 TT    58.0 FF     (r18f 135.0 / 112.6 / 101.8)
+   clk_fabric           114.1 insertion, 13.8 skew at SS
+   SRAM clock lead      3.6 to 48.2 SS, 3.0 to 37.6 TT, 3.0 to 32.6 FF, every macro ahead
+                        (pat.beat0_table.macro the least)
+   SLVT share           3.33% of cells
+   utilization          53.07% floorplan, 57.60% final
+   cells                83,644 (taps 9,243 and filler aside)
+   check-final          2 checks missed (insertion delay and skew at SS)
+   xprop                PASS, 332 cycles
+   scan shift           PASS, 16 chains
+   check_floorplan      all checks met
+
+Segments of clk_core at SS on r20's tree database (placement estimate,
+``runs/probes/r17_clock/segments.tcl``; ps, min / mean / max):
+
+.. code-block:: text
+
+   port buffer output                  37.6
+   centre buffer output                95.4
+   quadrant buffer outputs             165.9 / 166.8 / 167.6
+   gate clock pins (753)               265.9 / 295.4 / 313.3
+   gate CLK to GCLK                     18.1 /  36.1 /  48.6
+   gate GCLK to flop                     0.2 /  10.1 /  51.5
+   gated flops (16,034)                301.2 / 341.9 / 375.3
+   free flops (3,198)                  308.3 / 335.1 / 361.1
+   SRAM clock pins (10)                284.4 / 297.1 / 330.3
+
+Against the specification's budget (port to root 60, root to gate 150, gate
+40, gate to flop 60, margin 40): the port to the centre buffer's output
+takes 95.4 ps, the centre to the gates about 200 ps on average, the gate 36
+and the wire to the flops 10.
+
+Pictures: ``doc/images/final_r20.png`` (``flow/picture.tcl``) and
+``doc/images/clock_r20.png`` (``flow/clock_picture.tcl``), both of r20's
+final database.

@@ -581,3 +581,47 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 85,240
      - 13,542
      - r18f_block_eco2
+   * - r19
+     - commit 9d26ab7 (flow of commit 86416df)
+     - global route and repair (not routed in detail)
+     - -15.8
+     - -16
+     - +10.0
+     - 0
+     - 
+     - 
+     - 
+     - r19_line_gate
+   * - r20h
+     - commit 9d26ab7 (flow of commit e34fb43 with runs/probes/r20_hold/r20h.patch)
+     - probe: global route stage with a 20 ps hold margin, hold repair on placement parasitics; 15,016 cells added
+     - -2.6
+     - -2.6
+     - -0.2
+     - 0
+     - 
+     - 
+     - 
+     - r20_route_margins
+   * - r20 (global route)
+     - commit 9d26ab7 (flow of commit 97b3339)
+     - global route with slow clock nets repaired (169 resized, 12 split) and setup repaired to a 40 ps margin
+     - +2.4
+     - 0
+     - +9.9
+     - 0
+     - 
+     - 
+     - 
+     - r20_route_margins
+   * - r20
+     - commit 9d26ab7 (flow of commit 97b3339)
+     - routed in 41 min to 0 violations, ECO stage passed through, final; whole sign-off: slack and clock slew open, 26 checks passed
+     - -2.9
+     - -2.9
+     - +1.7
+     - 0
+     - 0 router violations; sign-off DRC clean
+     - 83,644
+     - 13,410
+     - r20_route_margins

@@ -9,51 +9,39 @@ and a byte-masked write. It is implemented flat on ASAP7 at 850 MHz with ten SRA
 macros, from SystemVerilog through OpenROAD-flow-scripts synthesis and the
 project's own OpenROAD stages.
 
-![run r18k's final database, cells coloured by unit, macros dark](doc/images/final_r18k.png)
+![run r20's final database, cells coloured by unit, macros dark](doc/images/final_r20.png)
 
-The picture shows the kit update's ECO database (run r18k, `flow/picture.tcl`
-on `build/biau_eco/final.odb`; the block's r18e has the same placement but
-for the ECO's 115 added cells): the snoop filter's mirrored macro pairs
-north and south with the bank logic (green) in their channels, the conflict
-table (orange) in the logic band between them, the M2S input buffers (blue)
-on the west side, the BI tracker (red) in the south channels, the atomic
-input (light blue), the pending atomic table (purple), ALU (brown) and east
-arbiter (pink) towards the table macros on the east side, with the DDR pins
-only on the stretch between those macros, and the completion logic (olive)
-and registers (cyan) towards the south edge. Clock, hold and repair buffers
-are grey.
+The picture shows the block's best routed database, run r20 (`flow/picture.tcl`
+on `build/biau/final.odb` of that run): the snoop filter's mirrored macro
+pairs north and south with the bank logic (green) in their channels, the
+conflict table (orange) in the logic band between them, the M2S input
+buffers (blue) on the west side, the BI tracker (red) in the south channels,
+the atomic input (light blue), the pending atomic table (purple), ALU
+(brown) and east arbiter (pink) towards the table macros on the east side,
+with the DDR pins only on the stretch between those macros, and the
+completion logic (olive) and registers (cyan) towards the south edge.
+Clock, hold and repair buffers are grey. `doc/images/clock_r20.png` shows
+its clk_core sinks coloured by arrival at SS.
 
 **Status: not signed off.** Neither configuration passes sign-off yet, and
 release 1.0 has not been made. The best routed database of the block is run
-r18e (RTL of commit 7257f34; r18's route taken through the ECO stage with
-its clock split and repairs, then routed whole again to 0 router
-violations). Its whole sign-off (`signoff run signoff/biau.toml --record`,
-run at commit 23d7f8b) passed 26 checks, among
-them routing, DRC, LVS, IR drop (VDD 1.59%), the rtl proof, equivalence,
-electrical, power (72.4 mW) and the function checks, and left three items
-open: setup -45.9 ps at SS, hold -9.9 ps at FF, and clock slew 63.2 ps at
-TT at 17 of 19,322 clock pins. The project's own clock tree check misses
-the insertion delay (441.1 ps at SS, limit 350) and the skew (138.3 ps,
-limit 80). A second ECO round on r18e (run r18f, flow of commit 84f880d: a
-buffer for each arm of the H, 59 clock drivers resized, repairs with more
-margin, a whole route again to 0 router violations) lowered the clock
-insertion delay to 428.1 ps and the skew to 135.0 ps at SS and met hold at
-FF (+4.5 ps), but left setup at -51.3 ps and failed slew at 3 pins at SS;
-its whole sign-off recorded its figures in `runs/signoff.csv` and was read
-only in part before the build machine was replaced (`runs/r18f_block_eco2.rst`).
-The RTL since commit 7257f34 opens the conflict table's line gate of the
-lowest free entry without waiting for the conflict match, which takes the
-worst setup paths of every run off the line gates; it has passed the
-design, bench, coverage and mutant checks and has not been laid out. The late kit update's ECO on a copy of r18e (run r18k, flow of commit
-3b02d0b) found no banned cell, clocked ten late launch registers earlier,
-repaired and routed every net again to 0 router violations; its sign-off
-(`signoff/biau_eco.toml`) passed 26 checks and failed four: setup -40.9 ps at SS and hold -6.6 ps at
-FF (slack), clock slew 65.5 ps at TT at 29 pins (clocks), slew at 3 pins at
-SS (electrical), and frozen, whose except list did not yet name the
-registers that the ECO clocks earlier (named since; `--only frozen` passes 9
-of 9). The own clock check misses as on the block (452.8 and 167.0 ps at
-SS). Every miss stands with its figure and cause in
-`signoff/pending` and below; `runs/table.rst` lists every run.
+r20 (RTL of commit 9d26ab7, flow of commit 97b3339, every stage from
+synthesis on this build machine; `runs/r20_route_margins.rst`). Its whole
+sign-off (`signoff run signoff/biau.toml --record`, run at commit 97b3339
+with the pending file of that commit) passed 26 checks, among them routing,
+DRC, LVS, IR drop (VDD 1.54%, VSS 1.30%), the rtl proof, equivalence, power
+(72.2 mW at TT), placement, grid, macros, sdc, constrained, exceptions,
+corners, parasitics, goals, faults and the function checks; electrical
+passed every item and failed only because the pending file still held its
+row from r18f (the row is gone since). Two items stay open: setup at SS
+misses by 2.9 ps at one endpoint of 40,842 (hold is met at every corner in
+both modes, +1.7 ps at FF), and clock slew at TT is 69.5 ps at 23 of 19,322
+clock pins (limit 60). The project's own clock tree check (`make
+check-final`) misses the clk_core insertion delay (380.4 ps at SS, limit
+350) and skew (91.6 ps, limit 80) at SS only; TT and FF are within both.
+xprop, scan shift through all 16 chains and the floorplan check pass on r20.
+The late kit update's ECO has not been run on r20; its figures below are
+those of run r18k, the ECO of the earlier block r18e.
 
 ## RTL freeze and outline
 
@@ -67,7 +55,8 @@ line gates, which now open for the lowest free entry every cycle instead
 of waiting for the conflict match and the take decision (79,078 cells in
 the flow's synthesis statistics, run r19: after global routing and repair
 setup -15.8 ps at SS and hold +10.0 ps at FF with 0 overflow, against r18's
--57.5 ps, `runs/r19_line_gate.rst`; not routed in detail yet). The
+-57.5 ps, `runs/r19_line_gate.rst`; routed in run r20, 79,068 cells by
+the sign-off's count). The
 twelve bench runs print the same figures and cycles before and after it
 (their logs differ only in wall time), coverage stays at 100%, and the
 mutant check catches 27 of 30 and 19 of 20 with the same four survivors. The specification's first estimate
@@ -82,39 +71,35 @@ about 800 cells rather than 190 (runs/r01).
 
 ## Targets and results
 
-Measured on the closed block's best routed database (r18e, whole sign-off
-and the own checks) and on the late kit update's ECO of it at 10% more M1 to
-M4 capacitance (r18k, useful skew, repairs and a whole route again). Times in ps; SS for setup, FF for hold.
+Measured on the closed block's best routed database (r20, whole sign-off
+and the own checks) and on the late kit update's ECO of the earlier block
+r18e at 10% more M1 to M4 capacitance (r18k, useful skew, repairs and a
+whole route again). Times in ps; SS for setup, FF for hold. Earlier block
+runs (r18e, r18f) are in `runs/table.rst` and their records.
 
-Run r18f, the second ECO round on r18e, differs from the r18e column as
-follows: setup -51.3 ps at SS (193 endpoints, TNS -2.93 ns), hold +4.5 ps at
-FF, clk_core insertion 428.1/350.9/310.0 ps and skew 135.0/112.6/101.8 ps at
-SS/TT/FF, slew 344.2 ps at 3 pins at SS (failed), power 72.55 mW at TT,
-85,240 cells; its other checks as read are in its record.
-
-| target | specification | block (r18e) | kit update ECO (r18k) |
+| target | specification | block (r20) | kit update ECO (r18k) |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | -45.9 at SS (104 endpoints, TNS -1.81 ns), every failing path from `sf.order_valid` or its leaf neighbours to the conflict line gates; TT +132.3, FF +200.5; shift met | -40.9 at SS (345 endpoints, TNS -2.92 ns), from `sf.retry_count[1]` on the same late branch to the same line gates; TT +128.9, FF +196.2; shift met |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | -2.9 at SS (1 of 40,842 endpoints, TNS -2.9), `m2s_in.pool[0].count[3]` to `sf.order_request_earlier`; TT +150.0, FF +220.1; shift met (SS +631.9) | -40.9 at SS (345 endpoints, TNS -2.92 ns), from `sf.retry_count[1]` on the same late branch to the same line gates; TT +128.9, FF +196.2; shift met |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met | met |
-| hold | 8 ps uncertainty, at FF too | -9.9 at FF in both modes (33 endpoints, -0.128 ns, `sf.u_row[199]` to `sf.bank[0].snoop_bank.buffer_row[199]`); SS +15.0, TT +4.2 | -6.6 at FF in both modes at 9 endpoints (input port `m2s_req_hdr[23]` to `m2s_in.header[23]`), -38.9 ps in all; SS +20.4, TT +11.2 |
+| hold | 8 ps uncertainty, at FF too | +1.7 at FF in both modes; SS +17.1, TT +11.0 | -6.6 at FF in both modes at 9 endpoints (input port `m2s_req_hdr[23]` to `m2s_in.header[23]`), -38.9 ps in all; SS +20.4, TT +11.2 |
 | host throughput | at most 1.0 cycle per request | 1.00 (bench, workload) | the same netlist function (equiv, rtl) |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload) | the same |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | the same |
 | coverage | 90% of lines and branches | 100% and 100% | the same bench |
 | mutants | 85% and 70% caught | passed; four survivors, explained in the verification chapter | the same bench |
-| size | about 80,000 cells (ceiling 100,000) | 80,080 synthesized; 84,903 in the final database (taps and filler aside) | 85,018 in the final database (115 added) |
-| SLVT share | at most 28% of cells | 3.78% | 3.89% |
-| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.1%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed; check-final 1.3999, 53.1%) |
+| size | about 80,000 cells (ceiling 100,000) | 79,068 synthesized; 83,644 in the final database (taps and filler aside) | 85,018 in the final database (115 added) |
+| SLVT share | at most 28% of cells | 3.33% | 3.89% |
+| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.07%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed; check-final 1.3999, 53.1%) |
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check) | unchanged (frozen pins and pin order passed) |
-| banned cells (kit update) | none, every Vt | 0 | 0 (`eco/check_eco.tcl`); none was there to replace |
-| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 441.1 at SS, 360.1 at TT, 319.5 at FF; clk_fabric 111.3 at SS | clk_core 452.8 at SS, 370.7 at TT, 327.3 at FF; clk_fabric 112.2 at SS |
-| clock skew | at most 80 ps | clk_core 138.3 at SS, 113.7 at TT, 103.0 at FF; clk_fabric 8.9 | clk_core 167.0 at SS, 135.9 at TT, 119.1 at FF (the ten advanced registers are the earliest sinks); clk_fabric 9.3 |
-| clock slew | at most 60 ps at the clock pins | 63.2 at TT at 17 of 19,322 pins (`conflict.entry[24].payload_value[3]`) | 65.5 at TT at 29 pins, the same worst pin |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 38.3 to 73.4 at SS, 27.2 to 58.9 at TT, 21.7 to 51.5 at FF | every macro ahead: 44.1 to 81.7 at SS, 32.0 to 68.5 at TT, 26.2 to 61.8 at FF |
-| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew 26.7 at SS | sdc, constrained and exceptions pass; port skew 54.9 at SS (limit 58.8), since the ECO clocks the port register `m2s_in.header[3]` earlier |
-| power | on the sustained workload, at TT | 72.4 mW, of which the SRAM macros 50.7 mW (their Liberty figures), the clock 5.9 mW, leakage 1.5 mW | 72.9 mW, the clock 6.1 mW, leakage 1.5 mW |
-| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.59% (11.1 mV), VSS 1.32% (9.3 mV) | VDD 1.61% (11.2 mV), VSS 1.34% (9.4 mV) |
-| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst 295.3 at SS) | 3 pins over at SS (352.7 at `atom_in.beat_slot[1,3].fields[9]`), both modes; TT and FF met |
+| banned cells (kit update) | none, every Vt | not measured on r20 (the flow bars every xp cell) | 0 (`eco/check_eco.tcl`); none was there to replace |
+| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 380.4 at SS, 306.4 at TT, 267.7 at FF; clk_fabric 114.1 at SS | clk_core 452.8 at SS, 370.7 at TT, 327.3 at FF; clk_fabric 112.2 at SS |
+| clock skew | at most 80 ps | clk_core 91.6 at SS, 69.2 at TT, 58.0 at FF; clk_fabric 13.8 | clk_core 167.0 at SS, 135.9 at TT, 119.1 at FF (the ten advanced registers are the earliest sinks); clk_fabric 9.3 |
+| clock slew | at most 60 ps at the clock pins | 69.5 at TT at 23 of 19,322 pins (`sf.bank[1].snoop_bank.buffer_row[242]`) | 65.5 at TT at 29 pins, the same worst pin |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 3.6 to 48.2 at SS, 3.0 to 37.6 at TT, 3.0 to 32.6 at FF (`pat.beat0_table` the least) | every macro ahead: 44.1 to 81.7 at SS, 32.0 to 68.5 at TT, 26.2 to 61.8 at FF |
+| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew passes (clocks check) | sdc, constrained and exceptions pass; port skew 54.9 at SS (limit 58.8), since the ECO clocks the port register `m2s_in.header[3]` earlier |
+| power | on the sustained workload, at TT | 72.2 mW (breakdown not read on r20; r18e: SRAM macros 50.7 mW, clock 5.9, leakage 1.5) | 72.9 mW, the clock 6.1 mW, leakage 1.5 mW |
+| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.54% (10.8 mV), VSS 1.30% | VDD 1.61% (11.2 mV), VSS 1.34% (9.4 mV) |
+| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (electrical: every item passed) | 3 pins over at SS (352.7 at `atom_in.beat_slot[1,3].fields[9]`), both modes; TT and FF met |
 | routing, DRC, LVS | clean | routing, DRC (108 of 540 windows) and LVS pass | routing, DRC and LVS pass |
 | equivalence to the RTL | proved | rtl and equiv pass (43 of 61,048 rtl compare points on 20,000 random cycles) | rtl and equiv pass |
 
@@ -142,83 +127,80 @@ sign-off's frozen check counts the same and 41,936 nets rerouted).
 Closed: the specification (`doc/`), with the six cases of the second reading
 of the plan settled (design review R16 to R21), the corrected planned size and
 the clock tree budget by segment; the protocol models (`make model`); the RTL
-(frozen at 96f3709, one change at 7257f34 for the slot gates' enable); the
-self-checking testbench (twelve runs, coverage 100% of lines and branches,
-four surviving mutants explained in the verification chapter); the
-constraints of both modes; the flow from synthesis to GDS with a detailed
-route that ends clean, and an ECO stage that repairs the routed database,
-clocks late launch registers earlier (`flow/eco_skew.tcl`) and routes it
-again to 0 router violations; the whole sign-off in both modes at three
-corners on r18e (`runs/signoff.csv`), in which routing, DRC, LVS, IR drop,
-the rtl proof, equivalence, electrical, placement, grid, macros, power,
-size, structure, crossings, the function checks and the timing
-configuration checks pass; the own checks that `make signoff` runs after the
-sign-off command, run on r18e by hand (xprop and scan shift pass, the
-floorplan check passes, check-final misses the clock tree); the late kit
-update's ECO on r18e (run r18k) with its own checks (no banned cell, macros
-held, rules and replacement table checked on good and bad inputs) and
-its whole sign-off (26 checks pass; setup, hold, clock slew and slew at 3 pins open); the hand-off views of both, built by `make views` and
-`make eco-views` (not committed; integration notes); the timing table before
-and after the update (`runs/eco_timing.rst`, `make eco-table`); CI in 21
-minutes.
+(frozen at 96f3709, changes at 7257f34 for the slot gates' enable and at
+9d26ab7 for the conflict table's line gates); the self-checking testbench
+(twelve runs, coverage 100% of lines and branches, four surviving mutants
+explained in the verification chapter); the constraints of both modes; the
+flow from synthesis to GDS with a detailed route that ends clean in about
+41 minutes on 14 threads (r20), slow clock nets repaired and setup repaired
+to a 40 ps margin at global route, and an ECO stage that repairs the routed
+database, clocks late launch registers earlier (`flow/eco_skew.tcl`) and
+routes it again to 0 router violations; the whole sign-off in both modes at
+three corners on r20 (`runs/signoff.csv`), in which routing, DRC, LVS, IR
+drop, the rtl proof, equivalence, electrical (every item), placement, grid,
+macros, power, size, structure, crossings, faults, goals, the function
+checks and the timing configuration checks pass; the own checks that `make
+signoff` runs after the sign-off command, run on r20 by hand (xprop and
+scan shift pass, the floorplan check passes, check-final misses the clock
+tree at SS); the late kit update's ECO on r18e (run r18k) with its own
+checks (no banned cell, macros held, rules and replacement table checked on
+good and bad inputs) and its whole sign-off (26 checks pass; setup, hold,
+clock slew and slew at 3 pins open); the hand-off views of r18e and r18k,
+built by `make views` and `make eco-views` (not committed; integration
+notes); the timing table before and after the update on r18e and r18k
+(`runs/eco_timing.rst`, `make eco-table`); CI in under 10 minutes.
 
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
 
-- Setup at SS: -45.9 ps on the block (r18e), -51.3 ps after the second
-  block ECO round (r18f, whose repairs estimated +9.9 ps before the whole
-  route: the ECO times the clock nets it adds or changes without wires),
-  -40.9 ps (345 endpoints) on the ECO.
-  Every failing path starts at a register of one leaf net of the quadrant 2
-  register tree (`sf.order_valid`, `atom_in.head_valid[0]`,
-  `sf.retry_count[0..1]`), clocked at about 390 to 410 ps through a level
-  buffer that stands about 100 um away, and ends on the conflict table's
-  line gate checks, clocked at about 275 ps, behind 23 cells of enable
-  logic. Setup repair cannot recover what the skew loses. The ECO stages now
-  clock such registers from higher up their branch; in r18k that took the
-  repairs from -43.9 to -13.6 ps before routing, and the whole route gave
-  back 27 ps, the worst path then starting at `sf.retry_count[1]` of the
-  same branch. The conflict match's OR tree also feeds registers of that
-  branch (`sf.retry_count[0]`, 44.3 ps to spare), so moving clock edges
-  only moves the shortage (`runs/r18k_kit_eco.rst`). The RTL now takes the
-  match off the line gates' enable (the lowest free entry's gate opens every
-  cycle; a free entry's line is never read), with the bench's figures
-  unchanged; it needs a new layout from synthesis, then a repair round on
-  the routed database with the clock routed first.
-- Hold at FF: met on r18f (+4.5 ps); -9.9 ps on r18e (33 endpoints, `sf.u_row[199]` to
-  `sf.bank[0].snoop_bank.buffer_row[199]`); -6.6 ps on the ECO (9
-  endpoints, from the input port `m2s_req_hdr[23]` to `m2s_in.header[23]`),
-  which the ECO stage's own extraction read as met (+0.6 ps); not traced.
-- Slew at 3 pins at SS (limit 320, `atom_in.beat_slot[1,3].fields[9]`):
-  344.2 ps on r18f and 352.7 ps on the ECO r18k, nets that the whole route
-  made longer than the repairs' estimate; met on r18e.
-- Clock insertion delay and skew (`flow/check_final.tcl`): clk_core 441.1
-  and 138.3 ps at SS on r18e, 428.1 and 135.0 on r18f, 452.8 and 167.0 on
-  the ECO, against 350 and 80. On r18f the H takes 173.7 to 183.7 ps from
-  the port to the quadrant buffers' outputs; its trunk reaches the centre
-  buffer with 121.9 ps of slew. The designed H takes 200.8 ps from the port to the quadrant
-  buffers at SS against the 60 ps that the specification budgets from port
-  to root; the segments below fit their 250 ps. The ECO's useful skew adds
-  to the skew by design. Attempts so far: the stock tree with tuned clusters
-  (r12), collapsed gate clones (r17), the designed port buffer, trunk and H
-  (r18), the ECO's split of slow clock nets (r18e), a buffer for each arm
-  of the H and resized clock drivers (r18f). Next: a repeater midway on
-  the trunk, and the tree stage's arm buffers (commit 86416df) in a new
-  route.
-- Clock slew 63.2 ps at TT at 17 clock pins on r18e (limit 60) and 65.5 ps at 29 pins on the ECO; not traced. r18f's clocks check ran in its whole sign-off but its result was not read.
-- The ECO's whole sign-off failed frozen because its except list did not
-  yet name the ten registers that the ECO clocks earlier; with them named,
-  `signoff run signoff/biau_eco.toml --only frozen` passes 9 of 9. The whole
-  run has not been repeated.
+- Setup at SS on r20: -2.9 ps at one endpoint (`m2s_in.pool[0].count[3]`
+  to `sf.order_request_earlier`, 25 cells, the last an AOI211x1 driving
+  8.6 fF of routed wire with 153.7 ps of slew). The global route stage's
+  repair to a 40 ps margin stopped at this endpoint at +2.4 ps, and the
+  route gave back 5.3 ps (r18: 59 ps). r20 went through the ECO stage
+  without repairs (`ECO_REPAIR=0`); a repair round on its routed database
+  (run r20e, started at the end of the session in its own build folder)
+  was not finished or read when these figures were written.
+- Clock slew at TT on r20: 69.5 ps at 23 of 19,322 clock pins (limit 60),
+  worst `sf.bank[1].snoop_bank.buffer_row[242]`. The global route stage
+  resized 169 clock drivers and split 12 clock nets whose sinks read over
+  60 ps at SS on the global routes, but routed nets come out slower than
+  that estimate; the ECO stage's split on the routed parasitics did not
+  run on r20.
+- Clock insertion delay and skew at SS (`flow/check_final.tcl`): clk_core
+  380.4 and 91.6 ps on r20 (r18f 428.1 and 135.0; r18e 441.1 and 138.3),
+  against 350 and 80; TT (306.4, 69.2) and FF (267.7, 58.0) are within
+  both. On r20's tree (placement estimate) the port to the centre buffer's
+  output takes 95.4 ps against the 60 ps budgeted from port to root, the
+  H to the quadrant buffers' outputs another 71 ps, and the builder's
+  levels below the taps 99 to 146 ps to the gates. Attempts: the stock tree
+  with tuned clusters (r12), collapsed gate clones (r17), the designed port
+  buffer, trunk and H (r18), the ECO's split of slow clock nets (r18e), arm
+  buffers and resized clock drivers (r18f), the arm buffers from the tree
+  stage and slow clock nets repaired at global route (r20). Next: a
+  repeater midway on the trunk and fewer levels below the quadrant taps.
+- SRAM clock lead: every macro is clocked ahead of its feeding flops on
+  r20, but `pat.beat0_table` by only 3.6 ps at SS against the design
+  review's 40 ps; the own check bars only a lag.
+- Hold at FF is met on r20 with +1.7 ps; the kit update's 10% more M1 to M4
+  capacitance has not been applied to r20.
+- The late kit update's ECO, its sign-off, the timing table and the
+  hand-off views have not been run on r20; the figures in this README for
+  the ECO are of r18k (on r18e). Its open items: setup -40.9 ps, hold -6.6
+  ps at FF, clock slew 65.5 ps at TT at 29 pins, slew at 3 pins at SS.
 - Power at SS and FF is measured with `signoff/biau_power.toml` (`--only
   power -D power_corner=SS` or `FF`; integration notes: 70.3 and 79.3 mW on
-  r18e, 70.4 and 79.5 mW on r18f); it is not part of `make signoff`.
+  r18e, 70.4 and 79.5 mW on r18f), not on r20; it is not part of `make
+  signoff`.
 - The aim of about 95 ps of setup margin at SS for the kit update was not
-  reached: the block starts below zero.
-- Release 1.0: not made. `make signoff` from a clean checkout (synthesis to
-  the ECO's sign-off, about eight hours on this machine) and `signoff run
-  --release` on both configurations have not been run; with the items above
-  open, the release bars would fail.
+  reached: the block starts at -2.9 ps.
+- Release 1.0: not made. On this build machine synthesis to the routed,
+  finished database of r20 took 3 h 40 min including a stopped global
+  route stage (about 1 h 35 min of stage time without it: synthesis to the tree 32
+  minutes, global route 13, detailed route 43, ECO pass and final 7), and the whole
+  sign-off 42 minutes; `make signoff` from a clean checkout with the ECO
+  stage's repair round and the kit update's ECO and its sign-off has not
+  been run, nor `signoff run --release` on either configuration.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
   scanned.
 
