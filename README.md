@@ -148,7 +148,7 @@ good and bad inputs) and its whole sign-off (26 checks pass; setup, hold,
 clock slew and slew at 3 pins open); the hand-off views of r18e and r18k,
 built by `make views` and `make eco-views` (not committed; integration
 notes); the timing table before and after the update on r18e and r18k
-(`runs/eco_timing.rst`, `make eco-table`); CI in under 10 minutes.
+(`runs/eco_timing.rst`, `make eco-table`); CI in about 11 minutes.
 
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
@@ -215,8 +215,9 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 7.8 minutes in a clean clone of 9d26ab7 with an empty HOME (a
-placement run shared the machine). It passed in 20 minutes (eight threads, the
+check, which run the same way. It passed in 11.0 minutes in a clean clone of fdb6a98 with an empty HOME
+(the whole sign-off of r20 shared the machine), and in 7.8 minutes in one of 9d26ab7 (a placement run
+shared the machine). It passed in 20 minutes (eight threads, the
 default) in a clean clone of commit 4772469, in 26 minutes in one of commit
 2a2262b, in 19.8 minutes in one of 2e9702a, in 19.3 minutes in one of
 521844d, in 20.6 minutes in one of 19a8660 and in 15.9 minutes in one of
