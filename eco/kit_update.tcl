@@ -142,11 +142,13 @@ if {$repair} {
   set skew_buffers [advance_launch_clocks $report]
   flush $report
   repair_design -slew_margin 10 -cap_margin 10
-  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 0} {
-    repair_timing -setup -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
+  # The margins are the block's ECO stage's (flow/eco.tcl): on r18k, repaired with none for setup and 5 ps
+  # for hold, the whole route gave back 27 ps of setup and sign-off read hold at -6.6 ps at FF.
+  if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]] < 10} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 2 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap -verbose
   }
   unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
-  repair_timing -hold -hold_margin 5 -verbose
+  repair_timing -hold -hold_margin 12 -verbose
 }
 
 # legalization
