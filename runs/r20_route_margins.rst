@@ -199,3 +199,34 @@ and the wire to the flops 10.
 Pictures: ``doc/images/final_r20.png`` (``flow/picture.tcl``) and
 ``doc/images/clock_r20.png`` (``flow/clock_picture.tcl``), both of r20's
 final database.
+
+Repair round on the routed database: run r20e
+---------------------------------------------
+
+The ECO stage of commit caffc8b (setup repair whenever setup is within its
+10 ps margin) on r20's routed database, in a build folder of its own
+(``build/r20e``, hard links to r20's stage files, ``make eco`` and ``make
+final`` with ``FLOW_BUILD=build/r20e``), 14 threads:
+
+.. code-block:: text
+
+   clock nets split 12 buffers, clock drivers resized 4 (routed parasitics, 60 ps at SS)
+   setup repair run; cells changed or added 291, nets routed again 581
+   after the repairs (route stage parasitics, estimates on changed nets)   setup +10.2 ps, hold +12.0 ps
+   whole reroute (ECO_DETAIL_REROUTE=1): 27,438 / 2,305 / 2,027 / 42 / ... / 0 violations, 46 min
+   after the ECO, extracted                                                setup  -4.6 ps (TNS -8.5), hold +1.5 ps
+   sign-off, --only slack,electrical (build/signoff/r20e_timing, not a sign-off):
+     electrical 13 of 13 passed
+     setup/func/SS -4.59 ps at 4 of 40,842 endpoints, -8.5 ps in all
+     func setup TT +150.7, FF +220.4; hold SS +3.4, TT +8.5, FF +1.5
+
+The worst endpoint is the same (``m2s_in.pool[0].count[3]`` to
+``sf.order_request_earlier``), now launched at 341.1 ps instead of 335.2 ps:
+the clock splits moved the launch clock by 5.9 ps, and the whole route gave
+back 14.8 ps of the repairs' estimate, since the stage times the clock nets
+it adds or changes without wires. The other three failing endpoints are
+``sf.bank[1].snoop_bank.ram.high_half/wd_in[34]`` and ``[103]`` and
+``sf.d_hit[1]``. r20e is not better than r20 and is not taken as the
+block's database; its clocks check was not run. A repair round that leaves
+the clock alone, or routes and extracts the clock changes before the
+timing repairs, is next.

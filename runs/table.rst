@@ -625,3 +625,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 83,644
      - 13,410
      - r20_route_margins
+   * - r20e
+     - commit 9d26ab7 (flow of commit caffc8b from the ECO stage on), on r20's routed database
+     - ECO repair round (12 clock splits, 4 drivers resized, setup to a 10 ps margin), whole reroute in 46 min to 0 violations; --only slack,electrical
+     - -4.6
+     - -8.5
+     - +1.5
+     - 
+     - 0 router violations
+     - 83,930
+     - 
+     - r20_route_margins

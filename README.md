@@ -158,9 +158,13 @@ records:
   8.6 fF of routed wire with 153.7 ps of slew). The global route stage's
   repair to a 40 ps margin stopped at this endpoint at +2.4 ps, and the
   route gave back 5.3 ps (r18: 59 ps). r20 went through the ECO stage
-  without repairs (`ECO_REPAIR=0`); a repair round on its routed database
-  (run r20e, started at the end of the session in its own build folder)
-  was not finished or read when these figures were written.
+  without repairs (`ECO_REPAIR=0`). A repair round on its routed database
+  (run r20e, its own build folder: 12 clock splits, setup to a 10 ps
+  margin, +10.2 ps estimated, whole reroute in 46 minutes) came out at
+  -4.6 ps at 4 endpoints (`--only slack,electrical`; electrical passes),
+  the same worst endpoint launched 5.9 ps later: the stage times the clock
+  nets it changes without wires. Next: a repair round that leaves the clock
+  alone, or routes and extracts the clock changes first.
 - Clock slew at TT on r20: 69.5 ps at 23 of 19,322 clock pins (limit 60),
   worst `sf.bank[1].snoop_bank.buffer_row[242]`. The global route stage
   resized 169 clock drivers and split 12 clock nets whose sinks read over
