@@ -1,9 +1,10 @@
 ECO_BUILD ?= $(FLOW_ROOT)/build/biau_eco
 ECO_KIT_RULES = $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 ECO_RUN = cd $(FLOW_ROOT) && FLOW_BUILD=$(abspath $(ECO_BUILD))
-# The ECO's router routes every net again from its guides (flow/eco_detail.tcl): on this block the incremental
-# router stopped three times on pins without access points (DRT-1231) of flops that the ECO had not touched
-# (run r18e). ECO_KIT_REROUTE=0 routes only the nets that the ECO changed.
+# The first round's router routes every net again from its guides (flow/eco_detail.tcl): on this block the
+# incremental router stopped three times on pins without access points (DRT-1231) of flops that the ECO had not
+# touched (run r18e). ECO_KIT_REROUTE=0 routes only the nets that it changed. The second round routes only
+# its changed nets; flow/route_eco.sh frees the nets of pins without access points and starts again.
 ECO_KIT_REROUTE ?= 1
 
 .PHONY: eco-final eco-check eco-test eco-signoff eco-table eco-views
@@ -32,19 +33,29 @@ $(ECO_BUILD)/eco.rules: $(FLOW_ROOT)/eco/rules.tcl $(FLOW_ROOT)/eco/update.tcl $
 ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/eco/,kit_update.tcl kit_finish.tcl update.tcl extract.tcl shift_timing.tcl) \
 	$(addprefix $(FLOW_ROOT)/flow/,eco_detail.tcl eco_skew.tcl route_eco.sh grid_vias.tcl)
 
+# Two rounds (eco/kit_update.tcl): eco1 replaces the banned cells and repairs, routing every net again from its
+# guides (ECO_KIT_REROUTE); eco repairs again on eco1's routed wires extracted at the new capacitance, with the
+# clock left alone, and routes only the nets that it changed.
+# kit_round IN OUT REROUTE
+define kit_round
+	$(ECO_RUN) ECO_IN=$(1) ECO_OUT=$(2) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		-log $(ECO_BUILD)/kit_update_$(2).log eco/kit_update.tcl
+	if [ -f $(ECO_BUILD)/$(2)_route.todo ]; then \
+		cd $(FLOW_ROOT) && ECO_DETAIL_REROUTE=$(3) flow/route_eco.sh $(abspath $(ECO_BUILD))/$(2)_placed.odb \
+			$(abspath $(ECO_BUILD))/$(2)_routed.odb $(abspath $(ECO_BUILD))/$(2)_drc.rpt \
+			$(abspath $(ECO_BUILD))/$(2)_free.txt $(abspath $(ECO_BUILD))/$(2)_router.rpt \
+			$(abspath $(ECO_BUILD))/$(2)_detail.log $(FLOW_THREADS); \
+	else \
+		cp $(ECO_BUILD)/$(2)_placed.odb $(ECO_BUILD)/$(2)_routed.odb; \
+	fi
+	$(ECO_RUN) ECO_OUT=$(2) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+		-log $(ECO_BUILD)/kit_finish_$(2).log eco/kit_finish.tcl
+endef
+
 $(ECO_BUILD)/eco.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.rules $(ECO_SCRIPTS) $(FLOW_COMMON) \
 		$(FLOW_ROOT)/constraints/shift.sdc
-	$(ECO_RUN) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
-		-log $(ECO_BUILD)/kit_update.log eco/kit_update.tcl
-	if [ -f $(ECO_BUILD)/eco_route.todo ]; then \
-		cd $(FLOW_ROOT) && ECO_DETAIL_REROUTE=$(ECO_KIT_REROUTE) flow/route_eco.sh $(abspath $(ECO_BUILD))/eco_placed.odb $(abspath $(ECO_BUILD))/eco_routed.odb \
-			$(abspath $(ECO_BUILD))/eco_drc.rpt $(abspath $(ECO_BUILD))/eco_free.txt \
-			$(abspath $(ECO_BUILD))/eco_router.rpt $(abspath $(ECO_BUILD))/eco_detail.log $(FLOW_THREADS); \
-	else \
-		cp $(ECO_BUILD)/eco_placed.odb $(ECO_BUILD)/eco_routed.odb; \
-	fi
-	$(ECO_RUN) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
-		-log $(ECO_BUILD)/kit_finish.log eco/kit_finish.tcl
+	$(call kit_round,start,eco1,$(ECO_KIT_REROUTE))
+	$(call kit_round,eco1,eco,0)
 
 # filler, netlist, GDS and final.spef by the block's own last stage
 $(ECO_BUILD)/final.odb: $(ECO_BUILD)/eco.odb $(FLOW_ROOT)/flow/final.tcl

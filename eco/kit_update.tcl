@@ -2,14 +2,25 @@ source flow/setup.tcl
 source eco/update.tcl
 source flow/eco_skew.tcl
 
-read_db $build/start.odb
+# The stage runs in two rounds (eco/eco.mk). ECO_IN names the database that a round starts from (start: the
+# closed block's final database; eco1: the first round's routed, extracted database) and ECO_OUT the prefix of
+# the round's files (eco1, eco; eco when unset). The first round replaces the banned cells, clocks late
+# launch registers earlier and repairs; the second leaves the clock alone and repairs again on the first
+# round's routed wires, extracted at the new capacitance, and only the nets that it changes are routed again.
+# On r18k one round with a whole route after it gave back 27 ps of setup, and on r20 the block's own ECO
+# stage ended one such round at -4.6 ps after extraction where it had estimated +10.2 ps (run r20e).
+set in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "start"}]
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
+set first_round [expr {$in eq "start"}]
+read_db $build/$in.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
 set_thread_count [ord::thread_count]
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set report [open $build/eco.rpt w]
+set report [open $build/$out.rpt w]
+puts $report "kit update ECO round $out on $in[expr {$first_round ? "" : ", clock left alone"}]"
 
 # estimate at the new capacitance
 # M1 to M4 are set again from the kit's own values. The kit's signal and clock wire values are averages over
@@ -66,13 +77,16 @@ foreach inst [$block getInsts] {
 }
 
 # Extraction drops the router's patches from the database, so the start is extracted in a session of its own
-# and this one keeps every wire for the ECO.
-exec env EXTRACT_DB=$build/start.odb EXTRACT_RULES=$build/eco.rules EXTRACT_SPEF=$build/start.spef \
-  openroad -no_init -no_splash -exit eco/extract.tcl >@ stdout 2>@ stderr
-read_parasitics $build/start.spef
+# and this one keeps every wire for the ECO. The second round reads the first round's extraction, which was
+# made at the new capacitance.
+if {$first_round} {
+  exec env EXTRACT_DB=$build/start.odb EXTRACT_RULES=$build/eco.rules EXTRACT_SPEF=$build/start.spef \
+    openroad -no_init -no_splash -exit eco/extract.tcl >@ stdout 2>@ stderr
+}
+read_parasitics $build/$in.spef
 set banned [banned_instances]
-puts $report "before the update, at the new capacitance"
-puts $report [join [slack_lines $build/start.odb $build/start.spef] \n]
+puts $report [expr {$first_round ? "before the update, at the new capacitance" : "before this round, at the new capacitance"}]
+puts $report [join [slack_lines $build/$in.odb $build/$in.spef] \n]
 puts $report "banned instances [llength $banned]"
 flush $report
 
@@ -139,7 +153,9 @@ global_route -start_incremental
 set skew_buffers {}
 if {$repair} {
   # registers that the clock tree clocks late are clocked from higher up their branch (flow/eco_skew.tcl)
-  set skew_buffers [advance_launch_clocks $report]
+  if {$first_round} {
+    set skew_buffers [advance_launch_clocks $report]
+  }
   flush $report
   repair_design -slew_margin 10 -cap_margin 10
   # The margins are the block's ECO stage's (flow/eco.tcl): on r18k, repaired with none for setup and 5 ps
@@ -190,7 +206,7 @@ foreach {corner side label} {slow max setup slow min hold fast min hold} {
 flush $report
 
 # cells added, resized, moved and removed
-set cells [open $build/eco_cells.rpt w]
+set cells [open $build/${out}_cells.rpt w]
 set counts {added 0 resized 0 moved 0 removed 0}
 set nets {}
 set present {}
@@ -239,21 +255,21 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/${out}_congestion.rpt
 set route [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE) ne "0"}]
 
 # hand-over to the router's session
 # As in the block's ECO stage (flow/eco.tcl): the database goes to the router's own session with the changed
 # nets unrouted (flow/route_eco.sh), and eco/kit_finish.tcl extracts it at the new capacitance and reports.
-file delete $build/eco_route.todo
-write_db $build/eco_placed.odb
+file delete $build/${out}_route.todo
+write_db $build/${out}_placed.odb
 if {[dict size $nets] && $route} {
-  close [open $build/eco_route.todo w]
+  close [open $build/${out}_route.todo w]
 } else {
-  set file [open $build/eco_router.rpt w]
+  set file [open $build/${out}_router.rpt w]
   puts $file [expr {$route ? "router violations 0 (no net changed)" : "router violations not routed (ECO_ROUTE=0)"}]
   close $file
 }
 puts $report "cells added [dict get $counts added], resized [dict get $counts resized], moved [dict get $counts moved], removed [dict get $counts removed]; nets whose pins changed [dict size $nets]"
 close $report
-puts [exec cat $build/eco.rpt]
+puts [exec cat $build/$out.rpt]

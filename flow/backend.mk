@@ -13,26 +13,37 @@ $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb $(FLOW_ROOT)/flow/eco_clock.tcl 
 	$(FLOW_ROOT)/flow/eco_detail.tcl $(FLOW_ROOT)/flow/route_eco.sh $(FLOW_ROOT)/flow/eco_finish.tcl $(FLOW_ROOT)/flow/grid_vias.tcl
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.odb
 
-# The ECO stage runs in three sessions: repairs (flow/eco.tcl), detailed routing when the repairs changed any
-# net (flow/route_eco.sh), and antennas, extraction and the report (flow/eco_finish.tcl).
-FLOW_SESSION = cd $(FLOW_ROOT) && FLOW_BUILD=$(abspath $(FLOW_BUILD)) openroad -no_init -no_splash -exit \
-	-threads $(FLOW_THREADS)
-
-# ECO_BLOCK_REROUTE=1 (the default) routes every net again from its guides once the repairs changed any, since
-# the incremental router stopped three times on pins without access points on this block (run r18e);
-# ECO_BLOCK_REROUTE=0 routes only the changed nets.
+# The ECO stage runs in two rounds of three sessions each: repairs (flow/eco.tcl), detailed routing when the
+# repairs changed any net (flow/route_eco.sh), and antennas, extraction and the report (flow/eco_finish.tcl).
+# The first round (eco1) splits and resizes slow clock nets and repairs timing on the route stage's database;
+# the second (eco) leaves the clock alone and repairs timing again on the first round's routed, extracted
+# database, routing only the nets that it changed. The first round times the clock nets that it adds without
+# wires, and on r20 it alone ended at -4.6 ps after extraction where it had estimated +10.2 ps (run r20e).
+# ECO_BLOCK_REROUTE=1 (the default) routes every net again from its guides in the first round once its repairs
+# changed any, since the incremental router stopped three times on pins without access points on this block
+# (run r18e); ECO_BLOCK_REROUTE=0 routes only the changed nets there too. The second round routes only the
+# changed nets: flow/route_eco.sh frees the nets of pins without access points and starts again.
 ECO_BLOCK_REROUTE ?= 1
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash
-	$(FLOW_SESSION) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
-	if [ -f $(FLOW_BUILD)/eco_route.todo ]; then \
-		cd $(FLOW_ROOT) && ECO_DETAIL_REROUTE=$(ECO_BLOCK_REROUTE) flow/route_eco.sh $(abspath $(FLOW_BUILD))/eco_placed.odb $(abspath $(FLOW_BUILD))/eco_routed.odb \
-			$(abspath $(FLOW_BUILD))/eco_drc.rpt $(abspath $(FLOW_BUILD))/eco_free.txt \
-			$(abspath $(FLOW_BUILD))/eco_router.rpt $(abspath $(FLOW_BUILD))/eco_detail.log $(FLOW_THREADS); \
+# eco_round IN OUT CLOCK REROUTE
+define eco_round
+	cd $(FLOW_ROOT) && ECO_IN=$(1) ECO_OUT=$(2) ECO_CLOCK=$(3) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/$(2).log flow/eco.tcl
+	if [ -f $(FLOW_BUILD)/$(2)_route.todo ]; then \
+		cd $(FLOW_ROOT) && ECO_DETAIL_REROUTE=$(4) flow/route_eco.sh $(abspath $(FLOW_BUILD))/$(2)_placed.odb \
+			$(abspath $(FLOW_BUILD))/$(2)_routed.odb $(abspath $(FLOW_BUILD))/$(2)_drc.rpt \
+			$(abspath $(FLOW_BUILD))/$(2)_free.txt $(abspath $(FLOW_BUILD))/$(2)_router.rpt \
+			$(abspath $(FLOW_BUILD))/$(2)_detail.log $(FLOW_THREADS); \
 	else \
-		cp $(FLOW_BUILD)/eco_placed.odb $(FLOW_BUILD)/eco_routed.odb; \
+		cp $(FLOW_BUILD)/$(2)_placed.odb $(FLOW_BUILD)/$(2)_routed.odb; \
 	fi
-	$(FLOW_SESSION) -log $(FLOW_BUILD)/eco_finish.log flow/eco_finish.tcl
+	cd $(FLOW_ROOT) && ECO_OUT=$(2) FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/$(2)_finish.log flow/eco_finish.tcl
+endef
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash
+	$(call eco_round,route,eco1,1,$(ECO_BLOCK_REROUTE))
+	$(call eco_round,eco1,eco,0,0)
 
 cts: $(FLOW_BUILD)/cts.odb
 global_route: $(FLOW_BUILD)/global_route.odb

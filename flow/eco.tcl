@@ -5,7 +5,15 @@ source flow/eco_skew.tcl
 # ECO on the routed database
 # Timing is repaired on the extracted parasitics of the route stage, and only the nets whose cells were added,
 # resized or moved lose their wires and are routed again.
-read_db $build/route.odb
+# The stage runs in two rounds (flow/backend.mk). ECO_IN names the routed database, its SPEF and its report
+# (route: the route stage's), ECO_OUT the prefix of this round's files (eco1, eco). ECO_CLOCK=0 leaves the
+# clock alone: the second round repairs timing on the first round's routed, extracted clock changes, since
+# the first round times the clock nets that it adds without wires (run r20e: +10.2 ps estimated, -4.6 ps
+# extracted, the worst launch clock 5.9 ps later).
+set in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "route"}]
+set out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
+set clock_repair [expr {![info exists ::env(ECO_CLOCK)] || $::env(ECO_CLOCK) ne "0"}]
+read_db $build/$in.odb
 read_libraries
 set ::clock_tree_built 1
 read_constraints
@@ -31,11 +39,11 @@ foreach net [$block getNets] {
   $net rename $new
   lappend renamed $name
 }
-set route_spef $build/route.spef
+set route_spef $build/$in.spef
 if {[llength $renamed]} {
-  write_db $build/eco_named.odb
-  set route_spef $build/eco_named.spef
-  exec env EXTRACT_DB=$build/eco_named.odb EXTRACT_RULES=$platform/rcx_patterns.rules EXTRACT_SPEF=$route_spef \
+  write_db $build/${out}_named.odb
+  set route_spef $build/${out}_named.spef
+  exec env EXTRACT_DB=$build/${out}_named.odb EXTRACT_RULES=$platform/rcx_patterns.rules EXTRACT_SPEF=$route_spef \
     openroad -no_init -no_splash -exit eco/extract.tcl >@ stdout 2>@ stderr
 }
 foreach corner {slow fast} {
@@ -80,14 +88,14 @@ global_route -start_incremental
 # pins of r18e over sign-off's 60 ps at TT, behind nets of 59 to 68 ps at SS.
 set arm_buffers {}
 set clock_buffers {}
-if {$repair} {
+if {$repair && $clock_repair} {
   set arm_buffers [split_h_arms]
   set clock_buffers [split_slow_clock_nets 60]
 }
 # Registers that the clock tree clocks late, and that launch failing setup paths, are then clocked from higher
 # up their branch (flow/eco_skew.tcl; r18e: sf.order_valid at 389.0 ps launched all 104 failing endpoints).
 set skew_buffers {}
-if {$repair} {
+if {$repair && $clock_repair} {
   set skew_buffers [advance_launch_clocks stdout]
 }
 set setup_before [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
@@ -178,7 +186,7 @@ dict for {name net} $nets {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/${out}_congestion.rpt
 
 # hand-over to the router's session
 # The repaired database is written with the changed nets unrouted and their guides, and eco_repair.rpt keeps
@@ -186,22 +194,23 @@ global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 # router needs about 39 GB at this size and this session's timer would sit beside it, and flow/eco_finish.tcl
 # then checks antennas, extracts and reports. With nothing changed the routed wires stand, no router runs and
 # the router's count is taken from the route stage's report.
-file delete $build/eco_route.todo
-write_db $build/eco_placed.odb
+file delete $build/${out}_route.todo
+write_db $build/${out}_placed.odb
 if {$changed || [llength $trunk_nets]} {
-  close [open $build/eco_route.todo w]
+  close [open $build/${out}_route.todo w]
 } else {
-  set violations [lindex [regexp -inline {router violations (\d+)} [read [open $build/route.rpt]]] 1]
+  set violations [lindex [regexp -inline {router violations (\d+)} [read [open $build/$in.rpt]]] 1]
   if {$violations eq ""} {
-    error "route.rpt has no router violation count"
+    error "$in.rpt has no router violation count"
   }
-  set file [open $build/eco_router.rpt w]
+  set file [open $build/${out}_router.rpt w]
   puts $file "router violations $violations"
   close $file
 }
 
-set report [open $build/eco_repair.rpt w]
+set report [open $build/${out}_repair.rpt w]
 puts $report "nets renamed that bore an instance's name [llength $renamed][expr {[llength $renamed] ? " ([join $renamed {, }]), route stage database extracted again" : ""}]"
+puts $report "ECO round $out on $in[expr {$clock_repair ? "" : ", clock left alone (ECO_CLOCK=0)"}]"
 puts $report "before the ECO, route stage parasitics"
 puts $report "H arms given a buffer each: [llength $arm_buffers] buffers added"
 puts $report "clock nets split: [llength $clock_buffers] buffers added; clock drivers resized: [llength $::clock_drivers_resized]"
@@ -216,4 +225,4 @@ if {$repair} {
 puts $report "cells changed or added $changed, removed $removed, nets routed again [dict size $nets]"
 puts $report "trunk nets widened to three times the minimum on M6 and M7: [llength $trunk_nets]"
 close $report
-puts [exec cat $build/eco_repair.rpt]
+puts [exec cat $build/${out}_repair.rpt]

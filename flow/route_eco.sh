@@ -1,6 +1,7 @@
 #!/bin/sh
 # Detailed routing of an ECO (flow/eco_detail.tcl), started again while the router stops on pins without
-# access points, at most three attempts in all. Usage: route_eco.sh IN OUT DRC FREE REPORT LOG THREADS
+# access points, at most six attempts in all (run r20g's second round needed three: it stopped on the scan
+# enable pin of one flop and on the data pin of another). Usage: route_eco.sh IN OUT DRC FREE REPORT LOG THREADS
 # The list of freed nets starts empty for each new input.
 set -u
 [ $# -eq 7 ] || { echo "usage: $0 IN OUT DRC FREE REPORT LOG THREADS" >&2; exit 2; }
@@ -12,7 +13,7 @@ while :; do
     openroad -no_init -no_splash -exit -threads "$7" -log "$6.$attempt" flow/eco_detail.tcl
   status=$?
   [ $status -eq 0 ] && [ -f "$5" ] && exit 0
-  if [ $status -ne 3 ] || [ $attempt -eq 3 ]; then
+  if [ $status -ne 3 ] || [ $attempt -eq 6 ]; then
     echo "ECO detailed routing failed (attempt $attempt, exit status $status)" >&2
     exit 1
   fi
