@@ -63,6 +63,13 @@ proc slack_lines {} {
 set before_lines [slack_lines]
 
 # cells as routed: master and location
+# A cell whose master changes only its threshold voltage keeps its footprint and pins, so it keeps its place
+# and its nets their wires: on r20g the second round routed the nets of 55 such cells again, and one of them
+# came back too close to an H arm on M6, a spacing fault that the router did not report and sign-off's routing
+# check found.
+proc footprint {state} {
+  return [lreplace $state 0 0 [regsub {_ASAP7_75t_(L|SL|R)$} [lindex $state 0] ""]]
+}
 set routed {}
 foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
@@ -120,7 +127,7 @@ if {$repair} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed $name]} continue
-    if {[dict get $routed $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    if {[footprint [dict get $routed $name]] ne [footprint [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]]} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -137,15 +144,20 @@ check_placement -verbose
 check_supplies
 
 # nets to route again
-# A net loses its wire where one of its cells is new, has another master or stands elsewhere. Supply nets keep
-# theirs.
+# A net loses its wire where one of its cells is new, has another footprint or stands elsewhere. Supply nets
+# keep theirs.
 set changed 0
+set vt_swapped 0
 set nets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $routed $name] && [dict get $routed $name] eq $now} continue
   incr changed
+  if {[dict exists $routed $name] && [footprint [dict get $routed $name]] eq [footprint $now]} {
+    incr vt_swapped
+    continue
+  }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
@@ -196,7 +208,7 @@ global_route -end_incremental -congestion_report_file $build/${out}_congestion.r
 # the router's count is taken from the route stage's report.
 file delete $build/${out}_route.todo
 write_db $build/${out}_placed.odb
-if {$changed || [llength $trunk_nets]} {
+if {[dict size $nets] || [llength $trunk_nets] || $removed} {
   close [open $build/${out}_route.todo w]
 } else {
   set violations [lindex [regexp -inline {router violations (\d+)} [read [open $build/$in.rpt]]] 1]
@@ -222,7 +234,7 @@ if {$repair} {
   puts $report "after the repairs, route stage parasitics and estimates on the changed nets"
   puts $report [join [slack_lines] \n]
 }
-puts $report "cells changed or added $changed, removed $removed, nets routed again [dict size $nets]"
+puts $report "cells changed or added $changed (threshold voltage alone, wires kept: $vt_swapped), removed $removed, nets routed again [dict size $nets]"
 puts $report "trunk nets widened to three times the minimum on M6 and M7: [llength $trunk_nets]"
 close $report
 puts [exec cat $build/${out}_repair.rpt]
