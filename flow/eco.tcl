@@ -64,9 +64,8 @@ set before_lines [slack_lines]
 
 # cells as routed: master and location
 # A cell whose master changes only its threshold voltage keeps its footprint and pins, so it keeps its place
-# and its nets their wires: on r20g the second round routed the nets of 55 such cells again, and one of them
-# came back too close to an H arm on M6, a spacing fault that the router did not report and sign-off's routing
-# check found.
+# and its nets their wires (on r20g the second round routed the nets of 55 such cells again, 173 of its 522
+# nets).
 proc footprint {state} {
   return [lreplace $state 0 0 [regsub {_ASAP7_75t_(L|SL|R)$} [lindex $state 0] ""]]
 }
@@ -164,11 +163,15 @@ foreach inst [$block getInsts] {
     dict set nets [$net getName] $net
   }
 }
-# trunk width
+# trunk width and spacing
 # The deck bars an M6 or M7 wire whose width is an even multiple of the layer's minimum (M6.W.3), and the tree
 # stage of r18 gave the trunk and the H twice the minimum width: sign-off's DRC found one M6.W.3 marker on
-# the H. Where the rule's width on those layers is such a multiple it becomes three times the minimum, and
-# every net on the rule is routed again.
+# the H. Where the rule's width on those layers is such a multiple it becomes three times the minimum.
+# The tree stage's rule asks for twice the minimum spacing (64 nm), less than the 72 nm that the LEF's
+# spacing table gives a wire of three times the minimum width on M6 and M7; the router kept to the rule, and
+# sign-off's routing check found a signal wire 64 nm from the H arm clk_core_arm_2 on M6 (runs r20g and r20m,
+# after the whole route of the first ECO round). Where the rule's spacing is below the table's value for the
+# rule's width, it becomes that value. Every net on a rule that changes is routed again.
 set trunk_nets {}
 set tech [ord::get_db_tech]
 foreach rule [concat [$block getNonDefaultRules] [$tech getNonDefaultRules]] {
@@ -176,9 +179,16 @@ foreach rule [concat [$block getNonDefaultRules] [$tech getNonDefaultRules]] {
   foreach name {M6 M7} {
     set layer [$tech findLayer $name]
     set layer_rule [$rule getLayerRule $layer]
-    if {$layer_rule eq "NULL" || [$layer_rule getWidth] % (2 * [$layer getWidth]) != 0} continue
-    $layer_rule setWidth [expr {3 * [$layer getWidth]}]
-    set widened 1
+    if {$layer_rule eq "NULL"} continue
+    if {[$layer_rule getWidth] % (2 * [$layer getWidth]) == 0} {
+      $layer_rule setWidth [expr {3 * [$layer getWidth]}]
+      set widened 1
+    }
+    set table_spacing [$layer getSpacing [$layer_rule getWidth]]
+    if {[$layer_rule getSpacing] < $table_spacing} {
+      $layer_rule setSpacing $table_spacing
+      set widened 1
+    }
   }
   if {!$widened} continue
   foreach net [$block getNets] {
@@ -235,6 +245,6 @@ if {$repair} {
   puts $report [join [slack_lines] \n]
 }
 puts $report "cells changed or added $changed (threshold voltage alone, wires kept: $vt_swapped), removed $removed, nets routed again [dict size $nets]"
-puts $report "trunk nets widened to three times the minimum on M6 and M7: [llength $trunk_nets]"
+puts $report "trunk nets whose rule was widened or spaced on M6 and M7: [llength $trunk_nets]"
 close $report
 puts [exec cat $build/${out}_repair.rpt]

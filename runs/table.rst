@@ -636,3 +636,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 83,930
      - 
      - r20_route_margins
+   * - r20g
+     - commit 9d26ab7 (flow of commit 2497729 from the ECO stage on), on r20e's ECO database as the first round
+     - ECO second round (clock left alone, setup to a 10 ps margin, hold to 12, 522 nets routed again in three router attempts), final; whole sign-off: 28 passed, routing failed (one M6 spacing fault beside an H arm)
+     - +12.4
+     - 0
+     - +3.5
+     - 
+     - 0 router violations; sign-off routing 1 fault
+     - 84,103
+     - 13,459
+     - r20g_eco_rounds
