@@ -32,9 +32,10 @@ SPEF files are the same extraction.
 database into ``build/views_eco``, extracted with the update's rules (M1 to
 M4 capacitance 1.1 times the kit's, ``VIEW_RULES``).
 
-The block's views were written from run r18e's final database and the
-ECO's from run r18k's, neither of them signed off (see the README). Views of
-signed-off databases replace them.
+The block's views were last written from run r20n's final database (by the
+commands of the views recipe, one session per corner), the ECO's from run
+r18k's. The block is not signed off yet (see the README), and its views
+will be written again from the signed-off database.
 
 Clocks and resets
 -----------------
@@ -44,9 +45,9 @@ gives the block's clock trees at most 350 ps of insertion delay and 80 ps of
 skew on both clocks, so that the top can balance them with its neighbours.
 The two clocks are asynchronous to each other. Measured by
 ``flow/check_final.tcl`` (late arrivals from the clock pin to every register
-clock pin, SRAM pins included) on run r18e's routed, extracted database and
-on the kit update's ECO (run r18k) at the new capacitance, for balancing with
-the neighbours' trees; ``clk_core`` misses the specification at SS and TT:
+clock pin, SRAM pins included) on run r20n's routed, extracted database, for
+balancing with the neighbours' trees; ``clk_core`` misses the specification
+at SS only:
 
 .. list-table::
    :header-rows: 1
@@ -57,62 +58,49 @@ the neighbours' trees; ``clk_core`` misses the specification at SS and TT:
      - mean
      - latest
      - skew
-     - ECO latest
-     - ECO skew
    * - ``clk_core``
      - SS
-     - 302.8
-     - 372.7
-     - 441.1
-     - 138.3
-     - 452.8
-     - 167.0
+     - 285.5
+     - 339.2
+     - 378.5
+     - 92.9
    * - ``clk_core``
      - TT
-     - 246.4
-     - 303.0
-     - 360.1
-     - 113.7
-     - 370.7
-     - 135.9
+     - 232.9
+     - 273.4
+     - 304.8
+     - 71.9
    * - ``clk_core``
      - FF
-     - 216.5
-     - 266.3
-     - 319.5
-     - 103.0
-     - 327.3
-     - 119.1
+     - 204.6
+     - 238.5
+     - 265.2
+     - 60.6
    * - ``clk_fabric``
      - SS
-     - 102.4
-     - 108.2
-     - 111.3
-     - 8.9
-     - 112.2
-     - 9.3
+     - 100.3
+     - 109.4
+     - 114.1
+     - 13.8
    * - ``clk_fabric``
      - TT
-     - 78.9
-     - 82.7
-     - 84.9
-     - 6.0
-     - 85.5
-     - 6.3
+     - 77.0
+     - 83.6
+     - 87.2
+     - 10.2
    * - ``clk_fabric``
      - FF
-     - 65.9
-     - 68.7
-     - 70.4
-     - 4.5
-     - 70.9
-     - 4.7
+     - 64.1
+     - 69.3
+     - 72.4
+     - 8.4
 
-Times in ps. The ECO clocks nine registers earlier than the tree does
-(useful skew, ``runs/r18k_kit_eco.rst``), which is why its earliest arrival
-and skew differ most. The mean arrival at a port's registers, which the port
-budgets count from, is what the top balances against; the sign-off command
-read a port skew of 26.7 ps at SS for ``clk_core`` on r18e.
+Times in ps. The mean arrival at a port's registers, which the port budgets
+count from, is what the top balances against; the sign-off command read a
+port skew of 40.4 ps at SS for ``clk_core`` (limit 58.8) and 7.8 ps for
+``clk_fabric`` on r20g. The kit update's ECO of r18e (run r18k) had
+``clk_core`` at 452.8 ps and 167.0 ps of skew at SS; its ECO of the current
+block has not been routed yet.
 
 Both resets are asynchronous at the pins and synchronized inside.
 
@@ -182,7 +170,7 @@ specification's timing budgets). The functional SDC of the views carries
 these budgets as input and output delays, with a BUFx2 driver on each input
 and 4 fF on each output; the Liberty models give the block's own arcs at each
 corner. The sign-off command's port checks (clocks, sdc, constrained) pass
-on run r18e, as listed in the README.
+on run r20g, as listed in the README.
 
 Each outbound credit counter is 8 bits wide, so no receiver may advertise more
 than 255 credits. ``s2m_bisnp_credit`` has one bit per host, and each host's
@@ -196,7 +184,8 @@ supplies on M9 at bump sites every 50 um for each rail, and its own grid
 reaches down from M7. The static IR drop limit of 3% per rail is the block's
 whole share, measured from those bump sites.
 
-On run r18e the sign-off command read 72.4 mW at TT on the sustained
+On run r20g the sign-off command read 72.3 mW at TT on the sustained workload
+(static IR drop VDD 1.54%, VSS 1.30%). On run r18e it read 72.4 mW at TT on the sustained
 workload (the bench's activity at 850 MHz), of which the SRAM macros take
 50.7 mW as their Liberty views give it, the clock trees 5.9 mW and leakage
 1.5 mW. The same check at the other corners (``signoff/biau_power.toml``,

@@ -196,8 +196,8 @@ Against the specification's budget (port to root 60, root to gate 150, gate
 takes 95.4 ps, the centre to the gates about 200 ps on average, the gate 36
 and the wire to the flops 10.
 
-Pictures: ``doc/images/final_r20.png`` (``flow/picture.tcl``) and
-``doc/images/clock_r20.png`` (``flow/clock_picture.tcl``), both of r20's
+Pictures: ``doc/images/final_r20n.png`` (``flow/picture.tcl``) and
+``doc/images/clock_r20n.png`` (``flow/clock_picture.tcl``), both of r20's
 final database.
 
 Repair round on the routed database: run r20e

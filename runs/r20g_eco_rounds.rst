@@ -140,3 +140,62 @@ Run r20m (commit 05539ac, second round on r20e's database as before):
 So the ECO stage now raises the rule's spacing on M6 and M7 to the LEF
 table's value for the rule's width (72 nm) and routes the rule's nets again
 (commit after 05539ac), and run r20n runs the second round with it.
+
+Run r20n: the trunk rule's spacing, and sign-off
+------------------------------------------------
+
+Commit d193359, second round on r20e's database as before (build folder
+``build/r20n``), by hand with the commands of the make recipe:
+
+.. code-block:: text
+
+   cells changed or added 229 (threshold voltage alone, wires kept: 55), nets routed again 355
+   trunk nets whose rule was widened or spaced on M6 and M7: 6 (spacing 64 to 72 nm)
+   router: attempts 1 and 2 stopped on the same two pins, attempt 3 routed to 0 violations (about 55 min)
+   after the ECO, extracted             setup +12.7 ps              hold +10.6 ps
+   final: cells 84,103, SLVT 2,860 (3.4%), macros 10, taps 9,243, filler 562,055
+
+Whole sign-off at commit d193359 with the pending file of the commit that
+records it (``signoff run signoff/biau.toml --record -j 12``, 36 min;
+``runs/signoff.csv`` from this run):
+
+.. code-block:: text
+
+   SIGNOFF PASS biau: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   slack      setup func SS +12.7 ps (m2s_in.pool[0].count[0] to sf.order_request_earlier),
+              TT +150.8, FF +221.6; shift SS +639.9
+              hold SS +4.3, TT +7.3, FF +8.5 ps (both modes)
+   clocks     slew at TT 58.0 ps (limit 60), 0 of 19,322 pins over; port skew clk_core
+              SS 41.2 ps (limit 58.8), clk_fabric 7.8 ps
+   electrical slew SS 275.4 ps (limit 320), capacitance 17.8 fF (limit 23.0), every corner
+   routing    0 violations, 0 opens, 0 shorts of 86,690 signal nets
+   drc        258 rules on 108 of 540 windows; lvs 0 opens of 86,692 nets, 0 shorts
+   ir         VDD 1.54% (10.8 mV), VSS 1.30% (9.1 mV)
+   power      72.26 mW at TT on the sustained workload
+   size, rtl, equiv, gatesim, bench, coverage, mutants, faults, goals and the rest pass
+
+Own checks on r20n's final database (scripts run directly with
+``FLOW_BUILD=build/r20n``, since the build folder's stage files are links to
+r20's and r20e's):
+
+.. code-block:: text
+
+   flow/check_final.tcl   2 checks missed: clk_core at SS 378.5 ps insertion (limit 350),
+                          92.9 ps skew (limit 80); TT 304.8 / 71.9, FF 265.2 / 60.6 met;
+                          clk_fabric 114.1 / 13.8 at SS; SRAM lead least pat.beat0_table
+                          3.4 ps at SS; utilization 53.07%, SLVT 3.40%
+   tests/scan/run.sh      SCAN PASS, all 16 chains
+   make xprop             XPROP PASS, 332 cycles
+   check_floorplan.tcl    all checks met
+
+The trunk nets routed again with the wider spacing moved the clock by a few
+picoseconds (clk_core at SS 381.0 / 90.7 on r20m, 378.5 / 92.9 on r20n).
+
+Pictures: ``doc/images/final_r20n.png`` (``flow/picture.tcl``) and
+``doc/images/clock_r20n.png`` (``flow/clock_picture.tcl``), both of r20n's
+final database.
+
+What the release must still show: r20n was made by hand from r20e's
+database, whose first round ran the script of commit caffc8b. A clean
+build runs both rounds of the current stage from r20's route, and its first
+round then applies the trunk rule's spacing before its whole route.

@@ -647,3 +647,25 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,103
      - 13,459
      - r20g_eco_rounds
+   * - r20m
+     - commit 9d26ab7 (flow of commit 05539ac from the ECO stage on), on r20e's ECO database as the first round
+     - ECO second round again, cells that change only their threshold voltage keep their wires (349 nets routed again); sign-off stopped after routing failed on the same M6 fault
+     - +12.4
+     - 0
+     - 
+     - 
+     - 0 router violations; sign-off routing 1 fault
+     - 84,103
+     - 
+     - r20g_eco_rounds
+   * - r20n
+     - commit 9d26ab7 (flow of commit d193359 from the ECO stage on), on r20e's ECO database as the first round
+     - ECO second round with the trunk rule's spacing raised to 72 nm (355 nets routed again), final; whole sign-off: SIGNOFF PASS (29 passed); own clock check misses clk_core at SS
+     - +12.7
+     - 0
+     - +4.3
+     - 
+     - 0 router violations; sign-off routing, DRC, LVS clean
+     - 84,103
+     - 13,459
+     - r20g_eco_rounds

@@ -9,7 +9,7 @@ and a byte-masked write. It is implemented flat on ASAP7 at 850 MHz with ten SRA
 macros, from SystemVerilog through OpenROAD-flow-scripts synthesis and the
 project's own OpenROAD stages.
 
-![run r20's final database, cells coloured by unit, macros dark](doc/images/final_r20.png)
+![run r20's final database, cells coloured by unit, macros dark](doc/images/final_r20n.png)
 
 The picture shows the block's best routed database, run r20 (`flow/picture.tcl`
 on `build/biau/final.odb` of that run): the snoop filter's mirrored macro
@@ -20,7 +20,7 @@ the atomic input (light blue), the pending atomic table (purple), ALU
 (brown) and east arbiter (pink) towards the table macros on the east side,
 with the DDR pins only on the stretch between those macros, and the
 completion logic (olive) and registers (cyan) towards the south edge.
-Clock, hold and repair buffers are grey. `doc/images/clock_r20.png` shows
+Clock, hold and repair buffers are grey. `doc/images/clock_r20n.png` shows
 its clk_core sinks coloured by arrival at SS.
 
 **Status: not signed off.** Neither configuration passes sign-off yet, and
@@ -233,7 +233,7 @@ with the full placement it took 45 minutes before.
 |---|---|
 | `make ci` | the checks above |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage, into `build/biau` |
-| `make cts`, `make global_route`, `make route`, `make eco`, `make final` | scan chains and clock trees, global routing and repair, detailed routing, the ECO on the routed database (three sessions: repairs in `flow/eco.tcl`, the router in `flow/route_eco.sh`, started afresh on DRT-1231 with the stopped pins' nets freed, and extraction and report in `flow/eco_finish.tcl`), filler and GDS |
+| `make cts`, `make global_route`, `make route`, `make eco`, `make final` | scan chains and clock trees, global routing and repair, detailed routing, the ECO on the routed database in two rounds of three sessions each (repairs in `flow/eco.tcl`, the router in `flow/route_eco.sh`, started afresh on DRT-1231 with the stopped pins' nets freed, and extraction and report in `flow/eco_finish.tcl`; the first round splits slow clock nets, repairs and routes every net again, the second leaves the clock alone, repairs on the first round's extraction and routes only the nets it changed), filler and GDS |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-final` | outline, SLVT share, clock insertion and skew on the routed database |
 | `make scan-shift` | shift simulation through all 16 chains of the routed netlist (Icarus) |
@@ -256,8 +256,8 @@ routing stages and are not part of that hash:
 | `ROUTE_END_ITER=N` | end the detailed router after its iteration N, counted from 0 |
 | `ROUTE_RESUME=1` | route the route stage's own database again, keeping every routed net |
 | `ECO_REPAIR=0` | take the routed database through the ECO stage unchanged, with its own extraction |
-| `ECO_DETAIL_REROUTE=1` | the ECO's router takes the wires off every net and routes them all again from their guides, as the route stage does |
-| `ECO_KIT_REROUTE=0` | (make variable) the kit update's ECO routes only the nets that it changed; by default (1) it routes every net again, since the incremental router stopped on pins without access points on this block (r18e) |
+| `ECO_BLOCK_REROUTE=0` | (make variable) the ECO stage's first round routes only the nets that it changed; by default (1) it routes every net again from its guides |
+| `ECO_KIT_REROUTE=0` | (make variable) the kit update's first round routes only the nets that it changed; by default (1) it routes every net again. The second round of each routes only its changed nets |
 
 Tools the project needs, all installed on the build machine: the sign-off command
 `signoff` (only its SIGNOFF PASS is sign-off), OpenROAD-flow-scripts
