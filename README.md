@@ -9,9 +9,9 @@ and a byte-masked write. It is implemented flat on ASAP7 at 850 MHz with ten SRA
 macros, from SystemVerilog through OpenROAD-flow-scripts synthesis and the
 project's own OpenROAD stages.
 
-![run r20's final database, cells coloured by unit, macros dark](doc/images/final_r20n.png)
+![run r20n's final database, cells coloured by unit, macros dark](doc/images/final_r20n.png)
 
-The picture shows the block's best routed database, run r20 (`flow/picture.tcl`
+The picture shows the block's signed-off database, run r20n (`flow/picture.tcl`
 on `build/biau/final.odb` of that run): the snoop filter's mirrored macro
 pairs north and south with the bank logic (green) in their channels, the
 conflict table (orange) in the logic band between them, the M2S input
@@ -23,25 +23,22 @@ completion logic (olive) and registers (cyan) towards the south edge.
 Clock, hold and repair buffers are grey. `doc/images/clock_r20n.png` shows
 its clk_core sinks coloured by arrival at SS.
 
-**Status: not signed off.** Neither configuration passes sign-off yet, and
-release 1.0 has not been made. The best routed database of the block is run
-r20 (RTL of commit 9d26ab7, flow of commit 97b3339, every stage from
-synthesis on this build machine; `runs/r20_route_margins.rst`). Its whole
-sign-off (`signoff run signoff/biau.toml --record`, run at commit 97b3339
-with the pending file of that commit) passed 26 checks, among them routing,
-DRC, LVS, IR drop (VDD 1.54%, VSS 1.30%), the rtl proof, equivalence, power
-(72.2 mW at TT), placement, grid, macros, sdc, constrained, exceptions,
-corners, parasitics, goals, faults and the function checks; electrical
-passed every item and failed only because the pending file still held its
-row from r18f (the row is gone since). Two items stay open: setup at SS
-misses by 2.9 ps at one endpoint of 40,842 (hold is met at every corner in
-both modes, +1.7 ps at FF), and clock slew at TT is 69.5 ps at 23 of 19,322
-clock pins (limit 60). The project's own clock tree check (`make
-check-final`) misses the clk_core insertion delay (380.4 ps at SS, limit
-350) and skew (91.6 ps, limit 80) at SS only; TT and FF are within both.
-xprop, scan shift through all 16 chains and the floorplan check pass on r20.
-The late kit update's ECO has not been run on r20; its figures below are
-those of run r18k, the ECO of the earlier block r18e.
+**Status: the block passes sign-off; the project's own clock tree check and
+the kit update are open.** `signoff run signoff/biau.toml` gives SIGNOFF
+PASS for biau (29 checks passed, five not applicable) on run r20n, whose
+figures this README gives (RTL of commit 9d26ab7; stages through the route
+from run r20, flow of commit 97b3339; the ECO stage's first round from run
+r20e, script of commit caffc8b; its second round and the final stage of
+commit d193359; sign-off run at commit d193359 and recorded in
+`runs/signoff.csv` with commit 217c3eb; `runs/r20g_eco_rounds.rst`). r20n
+was made by hand with the make recipe's commands on those earlier runs'
+databases, not by one `make signoff` from a clean checkout. The project's
+own clock tree check (`flow/check_final.tcl`) misses clk_core at SS
+(insertion 378.5 ps against 350, skew 92.9 ps against 80; TT and FF within
+both), so the clock trees do not yet meet the specification. Scan shift through all 16
+chains, xprop and the floorplan check pass on r20n. The late kit update's
+ECO has not been routed on r20n: its figures below are still those of run
+r18k on the earlier block r18e, and release 1.0 has not been made.
 
 ## RTL freeze and outline
 
@@ -71,36 +68,36 @@ about 800 cells rather than 190 (runs/r01).
 
 ## Targets and results
 
-Measured on the closed block's best routed database (r20, whole sign-off
-and the own checks) and on the late kit update's ECO of the earlier block
-r18e at 10% more M1 to M4 capacitance (r18k, useful skew, repairs and a
-whole route again). Times in ps; SS for setup, FF for hold. Earlier block
-runs (r18e, r18f) are in `runs/table.rst` and their records.
+Measured on the signed-off block (r20n, whole sign-off and the own checks)
+and on the late kit update's ECO of the earlier block r18e at 10% more M1
+to M4 capacitance (r18k, useful skew, repairs and a whole route again).
+Times in ps; SS for setup, FF for hold. Earlier block runs (r20, r20g,
+r18e, r18f) are in `runs/table.rst` and their records.
 
-| target | specification | block (r20) | kit update ECO (r18k) |
+| target | specification | block (r20n) | kit update ECO (r18k) |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | -2.9 at SS (1 of 40,842 endpoints, TNS -2.9), `m2s_in.pool[0].count[3]` to `sf.order_request_earlier`; TT +150.0, FF +220.1; shift met (SS +631.9) | -40.9 at SS (345 endpoints, TNS -2.92 ns), from `sf.retry_count[1]` on the same late branch to the same line gates; TT +128.9, FF +196.2; shift met |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | +12.7 at SS (`m2s_in.pool[0].count[0]` to `sf.order_request_earlier`); TT +150.8, FF +221.6; shift met (SS +639.9) | -40.9 at SS (345 endpoints, TNS -2.92 ns), from `sf.retry_count[1]` on the same late branch to the same line gates; TT +128.9, FF +196.2; shift met |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met | met |
-| hold | 8 ps uncertainty, at FF too | +1.7 at FF in both modes; SS +17.1, TT +11.0 | -6.6 at FF in both modes at 9 endpoints (input port `m2s_req_hdr[23]` to `m2s_in.header[23]`), -38.9 ps in all; SS +20.4, TT +11.2 |
+| hold | 8 ps uncertainty, at FF too | +4.3 at SS, +7.3 at TT, +8.5 at FF, both modes | -6.6 at FF in both modes at 9 endpoints (input port `m2s_req_hdr[23]` to `m2s_in.header[23]`), -38.9 ps in all; SS +20.4, TT +11.2 |
 | host throughput | at most 1.0 cycle per request | 1.00 (bench, workload) | the same netlist function (equiv, rtl) |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload) | the same |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | the same |
 | coverage | 90% of lines and branches | 100% and 100% | the same bench |
 | mutants | 85% and 70% caught | passed; four survivors, explained in the verification chapter | the same bench |
-| size | about 80,000 cells (ceiling 100,000) | 79,068 synthesized; 83,644 in the final database (taps and filler aside) | 85,018 in the final database (115 added) |
-| SLVT share | at most 28% of cells | 3.33% | 3.89% |
+| size | about 80,000 cells (ceiling 100,000) | 79,068 synthesized; 84,103 in the final database (taps and filler aside) | 85,018 in the final database (115 added) |
+| SLVT share | at most 28% of cells | 3.40% | 3.89% |
 | outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.07%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed; check-final 1.3999, 53.1%) |
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check) | unchanged (frozen pins and pin order passed) |
-| banned cells (kit update) | none, every Vt | not measured on r20 (the flow bars every xp cell) | 0 (`eco/check_eco.tcl`); none was there to replace |
-| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 380.4 at SS, 306.4 at TT, 267.7 at FF; clk_fabric 114.1 at SS | clk_core 452.8 at SS, 370.7 at TT, 327.3 at FF; clk_fabric 112.2 at SS |
-| clock skew | at most 80 ps | clk_core 91.6 at SS, 69.2 at TT, 58.0 at FF; clk_fabric 13.8 | clk_core 167.0 at SS, 135.9 at TT, 119.1 at FF (the ten advanced registers are the earliest sinks); clk_fabric 9.3 |
-| clock slew | at most 60 ps at the clock pins | 69.5 at TT at 23 of 19,322 pins (`sf.bank[1].snoop_bank.buffer_row[242]`) | 65.5 at TT at 29 pins, the same worst pin |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 3.6 to 48.2 at SS, 3.0 to 37.6 at TT, 3.0 to 32.6 at FF (`pat.beat0_table` the least) | every macro ahead: 44.1 to 81.7 at SS, 32.0 to 68.5 at TT, 26.2 to 61.8 at FF |
-| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew passes (clocks check) | sdc, constrained and exceptions pass; port skew 54.9 at SS (limit 58.8), since the ECO clocks the port register `m2s_in.header[3]` earlier |
-| power | on the sustained workload, at TT | 72.2 mW (breakdown not read on r20; r18e: SRAM macros 50.7 mW, clock 5.9, leakage 1.5) | 72.9 mW, the clock 6.1 mW, leakage 1.5 mW |
-| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.54% (10.8 mV), VSS 1.30% | VDD 1.61% (11.2 mV), VSS 1.34% (9.4 mV) |
-| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (electrical: every item passed) | 3 pins over at SS (352.7 at `atom_in.beat_slot[1,3].fields[9]`), both modes; TT and FF met |
-| routing, DRC, LVS | clean | routing, DRC (108 of 540 windows) and LVS pass | routing, DRC and LVS pass |
+| banned cells (kit update) | none, every Vt | not measured on r20n (the flow bars every xp cell) | 0 (`eco/check_eco.tcl`); none was there to replace |
+| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 378.5 at SS (misses), 304.8 at TT, 265.2 at FF; clk_fabric 114.1 at SS | clk_core 452.8 at SS, 370.7 at TT, 327.3 at FF; clk_fabric 112.2 at SS |
+| clock skew | at most 80 ps | clk_core 92.9 at SS (misses), 71.9 at TT, 60.6 at FF; clk_fabric 13.8 | clk_core 167.0 at SS, 135.9 at TT, 119.1 at FF (the ten advanced registers are the earliest sinks); clk_fabric 9.3 |
+| clock slew | at most 60 ps at the clock pins | 58.0 at TT, 0 of 19,322 pins over | 65.5 at TT at 29 pins, the same worst pin |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 3.4 to 52.3 at SS, 2.8 to 40.9 at TT, 2.9 to 35.4 at FF (`pat.beat0_table` the least; the others at least 34.8 at SS) | every macro ahead: 44.1 to 81.7 at SS, 32.0 to 68.5 at TT, 26.2 to 61.8 at FF |
+| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew clk_core 41.2 at SS (limit 58.8) | sdc, constrained and exceptions pass; port skew 54.9 at SS (limit 58.8), since the ECO clocks the port register `m2s_in.header[3]` earlier |
+| power | on the sustained workload, at TT | 72.26 mW (breakdown not read on r20n; r18e: SRAM macros 50.7 mW, clock 5.9, leakage 1.5) | 72.9 mW, the clock 6.1 mW, leakage 1.5 mW |
+| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.54% (10.8 mV), VSS 1.30% (9.1 mV) | VDD 1.61% (11.2 mV), VSS 1.34% (9.4 mV) |
+| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst slew 275.4 at SS, capacitance 17.8 fF) | 3 pins over at SS (352.7 at `atom_in.beat_slot[1,3].fields[9]`), both modes; TT and FF met |
+| routing, DRC, LVS | clean | routing (0 violations of 86,690 nets), DRC (108 of 540 windows) and LVS pass | routing, DRC and LVS pass |
 | equivalence to the RTL | proved | rtl and equiv pass (43 of 61,048 rtl compare points on 20,000 random cycles) | rtl and equiv pass |
 
 ### Late kit update: timing before and after
@@ -131,49 +128,31 @@ the clock tree budget by segment; the protocol models (`make model`); the RTL
 9d26ab7 for the conflict table's line gates); the self-checking testbench
 (twelve runs, coverage 100% of lines and branches, four surviving mutants
 explained in the verification chapter); the constraints of both modes; the
-flow from synthesis to GDS with a detailed route that ends clean in about
-41 minutes on 14 threads (r20), slow clock nets repaired and setup repaired
-to a 40 ps margin at global route, and an ECO stage that repairs the routed
-database, clocks late launch registers earlier (`flow/eco_skew.tcl`) and
-routes it again to 0 router violations; the whole sign-off in both modes at
-three corners on r20 (`runs/signoff.csv`), in which routing, DRC, LVS, IR
-drop, the rtl proof, equivalence, electrical (every item), placement, grid,
-macros, power, size, structure, crossings, faults, goals, the function
-checks and the timing configuration checks pass; the own checks that `make
-signoff` runs after the sign-off command, run on r20 by hand (xprop and
-scan shift pass, the floorplan check passes, check-final misses the clock
-tree at SS); the late kit update's ECO on r18e (run r18k) with its own
-checks (no banned cell, macros held, rules and replacement table checked on
-good and bad inputs) and its whole sign-off (26 checks pass; setup, hold,
-clock slew and slew at 3 pins open); the hand-off views of r18e and r18k,
-built by `make views` and `make eco-views` (not committed; integration
-notes); the timing table before and after the update on r18e and r18k
-(`runs/eco_timing.rst`, `make eco-table`); CI in about 11 minutes.
+flow from synthesis to GDS: a detailed route that ends clean in about 41
+minutes on 14 threads (r20), slow clock nets repaired and setup repaired to
+a 40 ps margin at global route, and an ECO stage in two rounds on the routed
+database (the first splits slow clock nets, repairs and routes every net
+again; the second leaves the clock alone, repairs on the first round's
+extraction and routes only the nets it changed, with the clock trunk rule's
+spacing raised to the LEF's wide-wire value); the whole sign-off of the
+block in both modes at three corners, SIGNOFF PASS on r20n
+(`runs/signoff.csv`); the own checks that `make signoff` runs after the
+sign-off command, run on r20n by hand (xprop, scan shift and the floorplan
+check pass; check-final misses the clock tree at SS); the late kit update's
+ECO on r18e (run r18k) with its own checks (no banned cell, macros held,
+rules and replacement table checked on good and bad inputs) and its whole
+sign-off (26 checks pass; setup, hold, clock slew and slew at 3 pins open);
+the hand-off views of r20n, written with the views recipe's commands into
+`build/views` (not committed), and those of r18k; the timing table before
+and after the update on r18e and r18k (`runs/eco_timing.rst`, `make
+eco-table`); CI in about 11 minutes.
 
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
 
-- Setup at SS on r20: -2.9 ps at one endpoint (`m2s_in.pool[0].count[3]`
-  to `sf.order_request_earlier`, 25 cells, the last an AOI211x1 driving
-  8.6 fF of routed wire with 153.7 ps of slew). The global route stage's
-  repair to a 40 ps margin stopped at this endpoint at +2.4 ps, and the
-  route gave back 5.3 ps (r18: 59 ps). r20 went through the ECO stage
-  without repairs (`ECO_REPAIR=0`). A repair round on its routed database
-  (run r20e, its own build folder: 12 clock splits, setup to a 10 ps
-  margin, +10.2 ps estimated, whole reroute in 46 minutes) came out at
-  -4.6 ps at 4 endpoints (`--only slack,electrical`; electrical passes),
-  the same worst endpoint launched 5.9 ps later: the stage times the clock
-  nets it changes without wires. Next: a repair round that leaves the clock
-  alone, or routes and extracts the clock changes first.
-- Clock slew at TT on r20: 69.5 ps at 23 of 19,322 clock pins (limit 60),
-  worst `sf.bank[1].snoop_bank.buffer_row[242]`. The global route stage
-  resized 169 clock drivers and split 12 clock nets whose sinks read over
-  60 ps at SS on the global routes, but routed nets come out slower than
-  that estimate; the ECO stage's split on the routed parasitics did not
-  run on r20.
 - Clock insertion delay and skew at SS (`flow/check_final.tcl`): clk_core
-  380.4 and 91.6 ps on r20 (r18f 428.1 and 135.0; r18e 441.1 and 138.3),
-  against 350 and 80; TT (306.4, 69.2) and FF (267.7, 58.0) are within
+  378.5 and 92.9 ps on r20n (r20 380.4 and 91.6; r18f 428.1 and 135.0),
+  against 350 and 80; TT (304.8, 71.9) and FF (265.2, 60.6) are within
   both. On r20's tree (placement estimate) the port to the centre buffer's
   output takes 95.4 ps against the 60 ps budgeted from port to root, the
   H to the quadrant buffers' outputs another 71 ps, and the builder's
@@ -184,27 +163,40 @@ records:
   stage and slow clock nets repaired at global route (r20). Next: a
   repeater midway on the trunk and fewer levels below the quadrant taps.
 - SRAM clock lead: every macro is clocked ahead of its feeding flops on
-  r20, but `pat.beat0_table` by only 3.6 ps at SS against the design
+  r20n, but `pat.beat0_table` by only 3.4 ps at SS against the design
   review's 40 ps; the own check bars only a lag.
-- Hold at FF is met on r20 with +1.7 ps; the kit update's 10% more M1 to M4
-  capacitance has not been applied to r20.
-- The late kit update's ECO, its sign-off, the timing table and the
-  hand-off views have not been run on r20; the figures in this README for
-  the ECO are of r18k (on r18e). Its open items: setup -40.9 ps, hold -6.6
-  ps at FF, clock slew 65.5 ps at TT at 29 pins, slew at 3 pins at SS.
+- Setup margin at SS is 12.7 ps on r20n, short of the aim of about 95 ps
+  for the kit update; hold is +4.3 ps at SS (scan input `scan_in[2]` to a
+  scan flop) and +8.5 ps at FF.
+- r20n was made by hand from r20e's database with the make recipe's
+  commands (`runs/r20g_eco_rounds.rst`); a clean build runs the current
+  stage's two rounds from r20's route, and its first round then applies the
+  trunk rule's spacing before its whole route. That build has not been run.
+- The late kit update's ECO has not been routed on r20n. A first-round
+  repair session of it on r20m (the same block but for the trunk nets; not
+  routed) read setup -12.4 ps at SS (TNS -16.4 ps) and hold +12.0 ps at FF
+  at the new capacitance before any change, no banned instance, and planned
+  4 clock splits, 14 resized clock drivers, 6 registers clocked earlier, 48
+  cells added, 56 resized and 11 moved (136 nets) for +10.1 ps of setup on
+  its estimate. Its sign-off, timing table and views are still those of
+  r18k; its open items there: setup -40.9 ps, hold -6.6 ps at FF, clock
+  slew 65.5 ps at TT at 29 pins, slew at 3 pins at SS.
+- The ECO router stops on a pin without an access point (DRT-1231) on the
+  same two pins in every incremental round on this block
+  (`sf.retry_entry[2].value[41]` SE and `sf.bank[1].snoop_bank.buffer_row[155]`
+  D); `flow/route_eco.sh` frees their nets and starts again, which costs
+  about 15 minutes a round. The cause is not traced.
 - Power at SS and FF is measured with `signoff/biau_power.toml` (`--only
   power -D power_corner=SS` or `FF`; integration notes: 70.3 and 79.3 mW on
-  r18e, 70.4 and 79.5 mW on r18f), not on r20; it is not part of `make
-  signoff`.
-- The aim of about 95 ps of setup margin at SS for the kit update was not
-  reached: the block starts at -2.9 ps.
-- Release 1.0: not made. On this build machine synthesis to the routed,
-  finished database of r20 took 3 h 40 min including a stopped global
-  route stage (about 1 h 35 min of stage time without it: synthesis to the tree 32
-  minutes, global route 13, detailed route 43, ECO pass and final 7), and the whole
-  sign-off 42 minutes; `make signoff` from a clean checkout with the ECO
-  stage's repair round and the kit update's ECO and its sign-off has not
-  been run, nor `signoff run --release` on either configuration.
+  r18e), not on r20n; it is not part of `make signoff`.
+- Release 1.0: not made. The stage times seen on this machine add up to
+  more than one session for `make signoff` from a clean checkout: synthesis
+  to the route about 1 h 45 min, each ECO round 50 to 60 minutes (a whole
+  route of about 46 minutes, or an incremental one of 35 to 55 minutes with
+  the router's restarts), two rounds for the block and two for the kit
+  update, the final stage about 10 minutes each, and a whole sign-off about
+  37 minutes each; `signoff run --release` has not been run on either
+  configuration.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
   scanned.
 
@@ -244,6 +236,8 @@ with the full placement it took 45 minutes before.
 | `make views` | the hand-off views of the final database into `build/views`, one session per corner |
 | `make eco-views` | the same views of the kit update's ECO database into `build/views_eco`, extracted with the update's rules |
 | `make eco-table` | timing before and after the kit update, both modes and three corners (`runs/eco_timing.rst`) |
+
+The runs recorded in `runs/` from r20 on used `FLOW_THREADS=14` (make's default is 8) for global routing, the route and the ECO rounds. Whether the results change with the thread count has not been checked, so a rebuild that is to repeat them uses the same.
 
 Each flow stage saves its database in `build/biau` and runs again only when
 the content of its script, the common setup, the functional constraints or
