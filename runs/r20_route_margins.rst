@@ -196,9 +196,10 @@ Against the specification's budget (port to root 60, root to gate 150, gate
 takes 95.4 ps, the centre to the gates about 200 ps on average, the gate 36
 and the wire to the flops 10.
 
-Pictures: ``doc/images/final_r20n.png`` (``flow/picture.tcl``) and
-``doc/images/clock_r20n.png`` (``flow/clock_picture.tcl``), both of r20's
-final database.
+Pictures of r20's final database (``flow/picture.tcl`` and
+``flow/clock_picture.tcl``) were committed at commit fdb6a98 as
+``doc/images/final_r20.png`` and ``clock_r20.png``; they gave way to those
+of run r20n (``runs/r20g_eco_rounds.rst``), and stay in the history.
 
 Repair round on the routed database: run r20e
 ---------------------------------------------
