@@ -184,15 +184,14 @@ supplies on M9 at bump sites every 50 um for each rail, and its own grid
 reaches down from M7. The static IR drop limit of 3% per rail is the block's
 whole share, measured from those bump sites.
 
-On run r20g the sign-off command read 72.3 mW at TT on the sustained workload
-(static IR drop VDD 1.54%, VSS 1.30%). On run r18e it read 72.4 mW at TT on the sustained
-workload (the bench's activity at 850 MHz), of which the SRAM macros take
-50.7 mW as their Liberty views give it, the clock trees 5.9 mW and leakage
-1.5 mW. The same check at the other corners (``signoff/biau_power.toml``,
-``--only power`` with ``-D power_corner=SS`` and ``FF``, on r18e's final
-database):
+On run r20n (the signed-off block) the sign-off command read 72.3 mW at TT on
+the sustained workload (the bench's activity at 850 MHz; static IR drop VDD
+1.54%, VSS 1.30%). The same check at the other corners
+(``signoff/biau_power.toml``, ``--only power`` with ``-D power_corner=SS`` and
+``FF``, on r20n's final database; each run's verdict is PARTIAL, since it
+runs only the power check):
 
-.. list-table:: power on the sustained workload, mW (run r18e)
+.. list-table:: power on the sustained workload, mW (run r20n)
    :header-rows: 1
 
    * - corner
@@ -201,25 +200,25 @@ database):
      - clock
      - leakage
    * - SS
-     - 70.3
-     - 50.7
-     - 5.4
-     - 3.1
+     - 70.1
+     - 50.6
+     - 5.2
+     - 3.0
    * - TT
-     - 72.4
-     - 50.7
-     - 5.9
+     - 72.3
+     - 50.6
+     - 5.6
      - 1.5
    * - FF
-     - 79.3
-     - 50.7
-     - 8.0
+     - 79.2
+     - 50.6
+     - 7.7
      - 1.4
 
 The SRAM macros' views are typical only, so their share is the same at each
-corner. At the typical power
-the static drop from the bump sites was 1.59% on VDD (11.1 mV) and 1.32% on
-VSS (9.3 mV), about half of the block's 3% share.
+corner. The leakage at FF is read as the kit's FF Liberty views give it. At
+the typical power the static drop from the bump sites was 1.54% on VDD and
+1.30% on VSS (run r20n), about half of the block's 3% share.
 
 Test
 ----

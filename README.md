@@ -94,7 +94,7 @@ r18e, r18f) are in `runs/table.rst` and their records.
 | clock slew | at most 60 ps at the clock pins | 58.0 at TT, 0 of 19,322 pins over | 65.5 at TT at 29 pins, the same worst pin |
 | SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 3.4 to 52.3 at SS, 2.8 to 40.9 at TT, 2.9 to 35.4 at FF (`pat.beat0_table` the least; the others at least 34.8 at SS) | every macro ahead: 44.1 to 81.7 at SS, 32.0 to 68.5 at TT, 26.2 to 61.8 at FF |
 | port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew clk_core 41.2 at SS (limit 58.8) | sdc, constrained and exceptions pass; port skew 54.9 at SS (limit 58.8), since the ECO clocks the port register `m2s_in.header[3]` earlier |
-| power | on the sustained workload, at TT | 72.26 mW (breakdown not read on r20n; r18e: SRAM macros 50.7 mW, clock 5.9, leakage 1.5) | 72.9 mW, the clock 6.1 mW, leakage 1.5 mW |
+| power | on the sustained workload, at TT | 72.26 mW (SRAM macros 50.6 mW, clock 5.6, leakage 1.5); SS 70.1 mW, FF 79.2 mW (`signoff/biau_power.toml`) | 72.9 mW, the clock 6.1 mW, leakage 1.5 mW |
 | IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.54% (10.8 mV), VSS 1.30% (9.1 mV) | VDD 1.61% (11.2 mV), VSS 1.34% (9.4 mV) |
 | slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst slew 275.4 at SS, capacitance 17.8 fF) | 3 pins over at SS (352.7 at `atom_in.beat_slot[1,3].fields[9]`), both modes; TT and FF met |
 | routing, DRC, LVS | clean | routing (0 violations of 86,690 nets), DRC (108 of 540 windows) and LVS pass | routing, DRC and LVS pass |
@@ -187,8 +187,8 @@ records:
   D); `flow/route_eco.sh` frees their nets and starts again, which costs
   about 15 minutes a round. The cause is not traced.
 - Power at SS and FF is measured with `signoff/biau_power.toml` (`--only
-  power -D power_corner=SS` or `FF`; integration notes: 70.3 and 79.3 mW on
-  r18e), not on r20n; it is not part of `make signoff`.
+  power -D power_corner=SS` or `FF`; on r20n 70.1 and 79.2 mW, integration
+  notes); it is not part of `make signoff`.
 - Release 1.0: not made. The stage times seen on this machine add up to
   more than one session for `make signoff` from a clean checkout: synthesis
   to the route about 1 h 45 min, each ECO round 50 to 60 minutes (a whole
