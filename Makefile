@@ -5,6 +5,8 @@ export PDK_ROOT ?= /opt/pdk
 
 SIGNOFF_CONFIG := signoff/biau.toml
 SIGNOFF_OUT := build/signoff
+# SIGNOFF_FLAGS=--release applies the release bars to the sign-off runs of make signoff (both configurations)
+SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 -include flow/backend.mk
@@ -51,7 +53,7 @@ scan-shift: $(FLOW_BUILD)/final.odb
 # Every check runs, and the target fails at the end if any of them failed.
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/biau || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/biau || status=1; \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-final || status=1; \

@@ -80,7 +80,7 @@ eco-check: $(ECO_BUILD)/final.odb $(ECO_BUILD)/floorplan.odb
 # Every check runs, and the target fails at the end if any of them failed.
 eco-signoff: $(ECO_BUILD)/final.odb
 	status=0; \
-	signoff run signoff/biau_eco.toml --out $(SIGNOFF_OUT)/biau_eco || status=1; \
+	signoff run signoff/biau_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/biau_eco || status=1; \
 	$(MAKE) eco-check || status=1; \
 	exit $$status
 
