@@ -52,9 +52,13 @@ define kit_round
 		-log $(ECO_BUILD)/kit_finish_$(2).log eco/kit_finish.tcl
 endef
 
-$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.rules $(ECO_SCRIPTS) $(FLOW_COMMON) \
+# Each round is a target of its own, so that a run stopped in the second round starts again from the first
+# round's database.
+$(ECO_BUILD)/eco1.odb: $(ECO_BUILD)/start.odb $(ECO_BUILD)/eco.rules $(ECO_SCRIPTS) $(FLOW_COMMON) \
 		$(FLOW_ROOT)/constraints/shift.sdc
 	$(call kit_round,start,eco1,$(ECO_KIT_REROUTE))
+
+$(ECO_BUILD)/eco.odb: $(ECO_BUILD)/eco1.odb
 	$(call kit_round,eco1,eco,0)
 
 # filler, netlist, GDS and final.spef by the block's own last stage

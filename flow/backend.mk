@@ -41,8 +41,12 @@ define eco_round
 		openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) -log $(FLOW_BUILD)/$(2)_finish.log flow/eco_finish.tcl
 endef
 
-$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.hash
+# Each round is a target of its own, so that a run stopped in the second round starts again from the first
+# round's database.
+$(FLOW_BUILD)/eco1.odb: $(FLOW_BUILD)/eco.hash
 	$(call eco_round,route,eco1,1,$(ECO_BLOCK_REROUTE))
+
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco1.odb
 	$(call eco_round,eco1,eco,0,0)
 
 cts: $(FLOW_BUILD)/cts.odb
