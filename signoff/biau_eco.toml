@@ -46,19 +46,57 @@ start = "build/biau/final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "clock_tree", "logic"]
 layers = ["M8", "M9"]
 except = [
+  # registers clocked earlier through a buffer of their own beside them, fed from higher up their branch
+  # (useful skew, flow/eco_skew.tcl), and those buffers
   "*_skew_buffer*",
-  "sf.order_valid$_SDFF_PN0_",
-  "bi.queue[0].read_pointer[0]$_SDFFE_PN0P_",
-  "atom_in.drain_pointer[0]$_SDFF_PN0_",
-  "m2s_in.response_read[2]$_SDFFE_PN0P_",
-  "bi.queue[3].read_pointer[3]$_SDFFE_PN0P_",
-  "m2s_in.header[3]$_DFF_P_",
   "atom_in.head_valid[0]$_SDFF_PN0_",
-  "bi.queue[0].read_pointer[4]$_SDFFE_PN0P_",
-  "bi.queue[0].read_pointer[1]$_SDFFE_PN0P_",
-  "bi.credit_count[2][3]$_SDFF_PN0_",
+  "m2s_in.pool[0].count[0]$_SDFF_PN0_",
+  "m2s_in.pool[0].count[1]$_SDFF_PN0_",
+  "m2s_in.pool[0].count[2]$_SDFF_PN0_",
+  "m2s_in.pool[0].count[3]$_SDFF_PN0_",
+  # the two slow clock nets that the first round split in two (flow/eco_clock.tcl): the new buffers and
+  # the sinks that moved to them
+  "clknet_1_0__leaf_clk_core_quadrant_2_split_0_buffer19910",
+  "clknet_1_0__leaf_clk_core_quadrant_2_split_1_buffer19911",
+  "clknet_leaf_13_clk_core_quadrant_1_split_0_buffer19912",
+  "clknet_leaf_13_clk_core_quadrant_1_split_1_buffer19913",
+  "clkbuf_leaf_0_clk_core_quadrant_2",
+  "clkbuf_leaf_10_clk_core_quadrant_2",
+  "clkbuf_leaf_1_clk_core_quadrant_2",
+  "clkbuf_leaf_7_clk_core_quadrant_2",
+  "clkbuf_leaf_8_clk_core_quadrant_2",
+  "clkbuf_leaf_9_clk_core_quadrant_2",
+  "conflict.entry[16].payload_gate.gate_clone_2",
+  "conflict.entry[17].payload_gate.gate_clone_2",
+  "conflict.entry[23].payload_gate.gate_clone_2",
+  "conflict.entry[24].payload_gate.gate_clone_2",
+  "conflict.entry[4].payload_gate.gate_clone_2",
+  "sf.bank[3].snoop_bank.buffer_gate.gate",
+  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_1",
+  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_2",
+  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_3",
+  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_4",
+  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_5",
+  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_6",
+  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_7",
+  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_8",
+  # clock gates that the repairs resized
+  "conflict.entry[19].payload_gate.gate_clone_3",
+  "cpl.queue_slot[0].slot_gate.gate_clone_5",
+  "east.read_slot[0].slot_gate.gate_clone_12",
+  "east.read_slot[0].slot_gate.gate_clone_7",
+  "east.read_slot[1].slot_gate.gate_clone_1",
+  "east.read_slot[1].slot_gate.gate_clone_19",
+  "east.read_slot[1].slot_gate.gate_clone_3",
+  "east.read_slot[1].slot_gate.gate_clone_7",
+  "east.read_slot[2].slot_gate.gate_clone_1",
+  "east.read_slot[2].slot_gate.gate_clone_8",
+  "east.read_slot[3].slot_gate.gate_clone_1",
+  "east.read_slot[3].slot_gate.gate_clone_12",
+  "east.read_slot[3].slot_gate.gate_clone_13",
+  "east.read_slot[3].slot_gate.gate_clone_6",
 ]
-reason = "useful skew: the ECO's repairs clock these registers earlier, each through a buffer of its own beside it that is fed from higher up its branch (flow/eco_skew.tcl, run r18k)"
+reason = "the kit update's ECO at the new capacitance changes the clock tree only in these ways (run r20k; the cells of each round are listed in runs/r20k_eco_cells.txt): registers clocked earlier through a buffer of their own (useful skew), the two split slow clock nets, their new buffers and the sinks moved to them, and clock gates resized by the repairs"
 
 # supply feed
 # The chip's bumps on M9, every 50 um for each rail, from the grid database by flow/power_sources.tcl
