@@ -32,10 +32,9 @@ SPEF files are the same extraction.
 database into ``build/views_eco``, extracted with the update's rules (M1 to
 M4 capacitance 1.1 times the kit's, ``VIEW_RULES``).
 
-The block's views were last written from run r20n's final database (by the
-commands of the views recipe, one session per corner), the ECO's from run
-r18k's. The block is not signed off yet (see the README), and its views
-will be written again from the signed-off database.
+The block's views were last written from run r20n's final database, the
+signed-off block, and the ECO's from run r20k's, the signed-off ECO (by the
+commands of the views recipes, one session per corner; not committed).
 
 Clocks and resets
 -----------------
@@ -97,10 +96,10 @@ at SS only:
 
 Times in ps. The mean arrival at a port's registers, which the port budgets
 count from, is what the top balances against; the sign-off command read a
-port skew of 40.4 ps at SS for ``clk_core`` (limit 58.8) and 7.8 ps for
-``clk_fabric`` on r20g. The kit update's ECO of r18e (run r18k) had
-``clk_core`` at 452.8 ps and 167.0 ps of skew at SS; its ECO of the current
-block has not been routed yet.
+port skew of 41.2 ps at SS for ``clk_core`` (limit 58.8) on r20n. The kit
+update's ECO of r20n (run r20k) has ``clk_core`` at 386.1 ps and 100.1 ps
+of skew at SS, and a port skew of 42.4 ps; the ECO section gives the other
+corners.
 
 Both resets are asynchronous at the pins and synchronized inside.
 
@@ -170,7 +169,7 @@ specification's timing budgets). The functional SDC of the views carries
 these budgets as input and output delays, with a BUFx2 driver on each input
 and 4 fF on each output; the Liberty models give the block's own arcs at each
 corner. The sign-off command's port checks (clocks, sdc, constrained) pass
-on run r20g, as listed in the README.
+on runs r20n and r20k, as listed in the README.
 
 Each outbound credit counter is 8 bits wide, so no receiver may advertise more
 than 255 credits. ``s2m_bisnp_credit`` has one bit per host, and each host's
@@ -236,15 +235,19 @@ ECO
 ---
 
 The late kit update (NAND4, NOR4 and the xp33 AOI and OAI cells banned,
-M1 to M4 capacitance 10% higher) was applied by ECO to a copy of run r18e's
-final database (run r18k, ``runs/r18k_kit_eco.rst``). The block had no
-banned cell, so nothing was replaced. The ECO clocked nine registers from
-higher up their branch of the clock tree (useful skew, each through a
-buffer of its own beside it), repaired slew, setup and hold by sizing and
-buffering (115 cells added, 88 resized, 4 moved, none removed;
-``eco_cells.rpt`` in its build folder lists each), and routed every net
-again from its guides, since incremental routing on this block stopped on
-pins without access points. Outline, pins, macros and the M8 and M9 grid
-are unchanged. The ECO's views differ from the block's in their timing
-(new capacitance) and in the clock arrivals above; the interface is the
-same.
+M1 to M4 capacitance 10% higher) was applied by ECO to a copy of run r20n's
+final database, the signed-off block (run r20k, ``runs/r20k_kit_eco.rst``).
+The block had no banned cell, so nothing was replaced. The ECO ran in two
+rounds. The first split two slow clock nets (4 buffers), resized 14 clock
+drivers, clocked five registers of quadrant 2 earlier (useful skew, each
+through a buffer of its own beside it), repaired setup and hold by sizing
+and buffering, and routed every net again from its guides; the second left
+the clock alone, repaired on the first round's routed and extracted wires,
+and routed only the 94 nets it changed. In all 129 cells were added (119 of
+them hold buffers), 81 resized and 11 moved, none removed
+(``runs/r20k_eco_cells.txt`` lists each). Outline, pins, ports, logic,
+macros and the M8 and M9 grid are unchanged. The ECO's views differ from
+the block's in their timing (new capacitance) and in the clock arrivals
+above; the interface is the same. The ECO's clock insertion delay at the
+new capacitance is 386.1 ps at SS, 312.8 at TT and 273.9 at FF for
+clk_core, and 115.1, 88.0 and 73.1 ps for clk_fabric.

@@ -669,3 +669,25 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,103
      - 13,459
      - r20g_eco_rounds
+   * - r20k (first round)
+     - commit 9d26ab7; kit update ECO (scripts of commit d193359) on r20n's final database, new capacitance
+     - first round: 4 clock splits, 5 registers clocked earlier, repairs, every net routed again (0 router violations), extracted with the update's rules
+     - -0.7
+     - -0.7
+     - +1.8
+     - 
+     - 0 router violations
+     - 
+     - 
+     - r20k_kit_eco
+   * - r20k
+     - commit 9d26ab7; kit update ECO (scripts of commit d193359) on r20n's final database, new capacitance
+     - second round: repairs on routed wires, 94 changed nets routed (0 router violations), final; whole sign-off of biau_eco
+     - +9.8
+     - 0
+     - +12.0
+     - 
+     - 0 router violations; sign-off routing, DRC, LVS clean
+     - 84,232
+     - 13,474
+     - r20k_kit_eco
