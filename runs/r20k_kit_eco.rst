@@ -204,3 +204,25 @@ not changes to the frozen check), and the three pending rows were removed.
 ``--only frozen`` (out ``build/signoff/eco_frozen``) then passed 9 of 9.
 The list names this run's cells: an ECO that makes other clock-tree changes
 (a rebuilt block, for one) fails ``frozen`` until the list is renewed.
+
+``signoff run signoff/biau_eco.toml -j 12 --record --out
+build/signoff/biau_eco`` at commit 7405522 (the except list and pending
+rows above), 33 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS biau_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+with the same figures as the first run (the database is the same);
+``runs/signoff.csv`` holds them under ``biau_eco`` (commit 050148d).
+
+Views and timing table
+----------------------
+
+The commands of ``make eco-views`` wrote the ECO's views into
+``build/views_eco`` (one openroad session per corner, extracted with the
+update's rules; GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each
+corner, SDC for each mode; not committed), and ``make eco-table``'s command
+wrote ``runs/eco_timing.rst`` (closed block r20n at the kit's and at the new
+capacitance, and r20k), whose figures equal the sign-off's worst setup and
+hold at each corner.

@@ -23,22 +23,29 @@ completion logic (olive) and registers (cyan) towards the south edge.
 Clock, hold and repair buffers are grey. `doc/images/clock_r20n.png` shows
 its clk_core sinks coloured by arrival at SS.
 
-**Status: the block passes sign-off; the project's own clock tree check and
-the kit update are open.** `signoff run signoff/biau.toml` gives SIGNOFF
-PASS for biau (29 checks passed, five not applicable) on run r20n, whose
-figures this README gives (RTL of commit 9d26ab7; stages through the route
+**Status: the block and its kit update ECO pass sign-off; the project's own
+clock tree check and release 1.0 are open.** `signoff run
+signoff/biau.toml` gives SIGNOFF PASS for biau (29 checks passed, five not
+applicable) on run r20n, and `signoff run signoff/biau_eco.toml` gives
+SIGNOFF PASS for biau_eco (30 passed, four not applicable) on run r20k, the
+late kit update's ECO of r20n at 10% more M1 to M4 capacitance. This README
+gives their figures. r20n: RTL of commit 9d26ab7; stages through the route
 from run r20, flow of commit 97b3339; the ECO stage's first round from run
 r20e, script of commit caffc8b; its second round and the final stage of
-commit d193359; sign-off run at commit d193359 and recorded in
-`runs/signoff.csv` with commit 217c3eb; `runs/r20g_eco_rounds.rst`). r20n
-was made by hand with the make recipe's commands on those earlier runs'
-databases, not by one `make signoff` from a clean checkout. The project's
-own clock tree check (`flow/check_final.tcl`) misses clk_core at SS
-(insertion 378.5 ps against 350, skew 92.9 ps against 80; TT and FF within
-both), so the clock trees do not yet meet the specification. Scan shift through all 16
-chains, xprop and the floorplan check pass on r20n. The late kit update's
-ECO has not been routed on r20n: its figures below are still those of run
-r18k on the earlier block r18e, and release 1.0 has not been made.
+commit d193359; sign-off at commit d193359, recorded in `runs/signoff.csv`
+with commit 217c3eb (`runs/r20g_eco_rounds.rst`). r20k: the kit update's
+scripts of commit d193359 on r20n's final database; sign-off at commit
+7405522 with `--record`, recorded with commit 050148d
+(`runs/r20k_kit_eco.rst`). Both were made by hand with the make recipes'
+commands on the earlier runs' databases, not by one `make signoff` from a
+clean checkout. The project's own clock tree check (`flow/check_final.tcl`)
+misses clk_core at SS on both (r20n: insertion 378.5 ps against 350, skew
+92.9 ps against 80; r20k: 386.1 and 100.1 ps; TT and FF within both), so
+the clock trees do not yet meet the specification. Scan shift through all
+16 chains, xprop and the floorplan check pass on r20n; the kit update's own
+checks (no banned cell, macros held, rules and replacement tests) pass on
+r20k. Release 1.0 has not been made: its `make signoff` from a clean
+checkout was started and has not finished (see the open items).
 
 ## RTL freeze and outline
 
@@ -69,55 +76,54 @@ about 800 cells rather than 190 (runs/r01).
 ## Targets and results
 
 Measured on the signed-off block (r20n, whole sign-off and the own checks)
-and on the late kit update's ECO of the earlier block r18e at 10% more M1
-to M4 capacitance (r18k, useful skew, repairs and a whole route again).
+and on the late kit update's signed-off ECO of it at 10% more M1 to M4
+capacitance (r20k, whole sign-off and the own checks).
 Times in ps; SS for setup, FF for hold. Earlier block runs (r20, r20g,
-r18e, r18f) are in `runs/table.rst` and their records.
+r18e, r18f) and the earlier kit update ECO r18k are in `runs/table.rst` and
+their records.
 
-| target | specification | block (r20n) | kit update ECO (r18k) |
+| target | specification | block (r20n) | kit update ECO (r20k) |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | +12.7 at SS (`m2s_in.pool[0].count[0]` to `sf.order_request_earlier`); TT +150.8, FF +221.6; shift met (SS +639.9) | -40.9 at SS (345 endpoints, TNS -2.92 ns), from `sf.retry_count[1]` on the same late branch to the same line gates; TT +128.9, FF +196.2; shift met |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | +12.7 at SS (`m2s_in.pool[0].count[0]` to `sf.order_request_earlier`); TT +150.8, FF +221.6; shift met (SS +639.9) | +9.8 at SS (`conflict.valid[0]` to the write data of `sf.bank[1].snoop_bank.ram.high_half`); TT +149.8, FF +218.3; shift met (SS +633.1) |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met | met |
-| hold | 8 ps uncertainty, at FF too | +4.3 at SS, +7.3 at TT, +8.5 at FF, both modes | -6.6 at FF in both modes at 9 endpoints (input port `m2s_req_hdr[23]` to `m2s_in.header[23]`), -38.9 ps in all; SS +20.4, TT +11.2 |
+| hold | 8 ps uncertainty, at FF too | +4.3 at SS, +7.3 at TT, +8.5 at FF, both modes | +20.9 at SS (`scan_in[3]` to a scan flop), +16.6 at TT, +12.0 at FF, both modes |
 | host throughput | at most 1.0 cycle per request | 1.00 (bench, workload) | the same netlist function (equiv, rtl) |
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload) | the same |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | the same |
 | coverage | 90% of lines and branches | 100% and 100% | the same bench |
 | mutants | 85% and 70% caught | passed; four survivors, explained in the verification chapter | the same bench |
-| size | about 80,000 cells (ceiling 100,000) | 79,068 synthesized; 84,103 in the final database (taps and filler aside) | 85,018 in the final database (115 added) |
-| SLVT share | at most 28% of cells | 3.40% | 3.89% |
-| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.07%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed; check-final 1.3999, 53.1%) |
+| size | about 80,000 cells (ceiling 100,000) | 79,068 synthesized; 84,103 in the final database (taps and filler aside) | 84,232 in the final database (129 added) |
+| SLVT share | at most 28% of cells | 3.40% | 3.48% |
+| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.07%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed; check-final 1.3999, 53.07%) |
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check) | unchanged (frozen pins and pin order passed) |
-| banned cells (kit update) | none, every Vt | not measured on r20n (the flow bars every xp cell) | 0 (`eco/check_eco.tcl`); none was there to replace |
-| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 378.5 at SS (misses), 304.8 at TT, 265.2 at FF; clk_fabric 114.1 at SS | clk_core 452.8 at SS, 370.7 at TT, 327.3 at FF; clk_fabric 112.2 at SS |
-| clock skew | at most 80 ps | clk_core 92.9 at SS (misses), 71.9 at TT, 60.6 at FF; clk_fabric 13.8 | clk_core 167.0 at SS, 135.9 at TT, 119.1 at FF (the ten advanced registers are the earliest sinks); clk_fabric 9.3 |
-| clock slew | at most 60 ps at the clock pins | 58.0 at TT, 0 of 19,322 pins over | 65.5 at TT at 29 pins, the same worst pin |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 3.4 to 52.3 at SS, 2.8 to 40.9 at TT, 2.9 to 35.4 at FF (`pat.beat0_table` the least; the others at least 34.8 at SS) | every macro ahead: 44.1 to 81.7 at SS, 32.0 to 68.5 at TT, 26.2 to 61.8 at FF |
-| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew clk_core 41.2 at SS (limit 58.8) | sdc, constrained and exceptions pass; port skew 54.9 at SS (limit 58.8), since the ECO clocks the port register `m2s_in.header[3]` earlier |
-| power | on the sustained workload, at TT | 72.26 mW (SRAM macros 50.6 mW, clock 5.6, leakage 1.5); SS 70.1 mW, FF 79.2 mW (`signoff/biau_power.toml`) | 72.9 mW, the clock 6.1 mW, leakage 1.5 mW |
-| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.54% (10.8 mV), VSS 1.30% (9.1 mV) | VDD 1.61% (11.2 mV), VSS 1.34% (9.4 mV) |
-| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst slew 275.4 at SS, capacitance 17.8 fF) | 3 pins over at SS (352.7 at `atom_in.beat_slot[1,3].fields[9]`), both modes; TT and FF met |
-| routing, DRC, LVS | clean | routing (0 violations of 86,690 nets), DRC (108 of 540 windows) and LVS pass | routing, DRC and LVS pass |
+| banned cells (kit update) | none, every Vt | not measured on r20n (the flow bars every xp cell) | 0 of 655,043 instances (`eco/check_eco.tcl`); none was there to replace |
+| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 378.5 at SS (misses), 304.8 at TT, 265.2 at FF; clk_fabric 114.1 at SS | clk_core 386.1 at SS (misses), 312.8 at TT, 273.9 at FF; clk_fabric 115.1 at SS |
+| clock skew | at most 80 ps | clk_core 92.9 at SS (misses), 71.9 at TT, 60.6 at FF; clk_fabric 13.8 | clk_core 100.1 at SS (misses), 76.5 at TT, 63.5 at FF; clk_fabric 14.3 |
+| clock slew | at most 60 ps at the clock pins | 58.0 at TT, 0 of 19,322 pins over | 58.6 at TT, 0 of 19,322 pins over |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 3.4 to 52.3 at SS, 2.8 to 40.9 at TT, 2.9 to 35.4 at FF (`pat.beat0_table` the least; the others at least 34.8 at SS) | every macro ahead: 3.8 to 59.4 at SS, 3.1 to 46.2 at TT, 3.1 to 40.0 at FF (`pat.beat0_table` the least; the others at least 44.3 at SS) |
+| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew clk_core 41.2 at SS (limit 58.8) | sdc, constrained and exceptions pass; port skew clk_core 42.4 at SS (limit 58.8) |
+| power | on the sustained workload, at TT | 72.26 mW (SRAM macros 50.6 mW, clock 5.6, leakage 1.5); SS 70.1 mW, FF 79.2 mW (`signoff/biau_power.toml`) | 72.68 mW (SRAM macros 50.6 mW, clock 5.8, leakage 1.5) |
+| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.54% (10.8 mV), VSS 1.30% (9.1 mV) | VDD 1.55% (10.8 mV), VSS 1.30% (9.1 mV) |
+| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst slew 275.4 at SS, capacitance 17.8 fF) | met at every corner (worst slew 287.9 at SS, capacitance 19.5 fF) |
+| routing, DRC, LVS | clean | routing (0 violations of 86,690 nets), DRC (108 of 540 windows) and LVS pass | routing (0 violations of 86,819 nets), DRC and LVS pass |
 | equivalence to the RTL | proved | rtl and equiv pass (43 of 61,048 rtl compare points on 20,000 random cycles) | rtl and equiv pass |
 
 ### Late kit update: timing before and after
 
 From `runs/eco_timing.rst` (`make eco-table`, `eco/timing_table.py`; one
 openroad session per point, functional mode unless named; ps). The closed
-block is r18e, the ECO r18k.
+block is r20n, the ECO r20k.
 
 | configuration | setup SS worst / total | setup TT | setup FF | hold SS | hold TT | hold FF worst / total | shift hold FF | clk_core insertion / skew SS | TT | FF |
 |---|---|---|---|---|---|---|---|---|---|---|
-| closed block, kit capacitance | -45.9 / -1,807 | +132.3 | +200.5 | +15.0 | +4.2 | -9.9 / -128.0 | -2.6 | 441.1 / 138.3 | 360.1 / 113.7 | 319.5 / 103.0 |
-| closed block, new capacitance | -62.9 / -4,214 | +119.2 | +186.9 | +15.2 | +4.3 | -8.8 / -111.4 | -2.6 | 445.6 / 141.4 | 364.1 / 116.3 | 322.2 / 104.5 |
-| ECO, new capacitance | -40.9 / -2,924 | +128.9 | +196.2 | +20.4 | +11.2 | -6.6 / -38.9 | -2.2 | 452.8 / 167.0 | 370.7 / 135.9 | 327.3 / 119.1 |
+| closed block, kit capacitance | +12.7 / 0 | +150.8 | +221.6 | +4.3 | +7.3 | +8.5 / 0 | +10.4 | 378.5 / 92.9 | 304.8 / 71.9 | 265.2 / 60.6 |
+| closed block, new capacitance | -12.1 / -14.8 | +147.0 | +218.4 | +9.3 | +13.6 | +10.6 / 0 | +10.1 | 381.1 / 93.6 | 306.9 / 72.3 | 267.0 / 60.9 |
+| ECO, new capacitance | +9.8 / 0 | +149.8 | +218.3 | +20.9 | +16.6 | +12.0 / 0 | +12.0 | 386.1 / 100.1 | 312.8 / 76.5 | 273.9 / 63.5 |
 
-Shift setup is met at every corner in all three (at least +734 ps). The
-table's shift hold at FF on r18e (-2.6 ps) differs from sign-off's (-9.9
-ps, the same path as in the functional mode); the cause is not traced. The
-ECO replaced no cell (none was banned) and changed 115 added, 88 resized
-and 4 moved cells (`eco_cells.rpt` in the ECO's build folder lists each;
-sign-off's frozen check counts the same and 41,936 nets rerouted).
+Shift setup is met at every corner in all three (at least +707 ps). The
+ECO replaced no cell (none was banned) and changed 129 added, 81 resized
+and 11 moved cells over its two rounds (`runs/r20k_eco_cells.txt` lists
+each; `runs/r20k_kit_eco.rst` is the run's record).
 
 ## What is closed and what is open
 
@@ -128,75 +134,80 @@ the clock tree budget by segment; the protocol models (`make model`); the RTL
 9d26ab7 for the conflict table's line gates); the self-checking testbench
 (twelve runs, coverage 100% of lines and branches, four surviving mutants
 explained in the verification chapter); the constraints of both modes; the
-flow from synthesis to GDS: a detailed route that ends clean in about 41
-minutes on 14 threads (r20), slow clock nets repaired and setup repaired to
-a 40 ps margin at global route, and an ECO stage in two rounds on the routed
-database (the first splits slow clock nets, repairs and routes every net
-again; the second leaves the clock alone, repairs on the first round's
-extraction and routes only the nets it changed, with the clock trunk rule's
-spacing raised to the LEF's wide-wire value); the whole sign-off of the
-block in both modes at three corners, SIGNOFF PASS on r20n
-(`runs/signoff.csv`); the own checks that `make signoff` runs after the
+flow from synthesis to GDS: a detailed route that ends clean in about 41 to
+45 minutes on 14 threads (r20, and the release build's route), slow clock
+nets repaired and setup repaired to a 40 ps margin at global route, and an
+ECO stage in two rounds on the routed database (the first splits slow clock
+nets, repairs and routes every net again; the second leaves the clock
+alone, repairs on the first round's extraction and routes only the nets it
+changed, with the clock trunk rule's spacing raised to the LEF's wide-wire
+value); the whole sign-off of the block in both modes at three corners,
+SIGNOFF PASS on r20n; the own checks that `make signoff` runs after the
 sign-off command, run on r20n by hand (xprop, scan shift and the floorplan
 check pass; check-final misses the clock tree at SS); the late kit update's
-ECO on r18e (run r18k) with its own checks (no banned cell, macros held,
-rules and replacement table checked on good and bad inputs) and its whole
-sign-off (26 checks pass; setup, hold, clock slew and slew at 3 pins open);
-the hand-off views of r20n, written with the views recipe's commands into
-`build/views` (not committed), and those of r18k; the timing table before
-and after the update on r18e and r18k (`runs/eco_timing.rst`, `make
-eco-table`); CI in about 11 minutes.
+ECO on the signed-off block (run r20k, two rounds) with its own checks (no
+banned cell, macros held, rules and replacement table checked on good and
+bad inputs; check-final misses the clock tree at SS, as on the block) and
+its whole sign-off (SIGNOFF PASS for biau_eco on r20k, `runs/signoff.csv`); the
+hand-off views of r20n (`build/views`) and of r20k (`build/views_eco`),
+written with the views recipes' commands (not committed); the timing table
+before and after the update on r20n and r20k (`runs/eco_timing.rst`);
+power at SS, TT and FF on r20n; CI in about 9 minutes.
 
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
 
 - Clock insertion delay and skew at SS (`flow/check_final.tcl`): clk_core
   378.5 and 92.9 ps on r20n (r20 380.4 and 91.6; r18f 428.1 and 135.0),
-  against 350 and 80; TT (304.8, 71.9) and FF (265.2, 60.6) are within
-  both. On r20's tree (placement estimate) the port to the centre buffer's
-  output takes 95.4 ps against the 60 ps budgeted from port to root, the
-  H to the quadrant buffers' outputs another 71 ps, and the builder's
-  levels below the taps 99 to 146 ps to the gates. Attempts: the stock tree
-  with tuned clusters (r12), collapsed gate clones (r17), the designed port
-  buffer, trunk and H (r18), the ECO's split of slow clock nets (r18e), arm
-  buffers and resized clock drivers (r18f), the arm buffers from the tree
-  stage and slow clock nets repaired at global route (r20). Next: a
-  repeater midway on the trunk and fewer levels below the quadrant taps.
+  386.1 and 100.1 ps on the kit update's ECO r20k at the new capacitance,
+  against 350 and 80; TT and FF are within both on both. On r20's tree
+  (placement estimate) the port to the centre buffer's output takes 95.4
+  ps against the 60 ps budgeted from port to root, the H to the quadrant
+  buffers' outputs another 71 ps, and the builder's levels below the taps
+  99 to 146 ps to the gates. Attempts: the stock tree with tuned clusters
+  (r12), collapsed gate clones (r17), the designed port buffer, trunk and H
+  (r18), the ECO's split of slow clock nets (r18e), arm buffers and resized
+  clock drivers (r18f), the arm buffers from the tree stage and slow clock
+  nets repaired at global route (r20). Next: a repeater midway on the
+  trunk and fewer levels below the quadrant taps; either rebuilds from the
+  tree stage.
 - SRAM clock lead: every macro is clocked ahead of its feeding flops on
-  r20n, but `pat.beat0_table` by only 3.4 ps at SS against the design
-  review's 40 ps; the own check bars only a lag.
-- Setup margin at SS is 12.7 ps on r20n, short of the aim of about 95 ps
-  for the kit update; hold is +4.3 ps at SS (scan input `scan_in[2]` to a
-  scan flop) and +8.5 ps at FF.
+  r20n and r20k, but `pat.beat0_table` by only 3.4 ps (r20k 3.8 ps) at SS
+  against the design review's 40 ps; the own check bars only a lag.
+- Setup margin at SS is 12.7 ps on r20n and 9.8 ps on r20k, short of the
+  aim of about 95 ps; hold is +4.3 ps at SS on r20n (scan input `scan_in[2]`
+  to a scan flop).
 - r20n was made by hand from r20e's database with the make recipe's
-  commands (`runs/r20g_eco_rounds.rst`); a clean build runs the current
-  stage's two rounds from r20's route, and its first round then applies the
-  trunk rule's spacing before its whole route. That build has not been run.
-- The late kit update's ECO has not been routed on r20n. A first-round
-  repair session of it on r20m (the same block but for the trunk nets; not
-  routed) read setup -12.4 ps at SS (TNS -16.4 ps) and hold +12.0 ps at FF
-  at the new capacitance before any change, no banned instance, and planned
-  4 clock splits, 14 resized clock drivers, 6 registers clocked earlier, 48
-  cells added, 56 resized and 11 moved (136 nets) for +10.1 ps of setup on
-  its estimate. Its sign-off, timing table and views are still those of
-  r18k; its open items there: setup -40.9 ps, hold -6.6 ps at FF, clock
-  slew 65.5 ps at TT at 29 pins, slew at 3 pins at SS.
-- The ECO router stops on a pin without an access point (DRT-1231) on the
-  same two pins in every incremental round on this block
-  (`sf.retry_entry[2].value[41]` SE and `sf.bank[1].snoop_bank.buffer_row[155]`
-  D); `flow/route_eco.sh` frees their nets and starts again, which costs
-  about 15 minutes a round. The cause is not traced.
-- Power at SS and FF is measured with `signoff/biau_power.toml` (`--only
-  power -D power_corner=SS` or `FF`; on r20n 70.1 and 79.2 mW, integration
-  notes); it is not part of `make signoff`.
-- Release 1.0: not made. The stage times seen on this machine add up to
-  more than one session for `make signoff` from a clean checkout: synthesis
-  to the route about 1 h 45 min, each ECO round 50 to 60 minutes (a whole
-  route of about 46 minutes, or an incremental one of 35 to 55 minutes with
-  the router's restarts), two rounds for the block and two for the kit
-  update, the final stage about 10 minutes each, and a whole sign-off about
-  37 minutes each; `signoff run --release` has not been run on either
-  configuration.
+  commands (`runs/r20g_eco_rounds.rst`), and r20k on r20n with the kit
+  update recipe's commands (`runs/r20k_kit_eco.rst`).
+- The frozen check's except list in `signoff/biau_eco.toml` names r20k's
+  clock-tree changes one by one; a kit update ECO on another block database
+  (the release build's, for one) makes other changes and fails `frozen`
+  until the list is renewed. Next: the ECO stage writes the clock-tree cells
+  that it changes into the list that sign-off reads.
+- The ECO router stops on a pin without an access point (DRT-1231) in
+  every incremental round on this block (r20n: `sf.retry_entry[2].value[41]`
+  SE and `sf.bank[1].snoop_bank.buffer_row[155]` D; r20k:
+  `m2s_in.pool[0].entry[5].value[18]` D, a flop that the round did not
+  touch); `flow/route_eco.sh` frees their nets and starts again, which
+  costs about 15 to 20 minutes a round. The cause is not traced.
+- Release 1.0: not made. `make signoff SIGNOFF_FLAGS=--release
+  FLOW_THREADS=14` (the release bars in both sign-off runs) was started in a
+  clean clone of commit d3003c5 with an empty build folder: synthesis to
+  global routing in 79 minutes beside the kit update's ECO (databases
+  through the tree stage byte for byte those of r20, global routing with
+  r20's figures), then the route in 45 minutes (0 violations; setup -2.9 ps,
+  hold +0.9 ps, as r20). The clone was then brought to commit 050148d, whose
+  changes leave every stage's inputs as they were (make's targets for each
+  ECO round, the kit ECO's frozen except list, records), and make went on
+  from the block's ECO stage. It had not finished when this README was
+  written. What remains, by the stage times seen here: the block's two ECO
+  rounds (about 1 h 45 min), its final stage and sign-off (about 50
+  minutes), the own checks, then the kit update's two rounds, final stage
+  and sign-off (about 2 h 40 min), more than one session. The kit update's
+  sign-off in that run will fail `frozen` unless its ECO makes the same
+  clock-tree changes as r20k (see above). Its `signoff run --release` has
+  not been run on either configuration.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
   scanned.
 
