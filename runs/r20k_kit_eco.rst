@@ -224,5 +224,11 @@ The commands of ``make eco-views`` wrote the ECO's views into
 update's rules; GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF for each
 corner, SDC for each mode; not committed), and ``make eco-table``'s command
 wrote ``runs/eco_timing.rst`` (closed block r20n at the kit's and at the new
-capacitance, and r20k), whose figures equal the sign-off's worst setup and
-hold at each corner.
+capacitance, and r20k). In the functional mode its r20k figures equal the
+sign-off's worst setup and hold at each corner (to 0.1 ps). In the shift
+mode they differ: setup at SS 707.3 ps in the table against sign-off's
+633.1 ps (the register bridge's max-delay path from
+``csr_bridge.held_select[1]``), and hold at SS 32.5 ps against 20.9 ps
+(``scan_in[3]`` to a scan flop); hold at FF agrees (12.0 ps). The table's
+session reads the project's shift constraints, sign-off its own
+configuration of the mode; the difference is not traced further.

@@ -120,8 +120,11 @@ block is r20n, the ECO r20k.
 | closed block, new capacitance | -12.1 / -14.8 | +147.0 | +218.4 | +9.3 | +13.6 | +10.6 / 0 | +10.1 | 381.1 / 93.6 | 306.9 / 72.3 | 267.0 / 60.9 |
 | ECO, new capacitance | +9.8 / 0 | +149.8 | +218.3 | +20.9 | +16.6 | +12.0 / 0 | +12.0 | 386.1 / 100.1 | 312.8 / 76.5 | 273.9 / 63.5 |
 
-Shift setup is met at every corner in all three (at least +707 ps). The
-ECO replaced no cell (none was banned) and changed 129 added, 81 resized
+Shift setup is met at every corner in all three (at least +707 ps in the
+table; sign-off reads +633.1 ps at SS on r20k, from the register bridge's
+max-delay path, and shift hold +20.9 ps at SS where the table reads +32.5;
+the difference between the table's shift session and sign-off's is not
+traced). The ECO replaced no cell (none was banned) and changed 129 added, 81 resized
 and 11 moved cells over its two rounds (`runs/r20k_eco_cells.txt` lists
 each; `runs/r20k_kit_eco.rst` is the run's record).
 
