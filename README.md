@@ -225,8 +225,8 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 8.6 minutes in a clean clone of 217c3eb with an empty HOME
-(the later commits change only the README and a run record), in 11.0 minutes in one of fdb6a98
+check, which run the same way. It passed in 7.3 minutes in a clean clone of f2a055b with an empty HOME
+(the release build's ECO stage shared the machine; the later commits change only the README and a run record), in 8.6 minutes in one of 217c3eb, in 11.0 minutes in one of fdb6a98
 (the whole sign-off of r20 shared the machine), and in 7.8 minutes in one of 9d26ab7 (a placement run
 shared the machine). It passed in 20 minutes (eight threads, the
 default) in a clean clone of commit 4772469, in 26 minutes in one of commit
