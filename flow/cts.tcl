@@ -159,62 +159,71 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
-# clock trunk and arms
-# The trunk runs from the port buffer up the channel between the snoop filter banks to four arm buffers at the
-# centre of the core, one for each quadrant. Each arm buffer drives its quadrant's tree root: the builder puts
-# its root buffer at the quadrant's sinks and the arm is that buffer's input net. On r20 a centre buffer drove
-# the arm buffers and each arm ended in a quadrant buffer ahead of the builder's root buffer; those two stages
-# and their wires took the port buffer's output (37.6 ps at SS) to 166.8 ps at the quadrant buffers' outputs,
-# and the latest flop saw its clock at 375.3 ps (placement estimate). Without them, and with BUFx16f in the
-# builder's tree, the latest flop came at 335.4 ps (run r21's tree probe, runs/probes/r21_clock).
+# clock trunk and h-tree
+# The trunk runs from the port buffer up the channel between the snoop filter banks to a buffer at the centre
+# of the core, which drives an H of four arms, each through a buffer of its own, to a tap buffer at the
+# centre of each quadrant.
 set low_x [$core xMin]
 set low_y [$core yMin]
 set width [expr {[$core xMax] - $low_x}]
 set height [expr {[$core yMax] - $low_y}]
 set centre_x [expr {$low_x + $width / 2}]
 set centre_y [expr {$low_y + $height / 2}]
-set arm_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set centre [place_buffer clk_core_centre_buffer $centre_x $centre_y]
+[$centre findITerm A] connect [dict get $roots clk_core]
+set centre_net [odb::dbNet_create $block clk_core_centre]
+$centre_net setSigType CLOCK
+[$centre findITerm Y] connect $centre_net
 set taps {}
-set arm_buffers {}
+set arm_nets {}
 foreach quadrant {0 1 2 3} {
   set column [expr {$quadrant % 2}]
   set row [expr {$quadrant / 2}]
-  # beside the centre, one cell width towards its quadrant's side and one row up or down
+  lassign [clear_of_macros [expr {$low_x + (2 * $column + 1) * $width / 4}] \
+    [expr {$low_y + (2 * $row + 1) * $height / 4}]] x y
+  set buffer [place_buffer clk_core_quadrant_buffer_$quadrant $x $y]
+  # Each arm has a buffer of its own beside the centre buffer and a point-to-point net to its quadrant
+  # buffer. With one net for all four arms (r18) the router joined them as one Steiner tree of 73.8 fF, and
+  # the quadrant buffers saw 136 to 177 ps of slew at SS, 150 to 167 ps after the port (run r18e).
   set arm [place_buffer clk_core_arm_buffer_$quadrant \
-    [expr {$centre_x + (2 * $column - 1) * [$arm_master getWidth]}] \
-    [expr {$centre_y + (2 * $row - 1) * [$arm_master getHeight]}]]
-  lappend arm_buffers $arm
+    [expr {$centre_x + (2 * $column - 1) * [[$centre getMaster] getWidth]}] \
+    [expr {$centre_y + (2 * $row - 1) * [[$centre getMaster] getHeight]}]]
+  [$arm findITerm A] connect $centre_net
   set arm_net [odb::dbNet_create $block clk_core_arm_$quadrant]
   $arm_net setSigType CLOCK
   [$arm findITerm Y] connect $arm_net
-  dict set taps "$column $row" $arm_net
+  lappend arm_nets $arm_net
+  [$buffer findITerm A] connect $arm_net
+  set tap [odb::dbNet_create $block clk_core_quadrant_$quadrant]
+  $tap setSigType CLOCK
+  [$buffer findITerm Y] connect $tap
+  dict set taps "$column $row" $tap
 }
 
-# sinks to the arm of their quadrant
+# sinks to the tap of their quadrant
 foreach iterm [[dict get $roots clk_core] getITerms] {
-  if {![$iterm isInputSignal]} continue
+  if {![$iterm isInputSignal] || [$iterm getInst] eq $centre} continue
   lassign [$iterm getAvgXY] found x y
   set column [expr {max(0, min(1, int(($x - $low_x) * 2 / $width)))}]
   set row [expr {max(0, min(1, int(($y - $low_y) * 2 / $height)))}]
   $iterm disconnect
   $iterm connect [dict get $taps "$column $row"]
 }
-foreach arm $arm_buffers {
-  [$arm findITerm A] connect [dict get $roots clk_core]
-}
 set tree_roots [concat [dict values $taps] [list [dict get $roots clk_fabric]]]
 
 # trunk wiring rule
-# The width is three times the minimum: the deck bars an even multiple on M6 and M7 (M6.W.3). The arms get
-# the builder's own rule for its root nets.
+# The width is three times the minimum: the deck bars an even multiple on M6 and M7 (M6.W.3).
 create_ndr -name clock_trunk -width {M6:M7 *3} -spacing {M6:M7 *2}
 assign_ndr -ndr clock_trunk -net [[dict get $roots clk_core] getName]
+assign_ndr -ndr clock_trunk -net [$centre_net getName]
+foreach arm_net $arm_nets {
+  assign_ndr -ndr clock_trunk -net [$arm_net getName]
+}
 
 # clock trees
 # Dummy loads are left out because the builder stops on them with CTS-0118 (no physical master for
 # CKINVDCx10_ASAP7_75t_L).
-# SLVT buffers took the slow-corner insertion delay from about 540 to 490 ps at the same skew, and BUFx16f in
-# place of BUFx12 took the latest flop from 375.3 to 357.4 ps (r21's tree probe, with the r20 trunk).
+# SLVT buffers took the slow-corner insertion delay from about 540 to 490 ps at the same skew.
 # The gate clones are clustered 16 at a time within 40 um. With the builder's default of 4 within 177 um,
 # the gate tree's sink wires averaged 370 um and the gates saw their clock 245 ps after the root.
 # The builder works only on the nets listed, the taps, the clk_fabric root and every gate output, so that it
@@ -228,7 +237,7 @@ set clock_nets [lmap net [concat $tree_roots $gate_nets] {$net getName}]
 foreach entry $placed {
   [lindex $entry 0] setPlacementStatus FIRM
 }
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list BUFx16f_ASAP7_75t_SL \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -macro_clustering_size 16 -macro_clustering_max_diameter 40 -repair_clock_nets -dont_use_dummy_load \
   -clk_nets [join $clock_nets]
@@ -343,52 +352,7 @@ proc flop_pins {net {gated 0}} {
   return $pins
 }
 
-# early gates
-# Within a quadrant the builder leaves the gates' clock pins about 45 ps apart (r21's tree probe: 225 to 271
-# ps at SS), and with the gates' own delays the gated flops spread over 75 ps, most of the 80 ps skew limit.
-# A gate whose earliest flop comes more than gate_window ps before the latest flop of clk_core gets BUFx12
-# delay buffers ahead of its clock pin, about 21 ps each at SS, as many as bring that flop nearest to the
-# window's edge without taking the gate's latest flop past the latest of all. A later gate is left alone.
-# On r21's tree probe no gate was that early (the earliest gated flop 68 ps before the latest): the pass
-# stands as a guard.
-set gate_window 60.0
-set delay_step 21.0
 set delay_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set clock_flops [lmap pin [all_registers -clock clk_core -clock_pins -edge_triggered] {arrival $pin slow}]
-set flop_max [tcl::mathfunc::max {*}$clock_flops]
-set gate_delays 0
-set delayed_gates 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set clock_pin [$gate findITerm CLK]
-  set clocks [lmap clock [get_property [sta_pin $clock_pin] clocks] {get_name $clock}]
-  if {"clk_core" ni $clocks} continue
-  set times [lmap pin [flop_pins [[$gate findITerm GCLK] getNet] 1] {arrival [lindex $pin 0] slow}]
-  if {![llength $times]} continue
-  set early [tcl::mathfunc::min {*}$times]
-  set late [tcl::mathfunc::max {*}$times]
-  set count [expr {min(int(round(($flop_max - $gate_window - $early) / $delay_step)), int(floor(($flop_max - $late) / $delay_step)))}]
-  if {$count <= 0} continue
-  set input [$clock_pin getNet]
-  $clock_pin disconnect
-  lassign [$gate getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set delay [odb::dbInst_create $block $delay_master "[$gate getName]_clock_delay_$index"]
-    [$delay findITerm A] connect $input
-    set input [odb::dbNet_create $block "[$gate getName]_clock_delay_$index"]
-    $input setSigType CLOCK
-    [$delay findITerm Y] connect $input
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    incr gate_delays
-  }
-  $clock_pin connect $input
-  incr delayed_gates
-}
-estimate_parasitics -placement
-puts [format "early gates: %d gates given %d delay buffers (latest flop %.1f ps, window %.0f ps)" \
-  $delayed_gates $gate_delays $flop_max $gate_window]
-
 set changes {}
 foreach root $tree_roots {
   set gated [lmap pin [flop_pins $root] {
@@ -484,11 +448,6 @@ while {[llength $nets]} {
 # that feed the macro. Each micron from the tap's net to the buffer counts as half a picosecond, and only
 # nets within 100 um are taken. The first pass guesses the buffer and wire delay, and each later one uses what
 # the pass before measured. The lead takes back most of the 55 ps of hold that the macro inputs need.
-# The skew limit counts the sram clock pins too, so no sram is aimed earlier than sram_window ps before the
-# latest flop of clk_core, and its lead shrinks where its feeding flops are early: on r20 and in r21's tree
-# probe the earliest clock pin of clk_core was an sram's (pat.beat1_table.macro, 87 to 91 ps before the
-# latest flop). An sram that the taps leave earlier than that gets BUFx12 delay buffers ahead of its clock
-# buffer, keeping at least 10 ps of lead.
 proc choose_tap {taps x y target name} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best ""
@@ -514,13 +473,6 @@ proc choose_tap {taps x y target name} {
 }
 
 set lead 40.0
-set sram_window 70.0
-set flop_max [tcl::mathfunc::max {*}[lmap pin [all_registers -clock clk_core -clock_pins -edge_triggered] {arrival $pin slow}]]
-set sram_floor [expr {$flop_max - $sram_window}]
-proc sram_target {inst} {
-  set feeder_mean [mean [lmap clock_pin [dict get $::feeders $inst] {arrival $clock_pin slow}]]
-  return [expr {max($feeder_mean - $::lead, $::sram_floor)}]
-}
 set index 0
 set sram_buffers {}
 foreach inst $srams {
@@ -542,7 +494,7 @@ set best_tap {}
 foreach pass {1 2 3} {
   dict for {inst buffer} $sram_buffers {
     lassign [[$inst findITerm clk] getAvgXY] found x y
-    set target [sram_target $inst]
+    set target [expr {[mean [lmap clock_pin [dict get $feeders $inst] {arrival $clock_pin slow}]] - $lead}]
     set tap [choose_tap $taps $x $y [expr {$target - [dict get $offsets $inst]}] [$inst getName]]
     set input [$buffer findITerm A]
     $input disconnect
@@ -554,7 +506,7 @@ foreach pass {1 2 3} {
     set tap [dict get $chosen $inst]
     set clock [arrival [sta_pin [$inst findITerm clk]] slow]
     dict set offsets $inst [expr {$clock - [arrival [sta_pin $tap] slow]}]
-    set miss [expr {abs([sram_target $inst] - $clock)}]
+    set miss [expr {abs([mean [lmap clock_pin [dict get $feeders $inst] {arrival $clock_pin slow}]] - $clock - $lead)}]
     if {![dict exists $best_miss $inst] || $miss < [dict get $best_miss $inst]} {
       dict set best_miss $inst $miss
       dict set best_tap $inst $tap
@@ -569,29 +521,6 @@ dict for {inst buffer} $sram_buffers {
   $input connect [[dict get $best_tap $inst] getNet]
 }
 estimate_parasitics -placement
-set sram_delays 0
-dict for {inst buffer} $sram_buffers {
-  set clock [arrival [sta_pin [$inst findITerm clk]] slow]
-  set feeder_mean [mean [lmap clock_pin [dict get $feeders $inst] {arrival $clock_pin slow}]]
-  set count [expr {min(int(ceil(($sram_floor - $clock) / $delay_step)), int(floor(($feeder_mean - 10.0 - $clock) / $delay_step)))}]
-  if {$count <= 0} continue
-  set input [[$buffer findITerm A] getNet]
-  [$buffer findITerm A] disconnect
-  lassign [$buffer getLocation] x y
-  for {set index 0} {$index < $count} {incr index} {
-    set delay [odb::dbInst_create $block $delay_master "[$buffer getName]_delay_$index"]
-    [$delay findITerm A] connect $input
-    set input [odb::dbNet_create $block "[$buffer getName]_delay_$index"]
-    $input setSigType CLOCK
-    [$delay findITerm Y] connect $input
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    incr sram_delays
-  }
-  [$buffer findITerm A] connect $input
-}
-estimate_parasitics -placement
-puts [format "srams: floor %.1f ps (latest flop %.1f ps), %d delay buffers" $sram_floor $flop_max $sram_delays]
 detailed_placement
 
 # leaf clock nets on the default rule
@@ -642,8 +571,6 @@ check_power_grid -net VSS
 estimate_parasitics -placement
 set report [open $build/cts.rpt w]
 puts $report "clock gate clones $clones"
-puts $report "early gates given delay buffers $delayed_gates ($gate_delays buffers)"
-puts $report "sram clock delay buffers $sram_delays"
 puts $report "leaf clock nets put on the default rule $leaf_nets"
 puts $report "hold buffers added [expr {$after_hold - $after_setup}]"
 foreach {corner side label} {slow max setup fast min hold} {

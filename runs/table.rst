@@ -691,3 +691,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,232
      - 13,474
      - r20k_kit_eco
+   * - r21
+     - commit 9d26ab7; tree of commit 6059309 (no centre or quadrant buffer, BUFx16f tree, SRAM floor)
+     - make signoff from a clean clone: route, ECO stage in two rounds, final; whole sign-off of biau fails on slew at FF; own clock check: insertion 349.0 met, skew 109.0 missed at SS
+     - +8.8
+     - 0
+     - +11.7
+     - 0
+     - 0 router violations; sign-off routing, DRC, LVS clean
+     - 84,924
+     - 
+     - r21_clock_tree

@@ -62,7 +62,7 @@ foreach name {clk_core_port_buffer clk_core_centre_buffer clkbuf_0_clk_core} {
     line "$name output" [list [arrival $name/Y]]
   }
 }
-foreach pattern {clk_core_quadrant_buffer_* clk_core_tap_buffer_*} {
+foreach pattern {clk_core_quadrant_buffer_* clk_core_tap_buffer_* clk_core_arm_buffer_* clkbuf_0_clk_core_arm_*} {
   set names [lmap inst [$block getInsts] {
     if {![string match $pattern [$inst getName]]} continue
     $inst getName

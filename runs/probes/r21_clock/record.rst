@@ -48,4 +48,8 @@ clocked 40 ps before early feeders, hence the floor and its delay buffers
 (v7: 6 buffers). v8's cap on the register subtrees left them early
 (254.1 ps) and was taken back.
 
-Taken: v7 (the committed ``flow/cts.tcl``), for run r21.
+Taken: v7, committed as ``flow/cts.tcl`` at commit 6059309 for run r21
+(``cts_r21.patch`` is that change against commit 5216157's script;
+``make_probe2.py`` stops a copy of the script so patched after the tree).
+Run r21 (``runs/r21_clock_tree.rst``) met the insertion limit at SS but
+missed the skew limit and sign-off, and the flow went back to r20's tree.

@@ -44,8 +44,12 @@ misses clk_core at SS on both (r20n: insertion 378.5 ps against 350, skew
 the clock trees do not yet meet the specification. Scan shift through all
 16 chains, xprop and the floorplan check pass on r20n; the kit update's own
 checks (no banned cell, macros held, rules and replacement tests) pass on
-r20k. Release 1.0 has not been made: its `make signoff` from a clean
-checkout was started and has not finished (see the open items).
+r20k. A fourth attempt at the clock limits, run r21 (a tree without the
+centre and quadrant buffers, `runs/r21_clock_tree.rst`), met the insertion
+delay at SS (349.0 ps) but missed the skew (109.0 ps at SS, 88.1 at TT) and
+failed sign-off on slew at FF (3 pins, 326.1 ps against 320); the flow went
+back to r20's tree, so the flow of this commit builds r20n. Release 1.0 has
+not been made (see the open items).
 
 ## RTL freeze and outline
 
@@ -171,9 +175,16 @@ records:
   (r12), collapsed gate clones (r17), the designed port buffer, trunk and H
   (r18), the ECO's split of slow clock nets (r18e), arm buffers and resized
   clock drivers (r18f), the arm buffers from the tree stage and slow clock
-  nets repaired at global route (r20). Next: a repeater midway on the
-  trunk and fewer levels below the quadrant taps; either rebuilds from the
-  tree stage.
+  nets repaired at global route (r20), and the trunk ending in four arm
+  buffers at the centre that drive the builder's quadrant roots, with
+  BUFx16f in its tree and the SRAMs held within 70 ps of the latest flop
+  (r21, commit 6059309: insertion 349.0 ps at SS, met; skew 109.0 ps, since
+  the ECO's useful skew clocks registers 26 to 36 ps earlier without regard
+  to the skew limit and the earliest sink came at 240.1 ps against 261.6 at
+  the tree stage; sign-off failed on slew at FF on two repair buffers'
+  inputs). Next: r21's tree (`runs/probes/r21_clock/cts_r21.patch`) with
+  the ECO's useful skew bounded by the skew limit and the ECO's slew repair
+  at FF as well as SS; it rebuilds from the tree stage.
 - SRAM clock lead: every macro is clocked ahead of its feeding flops on
   r20n and r20k, but `pat.beat0_table` by only 3.4 ps (r20k 3.8 ps) at SS
   against the design review's 40 ps; the own check bars only a lag.
@@ -192,25 +203,25 @@ records:
   every incremental round on this block (r20n: `sf.retry_entry[2].value[41]`
   SE and `sf.bank[1].snoop_bank.buffer_row[155]` D; r20k:
   `m2s_in.pool[0].entry[5].value[18]` D, a flop that the round did not
-  touch); `flow/route_eco.sh` frees their nets and starts again, which
+  touch; r21's second round: `net13374`); `flow/route_eco.sh` frees their nets and starts again, which
   costs about 15 to 20 minutes a round. The cause is not traced.
-- Release 1.0: not made. `make signoff SIGNOFF_FLAGS=--release
-  FLOW_THREADS=14` (the release bars in both sign-off runs) was started in a
-  clean clone of commit d3003c5 with an empty build folder: synthesis to
-  global routing in 79 minutes beside the kit update's ECO (databases
-  through the tree stage byte for byte those of r20, global routing with
-  r20's figures), then the route in 45 minutes (0 violations; setup -2.9 ps,
-  hold +0.9 ps, as r20). The clone was then brought to commit 050148d, whose
-  changes leave every stage's inputs as they were (make's targets for each
-  ECO round, the kit ECO's frozen except list, records), and make went on
-  from the block's ECO stage. It had not finished when this README was
-  written. What remains, by the stage times seen here: the block's two ECO
-  rounds (about 1 h 45 min), its final stage and sign-off (about 50
-  minutes), the own checks, then the kit update's two rounds, final stage
-  and sign-off (about 2 h 40 min), more than one session. The kit update's
-  sign-off in that run will fail `frozen` unless its ECO makes the same
-  clock-tree changes as r20k (see above). Its `signoff run --release` has
-  not been run on either configuration.
+- Release 1.0: not made. This session's release build, `make signoff
+  FLOW_THREADS=14` in a clean clone with an empty build folder, was started
+  at commit 5216157 (the stages through the tree stage and global routing
+  again byte for byte or figure for figure those of r20) and, once the tree
+  probe of `runs/probes/r21_clock` had been read, restarted at commit
+  6059309 from the tree stage as run r21 (above). Its stage times on 14
+  threads: synthesis to the scan stage 18 minutes, the tree stage 5, global
+  routing 10, the route about 35, the ECO stage's two rounds about 65 (the
+  first routes every net again; the second stopped once on a pin without an
+  access point), the final stage 3, the whole sign-off of the block about 25
+  and the own checks 5: about 2 h 50 min from a clean checkout to the
+  block's verdict. With the kit update's ECO at about 2 hours (r20k), one
+  `make signoff` of both configurations now fits a session if it starts
+  early. The kit update's ECO on r21 was stopped by hand in its first
+  round. `signoff run --release` has not been run on either configuration;
+  it fails while any item is open ("an open item fails"), and the clock
+  rows are open.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
   scanned.
 
