@@ -236,7 +236,8 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 7.3 minutes in a clean clone of f2a055b with an empty HOME
+check, which run the same way. It passed in about 8 minutes in the working tree of commit 98972ac with an empty HOME
+(the files that CI reads as in this commit; nothing else ran), in 7.3 minutes in a clean clone of f2a055b with an empty HOME
 (the release build's ECO stage shared the machine; the later commits change only the README and a run record), in 8.6 minutes in one of 217c3eb, in 11.0 minutes in one of fdb6a98
 (the whole sign-off of r20 shared the machine), and in 7.8 minutes in one of 9d26ab7 (a placement run
 shared the machine). It passed in 20 minutes (eight threads, the
