@@ -135,7 +135,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_fabric] -to $core
 # synchronizer inputs, sampled at an unknown phase
 set_false_path -hold -from [get_clocks clk_fabric] -to $core_synchronizers
 
-# read data and error, held by clk_core until the request is withdrawn
+# read data and error, set by clk_core only at the edge at which the acknowledge rises and held while it stands,
+# also through a core reset
 set_max_delay 1176 -ignore_clock_latency -from $core_words -to [get_clocks clk_fabric]
 # read data and error, taken only after the acknowledge has passed its synchronizer
 set_false_path -hold -from $core_words -to [get_clocks clk_fabric]

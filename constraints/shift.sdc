@@ -13,8 +13,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # scan shift
-# scan_en is held high while the chains shift
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is high while the chains shift and is timed here as a clk_core input with the tester's budget, so
+# that its buffer tree to the scan enables and the clock gates' test enables is checked in this mode.
 # test_mode is held high in every test mode
 set_case_analysis 1 [get_ports test_mode]
 
@@ -91,7 +91,8 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_fabric] -to $core
 # synchronizer inputs, sampled at an unknown phase
 set_false_path -hold -from [get_clocks clk_fabric] -to $core_synchronizers
 
-# read data and error, held by clk_core until the request is withdrawn
+# read data and error, set by clk_core only at the edge at which the acknowledge rises and held while it stands,
+# also through a core reset
 set_max_delay 1176 -ignore_clock_latency -from $core_words -to [get_clocks clk_fabric]
 # read data and error, taken only after the acknowledge has passed its synchronizer
 set_false_path -hold -from $core_words -to [get_clocks clk_fabric]

@@ -61,9 +61,10 @@ Acceptance
 A beat that transfers at edge 0 is written into the beat buffer at that edge.
 The second beat of a CAS128 keeps its bits [127:0] in the slot's value field,
 and every other beat keeps bits [255:128]. ``atom_req_ready`` is a register. It
-is high when ``clear_done`` is high and the buffer count plus one for a beat
-that may transfer at the current edge is below four, so a beat that the sender
-launches on a high ``atom_req_ready`` always has a slot. An atomic with opcode
+is high when ``clear_done`` is high and the buffer count as it stands after the
+edge, with the beat that transfers at that edge and without the beats that leave
+at it, is below four, so a beat that the sender launches on a high
+``atom_req_ready`` always has a slot. An atomic with opcode
 2 and size 2 takes two beats even when it fails the checks below.
 
 The acceptance stamp orders the atomic against host requests in stage C. At
@@ -274,7 +275,9 @@ signal crosses.
 
 While the core is in reset it acknowledges a waiting request at once with the
 error flag set, and before ``clear_done`` it answers with an error without
-touching a register. A fabric reset lowers ``request`` but leaves the held
+touching a register. The read data and error flag change only at the edge at
+which the acknowledge rises, so an acknowledge that stands when the core reset
+comes keeps its result until the request falls. A fabric reset lowers ``request`` but leaves the held
 fields alone, so an access in flight is either performed with its own fields
 or dropped. After the fabric reset, the next core access waits in its data
 phase until the bridge is idle.

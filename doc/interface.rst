@@ -701,4 +701,5 @@ A counter clear in the same cycle as an event leaves zero. ``ATOMICS`` and the
 UR part of ``PROTOCOL_ERRORS`` count when the completion transfers.
 ``CTRL[31:1]`` read as zero and ignore writes. ``STATUS[1]`` is high while a
 bridge request or its acknowledge is outstanding. A core register access that
-is in the bridge when the core is reset completes with ERROR.
+the core has not acknowledged when the core is reset completes with ERROR; one
+that it has acknowledged completes with the acknowledged result.

@@ -189,7 +189,7 @@ module biau_atom_in (
       fill_pointer <= fill_pointer + {1'b0, transfer};
       drain_pointer <= drain_pointer + pop_count[1:0];
       beat_count <= beat_count + {2'd0, transfer} - pop_count;
-      atom_req_ready <= clear_done && beat_count + {2'd0, atom_req_ready} < 3'(BEATS);
+      atom_req_ready <= clear_done && beat_count + {2'd0, transfer} - pop_count < 3'(BEATS);
     end
   end
 

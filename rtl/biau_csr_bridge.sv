@@ -100,12 +100,18 @@ module biau_csr_bridge (
 
   assign perform = request_core && !acknowledge && fabric_active_core && clear_done;
 
-  // a request met during the core reset is acknowledged at once with an error
+  // A request met during the core reset is acknowledged at once with an error. The read data and error flag
+  // change only at the edge at which the acknowledge rises, and stay as they are while it stands, also
+  // through a core reset.
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge <= request_core;
-      access_error <= 1'b1;
       core_active <= 1'b0;
+      if (!acknowledge) begin
+        acknowledge <= request_core;
+        access_error <= 1'b1;
+      end else if (!request_core) begin
+        acknowledge <= 1'b0;
+      end
     end else begin
       core_active <= clear_done;
       if (request_core && !acknowledge) begin
@@ -127,7 +133,7 @@ module biau_csr_bridge (
 
   biau_clock_gate response_gate (
     .clk         (clk),
-    .enable      (rst || (perform && !held_write)),
+    .enable      ((rst && !acknowledge) || (perform && !held_write)),
     .test_enable (scan_en),
     .gated_clk   (response_clock)
   );

@@ -134,7 +134,7 @@ reason = "the access word is held by clk_fabric until clk_core acknowledges, and
 [[crossing]]
 scheme = "qualified"
 from = ["csr_bridge.access_read_data", "csr_bridge.access_error"]
-reason = "read data and error are held by clk_core until the request is withdrawn, and taken only after the acknowledge has passed its synchronizer"
+reason = "read data and error are set by clk_core only at the edge at which the acknowledge rises and held while it stands, also through a core reset, and taken only after the acknowledge has passed its synchronizer"
 
 # scan
 # The scan flops check SI setup whatever scan_en is, so in functional mode each scan input is budgeted like
