@@ -124,7 +124,11 @@ every earlier request of that host to the same line. It keeps the order of
 requests to one line, as the block relies on. The hosts' transaction layers
 answer a BISnpInv of a dirty line only after the front end has completed the
 writeback, and a host whose own read of the line is still open sends
-BIConflict first, as CXL.mem requires.
+BIConflict first, as CXL.mem requires. A transaction layer holds back a
+release of a line only while its host's own shared or ownership read of that
+line is outstanding, never for an uncached read, so that a dirty line is
+written back in answer to a BISnpInv also while the host's own MemRd of it is
+open. A host sends no shared or ownership read of a line that it holds dirty.
 
 Ports
 -----

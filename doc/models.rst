@@ -16,10 +16,10 @@ Running the models
 
 ``make model`` at the top level, or ``make -C model check``, translates each
 model with ``rumur``, compiles the verifier with ``-O2 -mcx16`` and runs it with
-four threads in ``/var/cache/biau/model``. A run fails if the verifier reports
-an error or does not finish within 300 s. ``make -C model collisions`` builds
-one copy of a model per ordering rule with that rule switched off and fails
-unless every copy ends in an error. Neither target is part of CI.
+four threads in ``build/model``. A run fails if the verifier reports an error
+or does not finish within 600 s. ``make -C model collisions`` builds one copy
+of a model per ordering rule, and one for the host rule on uncached reads, with
+that rule switched off, and fails unless every copy ends in an error. Neither target is part of CI.
 
 Message model
 -------------
@@ -32,7 +32,9 @@ entries with a generation bit each, the two ways, and one BISnp queue per host
 as deep as the conflict table. Hosts send MemRdShared, MemRdOwn, MemRd,
 MemWrBack and MemClnEvct, take read data some time after their request has
 gone east, answer BISnpInv with BIRspI, and may send one BIRsp twice, with the
-copy delivered at any later time.
+copy delivered at any later time. A host sends MemRdShared only of a line that
+it does not hold and MemRdOwn only of a line that it does not hold exclusive,
+and may send MemRd of any line.
 
 A request or atomic takes stage C when no entry holds its line and the free
 entries cover it, with one more for a shared or ownership read (rule 5).
@@ -55,7 +57,10 @@ atomic writes a new value. Hosts are fixed to these rules:
   has gone east.
 * A host that receives BISnpInv while its own read of the line is outstanding
   answers at once, uses the returning data once and keeps no copy.
-* A host sends no release while its own read is outstanding.
+* A host sends no release of a line while its own shared or ownership read of
+  that line is outstanding. Its own MemRd of the line holds back no release, so
+  a dirty holder writes back in answer to a BISnpInv also while that read is
+  open.
 
 The model leaves out the pipeline timing, credits, the CAS128 second beat, UR
 completions, the register block and the DDR read latency. Each host has one
@@ -86,12 +91,16 @@ is written in the next cycle without a lookup.
 
 Hosts are abstract. They hold lines as a set of holders that changes when a
 read leaves D or its last BIRsp has arrived, when a host answers a BISnpInv and
-when it sends a release. A host answers BISnpInv in any later cycle, but only
-after its own release of the line has passed D. East departures happen in the
-cycle after an entry is ready to go east, and DDR read data returns one cycle
-after the read, so there is no back-pressure from the east edge. A run is cut
-off after four host reads and atomics. Data values and generations are left to
-the message model.
+when it sends a release. A host may send MemRd or MemRdOwn of a line that it
+holds, and MemRdShared only of a line that it does not hold. It sends no
+release of a line while its own shared or ownership read of that line is
+outstanding, that is until the read leaves D without a snoop or its last BIRsp
+has arrived, and its own MemRd holds back no release. A host answers BISnpInv
+in any later cycle, but only after its own release of the line has passed D.
+East departures happen in the cycle after an entry is ready to go east, and
+DDR read data returns one cycle after the read, so there is no back-pressure
+from the east edge. A run is cut off after four host reads and atomics. Data
+values and generations are left to the message model.
 
 Properties
 ----------
@@ -148,7 +157,7 @@ Results
 -------
 
 The runs below were made on the project's build host with Rumur 2025.02.02
-and four threads.
+and two threads, while other jobs used most of its cores.
 
 .. list-table::
    :header-rows: 1
@@ -161,15 +170,15 @@ and four threads.
      - result
    * - messages
      - 2 hosts, 3 lines, 2 ways, 3 entries, 6 operations
-     - 10,675,711
-     - 44,412,178
-     - 157 s
+     - 15,799,185
+     - 70,824,440
+     - 529 s
      - no error
    * - pipeline
      - 2 hosts, 3 lines, 2 ways, 3 entries, 4 operations
-     - 2,422,685
-     - 5,050,189
-     - 21 s
+     - 3,125,553
+     - 6,622,465
+     - 50 s
      - no error
 
 The message model was first written with deeper buffers, two atomics and no
@@ -203,6 +212,10 @@ found.
      - messages
      - none
      - holder not tracked
+   * - own MemRd of the line holds back no release (host rule)
+     - messages
+     - none
+     - deadlock
    * - same-set interlock (rule 7)
      - pipeline
      - R2
@@ -218,19 +231,19 @@ found.
    * - victim is never a pending line (rule 6)
      - messages
      - R3
-     - no error, 11,515,114 states
+     - no error, 17,031,392 states
    * - victim reserve (rule 5)
      - pipeline
      - R4
-     - no error, 2,413,409 states
+     - no error, 3,113,481 states
    * - retirement mask in the C match (rule 2)
      - pipeline
      - none
-     - no error, 2,457,011 states
+     - no error, 3,168,973 states
    * - victim entry allocated by D in the C match (rule 2)
      - pipeline
      - R2
-     - no error, 2,422,685 states
+     - no error, 3,125,553 states
 
 The message model does not show R3, because a host that is snooped while its
 read is outstanding keeps no copy, so the evicted pending line is never held.
@@ -240,8 +253,11 @@ the first has allocated its victim entry. R4 needs two sets and is left to its
 bench test. With the interlock in place, the match against the victim entry
 that D allocates in the same cycle never changes the outcome, because a
 request to the victim line is in the same set and is already held by rule 7.
-The retirement mask is a matter of throughput only. R6, R7 and R10 concern
-latency, reset of the interfaces and throughput, and are outside both models.
+The retirement mask is a matter of throughput only. With the host rule
+switched off, a host that owns a line and has its own MemRd of it waiting
+behind an atomic's entry never writes the line back, so the atomic never gets
+its BIRspI. R6, R7 and R10 concern latency, reset of the interfaces and
+throughput, and are outside both models.
 
 Decisions
 ---------
@@ -254,11 +270,15 @@ implement them as stated, and the specification must carry them.
    must not keep or write the line. The BISnp and the read data reach the host
    by different paths, so a host that installed the data would hold a line
    that the snoop filter no longer lists, and a later atomic would overwrite
-   its writeback. The interface has no BIConflict message, so this is a
-   requirement on the host.
+   its writeback. The interface resolves this with the BIConflict exchange,
+   which the models leave out. Their host is stricter, since it also drops the
+   data of a read that the unit held behind the snoop.
 #. A host with a release of a line in flight answers a BISnpInv for that line
    only after the release has gone east, for MemClnEvct as well as MemWrBack.
-   A host sends no release for a line while its own read of it is outstanding.
+   A host sends no release of a line while its own shared or ownership read of
+   it is outstanding, and its own MemRd of the line holds back no release. A
+   dirty holder whose MemRd waits in the unit behind the snooping request
+   would otherwise never answer.
 #. Stage C serves the release buffer ahead of the request buffer and the
    atomic buffer whenever a release can go. A release therefore enters C no
    later than any request from the same host that arrived after it.
@@ -372,3 +392,14 @@ Victim reserve (R4)
    wait in C until the first has returned or used its reserve, and each
    eviction must send its BISnpInv under its own victim entry. The models do
    not reach this case.
+
+Owner's uncached read behind a snoop
+   Host 0 reads X with MemRdOwn and holds it modified. A FetchAdd to X, host
+   1's MemRdOwn, MemRdShared or MemRd of X, or host 1's MemRdShared of a
+   ninth line of the set that evicts X is accepted at edge t, and host 0's
+   MemRd of X at edge t+1 or t+2, so that it waits on the first one's entry.
+   Host 0 sends BIConflict, writes X back after the BIConflictAck while its
+   MemRd is still open, and then answers BIRspI. Both operations must
+   complete. The first must find the written-back line, and host 0's MemRd
+   must go east after it and find the line as the first one left it. A host
+   that holds the writeback back until its MemRd has completed hangs the run.

@@ -15,6 +15,9 @@ front end model reports the writeback complete, and the same holds for any
 other release of the line still in flight. A host whose read of the line is
 open sends a BIConflict and answers after the BIConflictAck, which the front
 end model returns once the host's earlier reads of that line have completed.
+Only an open shared or ownership read of the line holds back a release, so a
+dirty owner writes back also while its own MemRd of the line is open, and the
+bench fails a test that releases against that rule.
 A read of that host still held in the unit leaves east after the snoop, and
 the host then holds the line again. ``HOST_REQUESTS`` is expected to count
 every host request, release and BIConflict that goes east.
@@ -22,7 +25,7 @@ every host request, release and BIConflict that goes east.
 Runs
 ----
 
-Each run is one plusargs entry of ``design.json``. All twelve take about 2.1 s
+Each run is one plusargs entry of ``design.json``. All twelve take about 3.0 s
 of simulation in Verilator.
 
 .. list-table::
@@ -39,9 +42,12 @@ of simulation in Verilator.
        evictions, slow hosts, BIConflicts, out-of-order DDR data, held credits
        and AHB traffic
    * - ``test=core_reset``
-     - a core reset in mid-traffic with credits held on both sides, after the
-       hosts have released every line, then an access in the first cycle after
-       the initial credits (R7, R9)
+     - a read of ``CTRL`` with ``core_rst_n`` falling in each of the last three
+       ``clk_fabric`` cycles before the response is taken, which must end OKAY
+       with the acknowledged data once the core has acknowledged; then a core
+       reset in mid-traffic with credits held on both sides, after the hosts
+       have released every line, then an access in the first cycle after the
+       initial credits (R7, R9)
    * - ``test=fabric_reset``
      - a fabric reset with an AHB access in flight, then an access in the first
        cycle after the slave leaves reset
@@ -62,8 +68,11 @@ of simulation in Verilator.
        (R8)
    * - ``test=deadlock``
      - BIConflicts that pass a request buffer full of requests held on their
-       line, and a writeback of a line under back-invalidate while the request
-       buffer is full of requests held on it (R1)
+       line, a writeback of a line under back-invalidate while the request
+       buffer is full of requests held on it, and a modified owner's MemRd of
+       its line accepted one or two edges after a FetchAdd, another host's
+       MemRdOwn, MemRdShared or MemRd, or an eviction of the line, each of
+       which must complete with the written-back data (R1)
    * - ``test=victims``
      - the victim choice and replacement pointer, and 25 victims held on a slow
        host
@@ -72,9 +81,11 @@ of simulation in Verilator.
        the request head and the atomic head, heads held on the conflict table,
        and an atomic accepted ahead of a stream of host reads of its line
    * - ``test=streams``
-     - a writeback ahead of an atomic's read to the same line at every table
-       index, sent before the atomic or in answer to its BISnp, and dense
-       traffic on one bank
+     - 1,400 CAS128 back to back to lines no host holds at 40 cycles of DDR
+       latency, at most 2.0 cycles per atomic between the 200th and the
+       1,200th completion (R10); then a writeback ahead of an atomic's read to
+       the same line at every table index, sent before the atomic or in answer
+       to its BISnp, and dense traffic on one bank
 
 Every run checks the six-cycle latency of each host request that needs no
 back-invalidate and does not wait, and that ``scan_out`` stays low.

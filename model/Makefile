@@ -3,10 +3,11 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS := -std=gnu11 -O2 -mcx16
 THREADS := 4
-TIME_LIMIT := 300
+TIME_LIMIT := 600
 
 MODELS := messages pipeline
-MESSAGES_COLLISIONS := SEPARATE_RELEASE_POOL GENERATION_CHECK RESET_ONLY_WHEN_UNHELD HOST_DROPS_SNOOPED_FILL
+MESSAGES_COLLISIONS := SEPARATE_RELEASE_POOL GENERATION_CHECK RESET_ONLY_WHEN_UNHELD HOST_DROPS_SNOOPED_FILL \
+  UNCACHED_READ_ALLOWS_RELEASE
 PIPELINE_COLLISIONS := SAME_SET_INTERLOCK VICTIM_NOT_PENDING WRITE_BUFFER_FORWARD
 
 messages_DEADLOCK := stuck

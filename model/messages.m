@@ -15,6 +15,7 @@ const
   VICTIM_NOT_PENDING: true;
   RESET_ONLY_WHEN_UNHELD: true;
   HOST_DROPS_SNOOPED_FILL: true;
+  UNCACHED_READ_ALLOWS_RELEASE: true;
 
 type
   host_t: scalarset(HOST_COUNT);
@@ -152,6 +153,13 @@ begin
   else
     return requests.count < REQUEST_DEPTH + RELEASE_DEPTH;
   end;
+end;
+
+-- a shared or ownership read holds back the host's releases of its line, an uncached read none
+function release_held(h: host_t; line: line_t): boolean;
+begin
+  return hosts[h].reading & hosts[h].read_line = line
+       & (hosts[h].read_opcode != MemRd | !UNCACHED_READ_ALLOWS_RELEASE);
 end;
 
 function writeback_in_flight(line: line_t): boolean;
@@ -405,7 +413,7 @@ ruleset h: host_t; l: line_t do
   end;
 
   rule "host sends MemRd"
-    !draining & budget > 0 & !hosts[h].reading & hosts[h].copies[l].holding = Invalid & request_space()
+    !draining & budget > 0 & !hosts[h].reading & request_space()
   ==>
   var header: header_t;
   begin
@@ -420,7 +428,7 @@ ruleset h: host_t; l: line_t do
   end;
 
   rule "host releases"
-    !draining & hosts[h].copies[l].holding != Invalid & !hosts[h].releasing & !hosts[h].reading
+    !draining & hosts[h].copies[l].holding != Invalid & !hosts[h].releasing & !release_held(h, l)
     & release_space()
   ==>
   var header: header_t;
@@ -483,7 +491,7 @@ ruleset h: host_t; twice: boolean do
                  | hosts[h].copies[hosts[h].snoops.slots[0].line].holding = Exclusive))
     & !(hosts[h].releasing & hosts[h].release_line = hosts[h].snoops.slots[0].line)
     & (hosts[h].copies[hosts[h].snoops.slots[0].line].holding != Exclusive
-       | (!hosts[h].releasing & release_space()))
+       | (!hosts[h].releasing & release_space() & !release_held(h, hosts[h].snoops.slots[0].line)))
   ==>
   var snoop: snoop_t;
   var header: header_t;

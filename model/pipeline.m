@@ -134,6 +134,20 @@ begin
   return kind = MemRdShared | kind = MemRdOwn;
 end;
 
+-- a shared or ownership read holds back the host's releases of its line until the host holds it, an
+-- uncached read none
+function release_held(h: host_t; l: line_t): boolean;
+begin
+  return (request_buffer.valid & request_buffer.host = h & request_buffer.line = l
+          & installs(request_buffer.kind))
+       | (retry.valid & retry.host = h & retry.line = l & installs(retry.kind))
+       | (exists e: entry_t do
+            (entries[e].state = Looking | entries[e].state = Snooping | entries[e].state = Ready)
+            & entries[e].owner = ForRead & entries[e].host = h & entries[e].line = l
+            & installs(entries[e].kind)
+          end);
+end;
+
 function entry_pending(line: line_t): boolean;
 begin
   return exists e: entry_t do entries[e].state != Free & entries[e].line = line end;
@@ -323,7 +337,7 @@ end;
 ruleset h: host_t; l: line_t; kind: kind_t do
   rule "host sends request"
     !draining & budget > 0 & !request_buffer.valid & !reading[h]
-    & (kind = MemRdOwn | ((kind = MemRd | kind = MemRdShared) & !holders[l][h]))
+    & (kind = MemRd | kind = MemRdOwn | (kind = MemRdShared & !holders[l][h]))
   ==>
   begin
     request_buffer.valid := true;
@@ -337,7 +351,7 @@ end;
 
 ruleset h: host_t; l: line_t do
   rule "host sends release"
-    !draining & holders[l][h] & !releasing[h] & !reading[h] & !release_buffer.valid
+    !draining & holders[l][h] & !releasing[h] & !release_held(h, l) & !release_buffer.valid
   ==>
   begin
     release_buffer.valid := true;

@@ -54,11 +54,12 @@ module biau_hosts
   } logged_t;
 
   typedef struct packed {
-    logic [1:0]  host;
-    logic [3:0]  opcode;
-    line_t       line;
-    int unsigned accepted;
-    int unsigned sent;
+    logic [1:0]   host;
+    logic [3:0]   opcode;
+    line_t        line;
+    int unsigned  accepted;
+    int unsigned  sent;
+    logic [511:0] found;
   } departure_t;
 
   localparam int M2S_DEPTH = 8;
@@ -114,6 +115,7 @@ module biau_hosts
   logged_t      snoop_log [$];
   logged_t      response_log [$];
   departure_t   east_log [$];
+  bit           read_kinds [key_t][$];
   int unsigned  conflicts_sent [4] = '{default: 0};
   int unsigned  accepted_times [$];
   int unsigned  batch_seen [logic [45:0]];
@@ -158,9 +160,39 @@ module biau_hosts
   function automatic void push_request(int host, logic [3:0] opcode, line_t line);
     key_t k;
     k = key(host, line);
-    if (!bad_opcode(opcode) && !opcode[3])
+    if (opcode inside {MEM_RD_SHARED, MEM_RD_OWN} && host_dirty.exists(k) && host_dirty[k])
+      fail($sformatf("bench: host %0d sends a shared or ownership read of line %h, which it holds dirty", host, line));
+    if (!bad_opcode(opcode) && !opcode[3]) begin
       host_reads[k] = reads_of(host, line) + 1;
+      read_kinds[k].push_back(opcode != MEM_RD);
+    end
     push_header(header_for(host, opcode, line));
+  endfunction
+
+  // reads sent and not yet answered
+  function automatic int reads_open(int host, line_t line);
+    int open;
+    open = reads_of(host, line) + unanswered_of(host, line);
+    foreach (requests[i])
+      if (requests[i].header[5:4] == 2'(host) && line_of_header(requests[i].header) == line)
+        open--;
+    return open;
+  endfunction
+
+  // a shared or ownership read of the line holds back every release of it, an uncached read none
+  // reads of one host and line are answered in order, so the answered ones are the oldest
+  function automatic bit release_held(int host, line_t line);
+    key_t k;
+    bit held;
+    k = key(host, line);
+    held = 0;
+    if (!read_kinds.exists(k))
+      return 0;
+    while (read_kinds[k].size() > reads_open(host, line))
+      void'(read_kinds[k].pop_front());
+    for (int i = 0; i < read_kinds[k].size(); i++)
+      held |= read_kinds[k][i];
+    return held;
   endfunction
 
   function automatic void push_release(int host, line_t line);
@@ -169,6 +201,8 @@ module biau_hosts
     k = key(host, line);
     if (state_of(host, line) == 2'd0)
       return;
+    if (release_held(host, line))
+      fail($sformatf("bench: host %0d releases line %h with its own shared or ownership read of it outstanding", host, line));
     if (host_dirty.exists(k) && host_dirty[k]) begin
       header = header_for(host, MEM_WR_BACK, line);
       header[127:56] = host_payload[k];
@@ -325,6 +359,7 @@ module biau_hosts
     snoops.delete();
     responses.delete();
     outstanding.delete();
+    read_kinds.delete();
     driven_valid = 0;
     driven_garbage = 0;
     response_valid = 0;
@@ -482,7 +517,8 @@ module biau_hosts
     opcode = record.header[3:0];
     line = line_of_header(record.header);
     k = key(host, line);
-    east_log.push_back('{host: 2'(host), opcode: opcode, line: line, accepted: record.accepted, sent: now});
+    east_log.push_back('{host: 2'(host), opcode: opcode, line: line, accepted: record.accepted, sent: now,
+                         found: memory_line(line)});
     count_event(HOST_REQUESTS);
     if (opcode == BI_CONFLICT) begin
       count_event(CONFLICTS);
@@ -630,6 +666,8 @@ module biau_hosts
       end else if (reads_of(h, line) != 0 || unanswered_of(h, line) != 0 || releases_of(h, line) != 0) begin
         if (choice < 30 && state_of(h, line) != 2'd2)
           push_request(h, MEM_RD, line);
+        else if (choice >= 80 && releases_of(h, line) == 0 && !release_held(h, line))
+          push_release(h, line);
       end else if (state_of(h, line) == 2'd0) begin
         if (choice < 20)
           push_request(h, MEM_RD, line);
@@ -649,7 +687,7 @@ module biau_hosts
           push_release(h, line);
         else if (choice < 60)
           make_dirty(h, line);
-        else if (!host_dirty.exists(key(h, line)) || !host_dirty[key(h, line)])
+        else
           push_request(h, MEM_RD, line);
       end
     end
@@ -679,8 +717,11 @@ module biau_hosts
         snoops[first].acked = 1;
       end
       if (!snoops[first].started) begin
-        if (state_of(h, line) == 2'd2 && host_dirty.exists(k) && host_dirty[k])
+        if (state_of(h, line) == 2'd2 && host_dirty.exists(k) && host_dirty[k]) begin
+          if (release_held(h, line))
+            continue;
           push_release(h, line);
+        end
         host_state[k] = 2'd0;
         host_dirty[k] = 1'b0;
         snoops[first].started = 1;

@@ -525,6 +525,51 @@ module biau_tb;
 
     endtask
 
+    // CAS128 at the full rate of the request channel
+    static task automatic test_cas_stream();
+      int atomic_count;
+      int ready_low;
+      real atomic_rate;
+
+      atomic_count = 1400;
+      watchdog = 6000;
+      ddr.latency = 40;
+      ddr.request_depth = 255;
+      ddr.write_depth = 255;
+      power_on();
+      read_params();
+
+      // every credit home before the stream
+      while (ddr.requests_owed != 0 || ddr.writes_owed != 0)
+        cycles(1);
+
+      // two beats per atomic, each driven in the first cycle that atom_req_ready allows
+      atomics.record_times = 1;
+      for (int i = 0; i < atomic_count; i++) begin
+        atomic_t a;
+        a = make_atomic(CAS, 2'd2, make_line(i % 4, (i / 4) % 256, 8192 + i / 1024), 6'(16 * ((i / 4) % 4)));
+        if (i % 2 == 0)
+          a.compare = operand_at(a, memory_line(line_of(a)));
+        atomics.push(a);
+      end
+      ready_low = 0;
+      fork
+        while (atomics.to_send.size() != 0) begin
+          @(negedge clk_core);
+          if (!atom_req_ready)
+            ready_low++;
+        end
+      join_none
+      drain(atomic_count * 3 + 400);
+      atomics.record_times = 0;
+      atomic_rate = rate_of(atomics.completion_times, 200);
+      $display("INFO: CAS128 stream at %0.3f cycles per atomic, atom_req_ready low in %0d cycles with beats waiting",
+               atomic_rate, ready_low);
+      if (atomic_rate > 2.0)
+        fail($sformatf("CAS128 atomics take %0.3f cycles each at %0d pending entries, the limit is 2.0",
+                       atomic_rate, pending_entries));
+    endtask
+
     // random mix
     static task automatic test_random(int seed);
       int unsigned stop;
@@ -594,7 +639,7 @@ module biau_tb;
       line_t atomic_line;
       int unsigned snoops_before;
 
-      watchdog = 9000;
+      watchdog = now + 9000;
       ddr.latency = 40;
       ddr.jitter = 10;
       atomics.ready_percent = 60;
@@ -786,6 +831,139 @@ module biau_tb;
       write_register(REG_SCRATCH, 32'hCAFE_0002);
       fabric_reset_during(0, REG_HOST_REQUESTS);
       cycles(200);
+    endtask
+
+    // core reset under a bridge read
+    static function automatic int unsigned common_divisor(int unsigned a, int unsigned b);
+      while (b != 0) begin
+        int unsigned rest;
+        rest = a % b;
+        a = b;
+        b = rest;
+      end
+      return a;
+    endfunction
+
+    // A read of CTRL with a read of SCRATCH right behind it. With cut_after of 0 or more, core_rst_n falls at the
+    // first clk_core falling edge after data phase edge cut_after, so that the core sees it before the next
+    // fabric edge. waits counts the cycles with ahb_hreadyout low.
+    static task automatic bridge_read(int cut_after, logic [31:0] scratch, output bit okay, output logic [31:0] data,
+                                      output int waits);
+      bit ready_seen [$];
+      bit resp_seen [$];
+      logic [31:0] data_seen [$];
+      logic [31:0] first_data;
+      logic [31:0] next_data;
+      bit first_error;
+      bit next_error;
+      bit finished;
+      string answer;
+
+      finished = 0;
+      fork
+        begin
+          ahb.transfer_then_read(0, REG_CTRL, '0, REG_SCRATCH, first_data, first_error, next_data, next_error);
+          finished = 1;
+        end
+        begin
+          while (!ahb.in_data_phase())
+            @(negedge clk_fabric);
+          while (!finished) begin
+            ready_seen.push_back(ahb_hreadyout);
+            resp_seen.push_back(ahb_hresp);
+            data_seen.push_back(ahb_hrdata);
+            @(negedge clk_fabric);
+          end
+        end
+        if (cut_after >= 0) begin
+          while (!ahb.in_data_phase())
+            @(negedge clk_fabric);
+          repeat (cut_after) @(posedge clk_fabric);
+          @(negedge clk_core);
+          core_rst_n = 1'b0;
+        end
+      join
+
+      waits = 0;
+      while (waits < ready_seen.size() && !ready_seen[waits])
+        waits++;
+      if (waits >= ready_seen.size()) begin
+        fail("a read of CTRL never ended its data phase");
+        okay = 0;
+        data = '0;
+        return;
+      end
+      okay = !resp_seen[waits];
+      data = data_seen[waits];
+      answer = okay ? "OKAY" : "ERROR";
+
+      // one response: hresp high only in the two cycles of an ERROR, never on the read behind
+      foreach (resp_seen[i])
+        if (resp_seen[i] != (!okay && (i == waits - 1 || i == waits))) begin
+          fail($sformatf("a read of CTRL answered %s, with ahb_hresp %b in bus cycle %0d of its data phase (%0d wait states)",
+                         answer, resp_seen[i], i, waits));
+          break;
+        end
+      if (next_error || next_data != scratch)
+        fail($sformatf("the read of SCRATCH right behind a read of CTRL answered %s with %h, expected OKAY with %h",
+                       next_error ? "ERROR" : "OKAY", next_data, scratch));
+    endtask
+
+    static task automatic test_bridge_reset();
+      int unsigned core_ps;
+      int unsigned spacing;
+      int unsigned first;
+      int reference;
+      bit okay;
+      logic [31:0] data;
+      int waits;
+      string answer;
+
+      watchdog = 5000;
+      power_on();
+      read_params();
+
+      // Reads start a whole number of clock beat periods apart (625 core and 294 fabric cycles at 1.176 ns), at
+      // least 500 cycles for the reset and the clear, so that each meets the undisturbed read's synchronizer timing.
+      core_ps = 2 * int'(core_period * 500.0);
+      spacing = 2500 / common_divisor(core_ps, 2500);
+      spacing *= (500 + spacing - 1) / spacing;
+      first = now + 20;
+      reference = 0;
+
+      // undisturbed read, then core_rst_n falling in each of the last three cycles before the response edge
+      for (int attempt = 0; attempt < 4; attempt++) begin
+        write_register(REG_SCRATCH, 32'h5C0F_0000 + 32'(attempt));
+        if (now >= first + attempt * spacing)
+          fail($sformatf("bench: bridge read %0d is due at cycle %0d, the unit was ready at %0d", attempt,
+                         first + attempt * spacing, now));
+        while (now < first + attempt * spacing)
+          @(negedge clk_core);
+        bridge_read(attempt == 0 ? -1 : reference - attempt, 32'h5C0F_0000 + 32'(attempt), okay, data, waits);
+        answer = okay ? $sformatf("OKAY with %h", data) : "ERROR";
+
+        if (attempt == 0) begin
+          reference = waits;
+          $display("INFO: an undisturbed read of CTRL takes %0d wait states", waits);
+          if (!okay || data != 32'd1 || waits < 3) begin
+            fail($sformatf("an undisturbed read of CTRL answered %s after %0d wait states", answer, waits));
+            return;
+          end
+          continue;
+        end
+
+        // the acknowledge rises in the third cycle before the response edge, so only that cut may find it low
+        $display("INFO: core_rst_n falling %0d fabric cycles before the response edge: %s after %0d wait states",
+                 attempt, answer, waits);
+        if (okay ? (data != 32'd1 || waits != reference) : attempt < 3)
+          fail($sformatf("a read of CTRL with core_rst_n falling %0d fabric cycles before the response edge, after the core's acknowledge, answered %s after %0d wait states, expected OKAY with 00000001 after %0d",
+                         attempt, answer, waits, reference));
+        clear_counters();
+        counters_enabled = 1;
+        cycles(5);
+        release_core_reset();
+        wait_ready();
+      end
     endtask
 
     // requests meeting on one line, set, bank and entry
@@ -1640,7 +1818,7 @@ module biau_tb;
     endtask
 
     static task automatic test_streams();
-      watchdog = 20000;
+      watchdog = now + 20000;
       ddr.latency = 16;
       ddr.request_depth = 6;
       power_on();
@@ -1698,6 +1876,13 @@ module biau_tb;
         hosts.release_everything();
         drain(2000);
       end
+
+      // a modified owner's uncached read behind each op that snoops it
+      hosts.dirty_percent = 0;
+      watchdog = now + 3000;
+      for (int variant = 0; variant < 5; variant++)
+        for (int offset = 1; offset <= 2; offset++)
+          scenario_owner_read(variant, offset);
     endtask
 
     // logs
@@ -1902,6 +2087,155 @@ module biau_tb;
       hosts.release_everything();
       drain(1000);
     endtask
+
+    static function automatic int writeback_east(int host, line_t line, int first);
+      for (int i = first; i < hosts.east_log.size(); i++)
+        if (hosts.east_log[i].host == 2'(host) && hosts.east_log[i].line == line && hosts.east_log[i].opcode == MEM_WR_BACK)
+          return int'(hosts.east_log[i].sent);
+      return -1;
+    endfunction
+
+    // a dirty owner's uncached read accepted offset edges after the operation that snoops it
+    static task automatic scenario_owner_read(int variant, int offset);
+      line_t line;
+      line_t newcomer;
+      line_t fill [7];
+      atomic_t a;
+      logic [511:0] written;
+      logic [511:0] expected;
+      logic [127:0] old_value;
+      logic [63:0] mask;
+      string kind;
+      int snoop_first;
+      int response_first;
+      int east_first;
+      int atomic_first;
+      int unsigned conflicts_before;
+      int unsigned start;
+      int snooping_accepted;
+      int read_accepted;
+      int snooped;
+      int answered;
+      int written_back;
+      int snooping_left;
+      int snooping_done;
+      int read_left;
+      logic [511:0] snooping_found;
+      logic [511:0] read_found;
+
+      kind = variant == 0 ? "a FetchAdd" : variant == 1 ? "host 1's MemRdOwn" : variant == 2 ? "host 1's MemRdShared"
+           : variant == 3 ? "host 1's MemRd" : "an eviction";
+
+      // host 0 owns the line modified. For the eviction the line takes way 0 of an empty set in a bank that has
+      // had no victim, so that the set's next miss evicts it.
+      if (variant < 4) begin
+        line = make_line(variant, 180 + variant, offset);
+        acquire(0, MEM_RD_OWN, line);
+      end else begin
+        line = make_line(offset - 1, 190, 1);
+        newcomer = make_line(offset - 1, 190, 20);
+        acquire(0, MEM_RD_OWN, line);
+        for (int i = 0; i < 7; i++) begin
+          fill[i] = make_line(offset - 1, 190, 10 + i);
+          hosts.push_request(2, MEM_RD_SHARED, fill[i]);
+        end
+        for (int i = 0; i < 7; i++)
+          wait_holds(2, fill[i]);
+      end
+      hosts.make_dirty(0, line);
+      written = writeback_line(host_payload[key(0, line)]);
+      expected = written;
+
+      snoop_first = hosts.snoop_log.size();
+      response_first = hosts.response_log.size();
+      east_first = hosts.east_log.size();
+      atomic_first = atomics.east_log.size();
+      conflicts_before = hosts.conflicts_sent[0];
+      case (variant)
+        0: begin
+          a = make_atomic(FETCH_ADD, 2'd1, line, 6'd8);
+          perform(a, written, old_value, expected, mask);
+          atomics.push(a);
+        end
+        1: hosts.push_request(1, MEM_RD_OWN, line);
+        2: hosts.push_request(1, MEM_RD_SHARED, line);
+        3: hosts.push_request(1, MEM_RD, line);
+        default: hosts.push_request(1, MEM_RD_SHARED, newcomer);
+      endcase
+      cycles(offset);
+      hosts.push_request(0, MEM_RD, line);
+
+      start = now;
+      while ((reads_of(0, line) != 0 || unanswered_of(0, line) != 0) && now < start + 400)
+        cycles(1);
+      if (reads_of(0, line) != 0 || unanswered_of(0, line) != 0) begin
+        fail($sformatf("owner read behind %s, offset %0d: host 0's MemRd of line %h, which it holds modified, did not complete within 400 cycles (BISnpInv at %0d, %0d BIConflicts, %0d writebacks in flight, writeback east at %0d, BIRspI at %0d)",
+                       kind, offset, line, snoop_cycle(0, line, snoop_first), hosts.conflicts_sent[0] - conflicts_before,
+                       writebacks_of(0, line), writeback_east(0, line, east_first), response_cycle(0, line, response_first)));
+        finish();
+      end
+      drain(1000);
+
+      // acceptance edges and the order at the east edge
+      snooping_accepted = variant == 0 ? int'(atomics.last_accepted) : -1;
+      snooping_left = -1;
+      read_accepted = -1;
+      read_left = -1;
+      for (int i = east_first; i < hosts.east_log.size(); i++) begin
+        if (hosts.east_log[i].host == 2'd1 && hosts.east_log[i].line == (variant == 4 ? newcomer : line)) begin
+          snooping_accepted = int'(hosts.east_log[i].accepted);
+          snooping_left = int'(hosts.east_log[i].sent);
+          snooping_found = hosts.east_log[i].found;
+        end
+        if (hosts.east_log[i].host == 2'd0 && hosts.east_log[i].line == line && hosts.east_log[i].opcode == MEM_RD) begin
+          read_accepted = int'(hosts.east_log[i].accepted);
+          read_left = int'(hosts.east_log[i].sent);
+          read_found = hosts.east_log[i].found;
+        end
+      end
+      written_back = writeback_east(0, line, east_first);
+      snooped = snoop_cycle(0, line, snoop_first);
+      answered = response_cycle(0, line, response_first);
+      if (variant == 0) begin
+        snooping_left = atomic_east(line, 0, atomic_first);
+        snooping_done = atomic_east(line, 1, atomic_first);
+      end else begin
+        snooping_done = variant == 4 ? answered : snooping_left;
+      end
+
+      if (read_accepted - snooping_accepted != offset)
+        fail($sformatf("bench: owner read behind %s, host 0's MemRd accepted at %0d, the snooping operation at %0d, expected %0d apart",
+                       kind, read_accepted, snooping_accepted, offset));
+      if (hosts.conflicts_sent[0] == conflicts_before)
+        fail($sformatf("bench: owner read behind %s, offset %0d, host 0 had no read of line %h open when its BISnp came",
+                       kind, offset, line));
+      if (snooped < 0 || answered < 0 || written_back < 0)
+        fail($sformatf("owner read behind %s, offset %0d: BISnpInv to host 0 at %0d, writeback east at %0d, BIRspI at %0d",
+                       kind, offset, snooped, written_back, answered));
+      else if (answered <= written_back)
+        fail($sformatf("owner read behind %s, offset %0d: host 0 answered at %0d, before its writeback went east at %0d",
+                       kind, offset, answered, written_back));
+      if (variant != 4 && snooping_left <= written_back)
+        fail($sformatf("owner read behind %s, offset %0d: the snooping operation went east at %0d, host 0's writeback at %0d",
+                       kind, offset, snooping_left, written_back));
+      if (read_left <= snooping_done || read_left <= answered)
+        fail($sformatf("owner read behind %s, offset %0d: host 0's MemRd went east at %0d, ahead of the snooping operation (done at %0d) or its own BIRspI (%0d)",
+                       kind, offset, read_left, snooping_done, answered));
+
+      // the snooping operation reads the written-back line, and the MemRd the line as that operation left it
+      if (variant == 0 && memory_line(line) != expected)
+        fail($sformatf("owner read behind %s, offset %0d: the FetchAdd did not apply to host 0's written-back line %h",
+                       kind, offset, line));
+      if (variant >= 1 && variant <= 3 && snooping_found != written)
+        fail($sformatf("owner read behind %s, offset %0d: the snooping operation found line %h without host 0's writeback",
+                       kind, offset, line));
+      if (read_found != expected)
+        fail($sformatf("owner read behind %s, offset %0d: host 0's MemRd found line %h other than as the snooping operation left it",
+                       kind, offset, line));
+      hosts.release_everything();
+      drain(1000);
+    endtask
+
 
     // a read that retries holds both heads, so that a request and an atomic are offered to stage C together
     static task automatic scenario_acceptance(int round, int offset);
@@ -2179,7 +2513,10 @@ module biau_tb;
     case (test_name)
       "workload": tests::test_workload();
       "random": tests::test_random(seed);
-      "core_reset": tests::test_core_reset();
+      "core_reset": begin
+        tests::test_bridge_reset();
+        tests::test_core_reset();
+      end
       "fabric_reset": tests::test_fabric_reset();
       "meet": tests::test_meet();
       "full": tests::test_full();
@@ -2187,7 +2524,12 @@ module biau_tb;
       "deadlock": tests::test_deadlock();
       "victims": tests::test_victims();
       "turns": tests::test_turns();
-      "streams": tests::test_streams();
+      "streams": begin
+        tests::test_cas_stream();
+        clear_counters();
+        counters_enabled = 1;
+        tests::test_streams();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     tests::check_final();
