@@ -293,8 +293,17 @@ host then sends a BIConflict for the line and holds its BIRspI until the
 BIConflictAck has arrived. By then every read of that host to the line that had
 reached the front end has completed, and the host gives up the line as for any
 other BISnpInv. A read that is still held in the unit comes after the snoop, so
-the host may keep the data of that read when it arrives. A host sends no
-release of a line while its own read of that line is outstanding.
+the host may keep the data of that read when it arrives.
+
+A host sends no release of a line while its own shared or ownership read of
+that line is outstanding. An uncached read holds back no release, so a host
+that holds the line dirty writes it back before its BIRspI also while its own
+MemRd of the line is open. A host sends no shared or ownership read of a line
+that it holds dirty, since such a read would hold back the writeback that a
+BISnpInv of the line requires.
+
+A host may drop a clean line without a release. It stays present in the snoop
+filter and answers a later BISnpInv of the line as any other host does.
 
 The generation bit tells a stale BIRsp from a current one only while the entry
 has been allocated at most once since the stale snoop. A host that repeats a
@@ -366,7 +375,8 @@ Atomic operation
 ~~~~~~~~~~~~~~~~
 
 The operand lies in lane ``address[5:4]`` of the 64-byte line, at byte offset
-``address[3:0]`` of the lane. With ``old`` the memory value of the operand's
+``address[3:0]`` of the lane. The byte at that offset is the operand's least
+significant (little-endian). With ``old`` the memory value of the operand's
 size at that place:
 
 .. list-table::
@@ -514,8 +524,8 @@ edge. An eviction's entry retires with its last BIRsp. Releases own no entry.
    * - a request, release or atomic to a bank and set that an older one holds
        in stage L or D
      - it waits in stage C until the older one has left D
-   * - a shared or ownership read that misses in a set with every way
-       pending
+   * - a shared or ownership read that misses in a set whose every way a
+       valid pending entry records
      - the request goes back to stage C and retries; it holds no entry meanwhile
    * - atomics to different lines
      - DDR reads, writes and completions in any order
@@ -592,9 +602,9 @@ mask and a state (invalid, shared or exclusive).
 
 A shared or ownership read that misses installs its line in the lowest invalid
 way of its set. If the set has no invalid way, the victim is the first way
-whose line is not pending, searching upwards (and around) from the bank's
-replacement pointer. Each bank's pointer starts at way 0 after reset and moves
-to the way after each victim. The snoop filter holds the new state from stage
+that no valid pending entry records, searching upwards (and around) from the
+bank's replacement pointer. Each bank's pointer starts at way 0 after reset and
+moves to the way after each victim. The snoop filter holds the new state from stage
 D on, before any BIRsp returns; the pending entry protects the line until
 then. Its holders are
 back-invalidated under a victim entry, which keeps the line pending until the
@@ -604,27 +614,29 @@ atomic, in the cycle after its last BIRsp arrives at the earliest.
 Latency and throughput
 ----------------------
 
-A host request that needs no back-invalidate and does not wait in stage C is
-at the east pin within six cycles of acceptance, provided that
-``ddr_req_credit`` has left a credit and no atomic request has been waiting at
-the east arbiter in each of those cycles. In that case the header is at the
+A host request that needs no back-invalidate and waits neither in the request
+buffer nor in stage C is at the east pin within six cycles of acceptance,
+provided that ``ddr_req_credit`` has left a credit and no atomic request has
+been waiting at the east arbiter in each of those cycles. In that case the header is at the
 pin in cycle 3.
 
 The unit accepts one host request per cycle while consecutive requests go to
 different banks, and performs one atomic per two cycles to lines that no host
-holds, with 40 cycles of DDR read latency, at ``PENDING_ENTRIES`` of 26 or
-more.
+holds, with 40 cycles of DDR read latency, from the edge at which the front
+end samples the read request to the edge at which the unit samples its data,
+at ``PENDING_ENTRIES`` of 26 or more.
 
 AHB-Lite registers
 ------------------
 
 The slave answers 32-bit accesses (``ahb_hsize`` = 2) to word-aligned
 addresses. A transfer of another size, a misaligned address, an unmapped
-address, or a write to a read-only register gets a two-cycle ERROR response and
-changes nothing. Registers below ``0x100`` are in the ``clk_fabric`` domain and
-answer with no wait state. Registers from ``0x100`` on are in the ``clk_core``
-domain. An access to them goes through the bridge and completes with wait
-states, or with ERROR while the core is in reset or clearing the snoop filter.
+address, or a write to a read-only register gets a two-cycle ERROR response
+with no wait state, in either address range, and changes nothing. Registers
+below ``0x100`` are in the ``clk_fabric`` domain and answer with no wait state.
+Registers from ``0x100`` on are in the ``clk_core`` domain. An access to them
+goes through the bridge and completes with wait states, or with ERROR while the
+core is in reset or clearing the snoop filter.
 
 .. list-table::
    :header-rows: 1
