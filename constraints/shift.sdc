@@ -64,6 +64,10 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # scan_en also reaches every clk_fabric register
 set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
+# Each domain's registers take scan_en against their own clock's tester timing, so the delay given against
+# one clock launches no path to the other clock's registers.
+set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
 
 # clk_fabric: reset
 set_input_delay 0 -clock clk_fabric [get_ports fabric_rst_n]
