@@ -64,10 +64,13 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # scan_en also reaches every clk_fabric register
 set_input_delay {*}$fabric -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric -min 0 -add_delay [get_ports scan_en]
-# Each domain's registers take scan_en against their own clock's tester timing, so the delay given against
-# one clock launches no path to the other clock's registers.
-set_false_path -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_core]
-set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_fabric]
+# The tester relates scan_en to each clock's own edge, so against the other clock it is bounded by one shift
+# period and has no hold check. Apart from the bridge's crossings, which their own exceptions bound below,
+# scan_en is the only path between the clocks in this mode.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks clk_fabric] -to [get_clocks clk_core]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fabric]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fabric]
 
 # clk_fabric: reset
 set_input_delay 0 -clock clk_fabric [get_ports fabric_rst_n]
@@ -84,6 +87,8 @@ set fabric_words [get_cells {csr_bridge.held_*}]
 set core_words [get_cells {csr_bridge.access_read_data* csr_bridge.access_error*}]
 set core_synchronizers [get_cells {csr_bridge.request_sync.stages[0]* csr_bridge.fabric_active_sync.stages[0]*}]
 set fabric_synchronizers [get_cells {csr_bridge.acknowledge_sync.stages[0]* csr_bridge.core_ready_sync.stages[0]*}]
+set fabric_flags [get_cells {csr_bridge.request$* csr_bridge.fabric_active$*}]
+set core_flags [get_cells {csr_bridge.acknowledge$* csr_bridge.core_active$*}]
 
 # access word, held by clk_fabric until clk_core acknowledges
 set_max_delay 1176 -ignore_clock_latency -from $fabric_words -to [get_clocks clk_core]
@@ -91,9 +96,9 @@ set_max_delay 1176 -ignore_clock_latency -from $fabric_words -to [get_clocks clk
 set_false_path -hold -from $fabric_words -to [get_clocks clk_core]
 
 # request and fabric state, into their clk_core synchronizers
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_fabric] -to $core_synchronizers
+set_max_delay 1176 -ignore_clock_latency -from $fabric_flags -to $core_synchronizers
 # synchronizer inputs, sampled at an unknown phase
-set_false_path -hold -from [get_clocks clk_fabric] -to $core_synchronizers
+set_false_path -hold -from $fabric_flags -to $core_synchronizers
 
 # read data and error, set by clk_core only at the edge at which the acknowledge rises and held while it stands,
 # also through a core reset
@@ -102,6 +107,6 @@ set_max_delay 1176 -ignore_clock_latency -from $core_words -to [get_clocks clk_f
 set_false_path -hold -from $core_words -to [get_clocks clk_fabric]
 
 # acknowledge and core state, into their clk_fabric synchronizers
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk_core] -to $fabric_synchronizers
+set_max_delay 1176 -ignore_clock_latency -from $core_flags -to $fabric_synchronizers
 # synchronizer inputs, sampled at an unknown phase
-set_false_path -hold -from [get_clocks clk_core] -to $fabric_synchronizers
+set_false_path -hold -from $core_flags -to $fabric_synchronizers
