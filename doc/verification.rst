@@ -6,8 +6,8 @@ agents that follow the interface chapter: four host models behind the M2S and
 S2M ports, a CXL.io atomic source and completion sink, a DDR front end with a
 memory and a programmable read latency, and an AHB-Lite master. A reference
 model in SystemVerilog (``tb/biau_ref.sv``) predicts memory contents, the
-snoop filter as the hosts see it, credits and register values. The bench was
-written from the specification by an engineer who did not write the RTL.
+snoop filter as the hosts see it, credits and register values. The bench is
+written from the specification, not from the RTL.
 
 The host models answer each BISnpInv as the interface chapter requires. A host
 that holds the line dirty sends its MemWrBack and answers only when the DDR

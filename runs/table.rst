@@ -702,3 +702,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,924
      - 
      - r21_clock_tree
+   * - r22
+     - commit 081ebfa (atomic ready, bridge under a core reset); shift SDC of commit 20f7353
+     - make final from a clean clone, stopped after the route stage (the machine routed at about 2.6 times r20's time)
+     - -13.2
+     - -13.2
+     - -2.7
+     - 0
+     - 0 router violations
+     - 
+     - 
+     - r22_defects

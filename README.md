@@ -23,33 +23,45 @@ completion logic (olive) and registers (cyan) towards the south edge.
 Clock, hold and repair buffers are grey. `doc/images/clock_r20n.png` shows
 its clk_core sinks coloured by arrival at SS.
 
-**Status: the block and its kit update ECO pass sign-off; the project's own
-clock tree check and release 1.0 are open.** `signoff run
-signoff/biau.toml` gives SIGNOFF PASS for biau (29 checks passed, five not
-applicable) on run r20n, and `signoff run signoff/biau_eco.toml` gives
-SIGNOFF PASS for biau_eco (30 passed, four not applicable) on run r20k, the
-late kit update's ECO of r20n at 10% more M1 to M4 capacitance. This README
-gives their figures. r20n: RTL of commit 9d26ab7; stages through the route
-from run r20, flow of commit 97b3339; the ECO stage's first round from run
-r20e, script of commit caffc8b; its second round and the final stage of
-commit d193359; sign-off at commit d193359, recorded in `runs/signoff.csv`
-with commit 217c3eb (`runs/r20g_eco_rounds.rst`). r20k: the kit update's
-scripts of commit d193359 on r20n's final database; sign-off at commit
-7405522 with `--record`, recorded with commit 050148d
-(`runs/r20k_kit_eco.rst`). Both were made by hand with the make recipes'
-commands on the earlier runs' databases, not by one `make signoff` from a
-clean checkout. The project's own clock tree check (`flow/check_final.tcl`)
-misses clk_core at SS on both (r20n: insertion 378.5 ps against 350, skew
-92.9 ps against 80; r20k: 386.1 and 100.1 ps; TT and FF within both), so
-the clock trees do not yet meet the specification. Scan shift through all
-16 chains, xprop and the floorplan check pass on r20n; the kit update's own
-checks (no banned cell, macros held, rules and replacement tests) pass on
-r20k. A fourth attempt at the clock limits, run r21 (a tree without the
-centre and quadrant buffers, `runs/r21_clock_tree.rst`), met the insertion
-delay at SS (349.0 ps) but missed the skew (109.0 ps at SS, 88.1 at TT) and
-failed sign-off on slew at FF (3 pins, 326.1 ps against 320); the flow went
-back to r20's tree, so the flow of this commit builds r20n. Release 1.0 has
-not been made (see the open items).
+**Status: the current RTL and shift constraints are not laid out to sign-off.**
+Three defects of the signed-off block were mended after its layout: the
+atomic input's ready (a CAS128 stream ran at 2.042 cycles per atomic),
+the register bridge under a core reset (the read data and error flag
+changed while the acknowledge stood) and the shift mode's constraints
+(scan_en was timed in neither sign-off mode); RTL and SDC of commits
+081ebfa, 92960b7 and 20f7353, tests in commit b4da5d9, which also changes
+the host rule on releases behind the hang of a modified owner's uncached
+read (no RTL change). The release build of those commits, run r22
+(`runs/r22_defects.rst`), was stopped after its route stage (0 router
+violations, setup -13.2 ps at SS and hold -2.7 ps at FF before the ECO
+stage), since this machine took about 2.6 times the previous one's time to
+route and the ECO stage, the block's sign-off and the kit update's ECO
+could not finish in the session. Sign-off's timing checks on that routed
+database time scan_en in the shift mode (20,075 scan enable endpoints,
+worst setup +3.030 ns at SS, worst hold +0.028 ns at FF). The block, and
+the kit update's ECO on it, are to be built and signed off again. The figures below are those of the last signed-off
+configurations, r20n (block, SIGNOFF PASS for biau, 29 checks passed, five
+not applicable) and r20k (the late kit update's ECO of r20n at 10% more M1
+to M4 capacitance, SIGNOFF PASS for biau_eco, 30 passed, four not
+applicable), both of the RTL of commit 9d26ab7, before the mends. r20n:
+stages through the route from run r20, flow of commit 97b3339; the ECO
+stage's first round from run r20e, script of commit caffc8b; its second
+round and the final stage of commit d193359; sign-off at commit d193359,
+recorded in `runs/signoff.csv` with commit 217c3eb
+(`runs/r20g_eco_rounds.rst`). r20k: the kit update's scripts of commit
+d193359 on r20n's final database; sign-off at commit 7405522 with
+`--record`, recorded with commit 050148d (`runs/r20k_kit_eco.rst`). Both
+were made by hand with the make recipes' commands on the earlier runs'
+databases, not by one `make signoff` from a clean checkout. The project's
+own clock tree check (`flow/check_final.tcl`) misses clk_core at SS on both
+(r20n: insertion 378.5 ps against 350, skew 92.9 ps against 80; r20k: 386.1
+and 100.1 ps; TT and FF within both). Scan shift through all 16 chains,
+xprop and the floorplan check pass on r20n; the kit update's own checks (no
+banned cell, macros held, rules and replacement tests) pass on r20k. A
+fourth attempt at the clock limits, run r21 (`runs/r21_clock_tree.rst`),
+met the insertion delay at SS (349.0 ps) but missed the skew (109.0 ps at
+SS) and failed sign-off on slew at FF; the flow builds r20's tree. Release
+1.0 has not been made (see the open items).
 
 ## RTL freeze and outline
 
@@ -137,8 +149,9 @@ each; `runs/r20k_kit_eco.rst` is the run's record).
 Closed: the specification (`doc/`), with the six cases of the second reading
 of the plan settled (design review R16 to R21), the corrected planned size and
 the clock tree budget by segment; the protocol models (`make model`); the RTL
-(frozen at 96f3709, changes at 7257f34 for the slot gates' enable and at
-9d26ab7 for the conflict table's line gates); the self-checking testbench
+(frozen at 96f3709, changes at 7257f34 for the slot gates' enable, at
+9d26ab7 for the conflict table's line gates and at 081ebfa for the atomic
+input's ready and the register bridge under a core reset); the self-checking testbench
 (twelve runs, coverage 100% of lines and branches, four surviving mutants
 explained in the verification chapter); the constraints of both modes; the
 flow from synthesis to GDS: a detailed route that ends clean in about 41 to
@@ -163,6 +176,19 @@ power at SS, TT and FF on r20n; CI in about 9 minutes.
 
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
+
+- The layout of the current RTL and constraints (commits 081ebfa, 92960b7
+  and 20f7353): the block's flow, its whole sign-off and own checks, the
+  late kit update's ECO on the new block database with its sign-off (the
+  frozen check's except list renewed for it), and this README's figures.
+  Run r22 reached the route stage (`runs/r22_defects.rst`). Until then the
+  signed-off r20n and r20k are layouts of the RTL before these mends, and
+  the shift mode's timing of scan_en has been read only on r22's global
+  route database (probe) and routed database (sign-off's timing checks,
+  whose figures the record gives). Next: `make signoff FLOW_THREADS=14
+  SIGNOFF_FLAGS=--record` from a clean checkout at the start of a session,
+  with the frozen except list renewed from the kit update's cell reports
+  before its sign-off.
 
 - Clock insertion delay and skew at SS (`flow/check_final.tcl`): clk_core
   378.5 and 92.9 ps on r20n (r20 380.4 and 91.6; r18f 428.1 and 135.0),
@@ -236,7 +262,8 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in about 8 minutes in the working tree of commit 98972ac with an empty HOME
+check, which run the same way. It passed in 17.4 minutes in a clean clone of commit 20f7353 with an empty HOME
+(sign-off's timing checks of run r22 shared the machine; the later commits change only documents and run records), in about 8 minutes in the working tree of commit 98972ac with an empty HOME
 (the files that CI reads as in this commit; nothing else ran), in 7.3 minutes in a clean clone of f2a055b with an empty HOME
 (the release build's ECO stage shared the machine; the later commits change only the README and a run record), in 8.6 minutes in one of 217c3eb, in 11.0 minutes in one of fdb6a98
 (the whole sign-off of r20 shared the machine), and in 7.8 minutes in one of 9d26ab7 (a placement run
