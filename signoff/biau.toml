@@ -37,6 +37,15 @@ from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 reason = "each raw reset reaches only its domain's two-flop reset synchronizer"
 
+# The shift mode holds scan_en at no value, so its crossings are searched with scan_en at 0 and find the same
+# reset synchronizers; nothing in the design bypasses them in a test mode.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["core_reset_sync.stages", "fabric_reset_sync.stages"]
+modes = ["shift"]
+reason = "in the shift mode as in the functional mode, each raw reset reaches only its domain's two-flop reset synchronizer, whose flops are not scanned, and no test input bypasses it"
+
 # register bridge
 [[crossing]]
 scheme = "synchroniser"
