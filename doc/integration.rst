@@ -33,8 +33,9 @@ database into ``build/views_eco``, extracted with the update's rules (M1 to
 M4 capacitance 1.1 times the kit's, ``VIEW_RULES``).
 
 The block's views were last written from run r20n's final database, the
-signed-off block, and the ECO's from run r20k's, the signed-off ECO (by the
-commands of the views recipes, one session per corner; not committed).
+block before the mends of run r22, and the ECO's from run r20k's, the ECO
+of r20n (by the commands of the views recipes, one session per corner; not
+committed). They have not been written from r22's database.
 
 Clocks and resets
 -----------------
@@ -44,9 +45,9 @@ gives the block's clock trees at most 350 ps of insertion delay and 80 ps of
 skew on both clocks, so that the top can balance them with its neighbours.
 The two clocks are asynchronous to each other. Measured by
 ``flow/check_final.tcl`` (late arrivals from the clock pin to every register
-clock pin, SRAM pins included) on run r20n's routed, extracted database, for
-balancing with the neighbours' trees; ``clk_core`` misses the specification
-at SS only:
+clock pin, SRAM pins included) on run r22's final database, the block of
+the current RTL, for balancing with the neighbours' trees; ``clk_core``
+misses the specification at SS (insertion and skew) and at TT (skew):
 
 .. list-table::
    :header-rows: 1
@@ -59,45 +60,46 @@ at SS only:
      - skew
    * - ``clk_core``
      - SS
-     - 285.5
-     - 339.2
-     - 378.5
-     - 92.9
+     - 285.4
+     - 334.8
+     - 382.1
+     - 96.8
    * - ``clk_core``
      - TT
-     - 232.9
-     - 273.4
-     - 304.8
-     - 71.9
+     - 228.2
+     - 269.2
+     - 311.3
+     - 83.1
    * - ``clk_core``
      - FF
-     - 204.6
-     - 238.5
-     - 265.2
-     - 60.6
+     - 197.8
+     - 234.4
+     - 274.6
+     - 76.8
    * - ``clk_fabric``
      - SS
-     - 100.3
-     - 109.4
-     - 114.1
-     - 13.8
+     - 109.7
+     - 115.6
+     - 123.2
+     - 13.5
    * - ``clk_fabric``
      - TT
-     - 77.0
-     - 83.6
-     - 87.2
-     - 10.2
+     - 83.5
+     - 88.3
+     - 94.9
+     - 11.4
    * - ``clk_fabric``
      - FF
-     - 64.1
-     - 69.3
-     - 72.4
-     - 8.4
+     - 69.1
+     - 73.3
+     - 79.2
+     - 10.1
 
 Times in ps. The mean arrival at a port's registers, which the port budgets
 count from, is what the top balances against; the sign-off command read a
-port skew of 41.2 ps at SS for ``clk_core`` (limit 58.8) on r20n. The kit
-update's ECO of r20n (run r20k) has ``clk_core`` at 386.1 ps and 100.1 ps
+port skew of 24.6 ps at SS for ``clk_core`` (limit 58.8) on r22. The kit
+update's ECO has not yet been run on r22; on r20n, the block before the
+mends of run r22, it (run r20k) had ``clk_core`` at 386.1 ps and 100.1 ps
 of skew at SS, and a port skew of 42.4 ps; the ECO section gives the other
 corners.
 
@@ -187,7 +189,9 @@ supplies on M9 at bump sites every 50 um for each rail, and its own grid
 reaches down from M7. The static IR drop limit of 3% per rail is the block's
 whole share, measured from those bump sites.
 
-On run r20n (the signed-off block) the sign-off command read 72.3 mW at TT on
+On run r22 (the block of the current RTL) the sign-off command read 72.69 mW at TT
+on the sustained workload (static IR drop VDD 1.44%, VSS 1.33%). On run r20n (the block
+before the mends) it read 72.3 mW at TT on
 the sustained workload (the bench's activity at 850 MHz; static IR drop VDD
 1.54%, VSS 1.30%). The same check at the other corners
 (``signoff/biau_power.toml``, ``--only power`` with ``-D power_corner=SS`` and
@@ -240,7 +244,8 @@ ECO
 
 The late kit update (NAND4, NOR4 and the xp33 AOI and OAI cells banned,
 M1 to M4 capacitance 10% higher) was applied by ECO to a copy of run r20n's
-final database, the signed-off block (run r20k, ``runs/r20k_kit_eco.rst``).
+final database, the block before the mends of run r22 (run r20k,
+``runs/r20k_kit_eco.rst``); it has not yet been run on r22's database.
 The block had no banned cell, so nothing was replaced. The ECO ran in two
 rounds. The first split two slow clock nets (4 buffers), resized 14 clock
 drivers, clocked five registers of quadrant 2 earlier (useful skew, each

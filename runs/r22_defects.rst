@@ -109,11 +109,9 @@ This machine took 31 min 32 s for the router's first iteration (CPU 5 h
 56 min), against 12 min 07 s (CPU 2 h 34 min) on r20's machine for about
 the same violations, and the route stage 1 h 39 min against about 41.
 Synthesis to the scan stage was not slower (14 minutes against 18), and
-global routing took 21 minutes against 10. At that pace the ECO stage
-(about 65 minutes on the earlier machine), the block's whole sign-off and
-the kit update's ECO (about two hours) could not finish within the
-session, so the make was stopped after the route stage. The block, its sign-off and the kit update's ECO are to be
-run again from a clean checkout.
+global routing took 21 minutes against 10. At that pace the ECO stage, the
+block's whole sign-off and the kit update's ECO could not finish within
+that session, so the make was stopped after the route stage.
 
 Sign-off's timing on the routed database
 ----------------------------------------
@@ -155,11 +153,137 @@ at ``scan_en`` and ``setup.rpt`` does not name it; the shift mode then has
 functional D pins that the case analysis had cut off), and its effective
 SDC holds ``set_case_analysis 1`` on ``scan_en``.
 
+ECO and final stages
+--------------------
+
+In the next session, on the same machine, the pending commits (tests, host
+rule, shift SDC, documents; no file that the block's stages hash) were
+pulled into the same clone, at commit 1cd16bf, and ``make final
+FLOW_THREADS=14`` went on from the route stage's database: every stage
+before the ECO stage was found up to date and was not run again.
+
+.. code-block:: text
+
+   ECO round eco1 (flow/eco.tcl, route stage parasitics; 7 min)
+     clock nets split: 34 buffers added; clock drivers resized: 2
+     registers clocked from higher up their branch: 1 buffer added
+     before the repairs     setup -13.1 ps (TNS -13.1)    hold -2.7 ps (TNS -9.9)
+     after, estimated       setup +11.9 ps                hold +12.0 ps
+     cells changed or added 442 (threshold voltage alone, wires kept: 2), nets routed again 870
+     trunk nets whose rule was widened or spaced on M6 and M7: 6
+   eco1 router            every net routed again from its guides (85,635 nets), 0 violations,
+                          1 h 24 min (24,551 / 2,580 / 1,368 / 18 / 0 violations after
+                          iterations 0 to 4; 0th 27.7 min), peak 37.7 GB
+   eco1 extracted         setup +0.5 ps (cpl.count[0])    hold -6.1 ps (TNS -46.4; SRAM write data
+                          of sf.bank[3].snoop_bank.ram.low_half)
+   ECO round eco (clock left alone; 5 min)
+     after, estimated       setup +18.5 ps                hold +12.0 ps
+     cells changed or added 236 (threshold voltage alone, wires kept: 1), nets routed again 440
+   eco router             attempt 1 stopped after 51 min in its 2nd iteration on DRT-1231
+                          (csr_bridge.count[4].value[12] SE, net14027); attempt 2 with that net's
+                          wires freed: 0 violations after 1 h 4 min (810 / 481 / 476 / 3 / 0), peak 38.4 GB
+   eco extracted          setup +18.4 ps at SS, hold +11.8 ps at FF
+   final                  cells 84,397, SLVT 2,690 (3.2%), macros 10, taps 9,243, filler 562,793;
+                          GDS 158.1 MB; 03:18 to 07:05 for the ECO and final stages
+
+Pictures: ``doc/images/final_r22.png`` (``flow/picture.tcl``) and
+``doc/images/clock_r22.png`` (``flow/clock_picture.tcl``), both of this
+run's final database.
+
+Sign-off of r22
+---------------
+
+First whole sign-off, at commit 1cd16bf in the same clone (``signoff run
+signoff/biau.toml --record -j 14``), with the own checks beside it: every
+check that reported passed except ``crossings``, which failed in the shift
+mode:
+
+.. code-block:: text
+
+   FAIL  crossings  7 of 8 items passed
+         fail unlisted/shift: 4 crossings with no [[crossing]] entry: core_rst_n (asynchronous) to
+         core_reset_sync.stages[1] (clk_core), fabric_rst_n (asynchronous) to fabric_reset_sync.stages[1]
+         (clk_fabric)
+         note: scan_en is taken as 0, so paths along the scan chains are not searched
+
+The only reset entry of the configuration named the functional mode. With
+``scan_en`` held at 1 by the shift SDC before the mend, the check had found
+no such crossing in the shift mode; now it searches that mode with
+``scan_en`` at 0 and finds the raw resets reaching their synchronizers, as
+in the functional mode. Commit 8f2705b lists them for the shift mode in
+both sign-off configurations (the design has no reset bypass; the
+synchronizer flops are not scanned). That run was left to finish, for its
+figures, and a second whole sign-off at commit 8f2705b was started beside
+it in a clean clone on the same build folder (``--out
+build/signoff/biau2``).
+
+.. code-block:: text
+
+   SIGNOFF PASS biau: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
+   (second whole sign-off, commit 8f2705b, 07:39 to 09:26, the first run beside it until 08:57)
+   crossings  9 of 9 (the reset synchronizers listed for both modes)
+   slack      setup func SS +18.4 ps, TT +177.1, FF +239.8; shift SS +669.9
+              hold SS +28.2, TT +18.3, FF +11.8 ps (both modes)
+   clocks     slew at TT 57.2 ps (limit 60), 0 of 19,322 pins over; port skew clk_core
+              SS 24.6 ps (limit 58.8), clk_fabric 8.0 ps
+   electrical slew SS 287.0 ps (limit 320), capacitance 14.0 fF (limit 23.0), every corner
+   routing    0 violations, 0 opens, 0 shorts of 86,984 signal nets
+   drc        258 rules on 108 of 540 windows; lvs 0 opens of 86,986 nets, 0 shorts
+   ir         VDD 1.44% (10.1 mV), VSS 1.33% (9.3 mV)
+   power      72.69 mW at TT on the sustained workload (SRAM macros 50.5, clock 6.0, leakage 1.5)
+   rtl        43 of 61,048 compare points rest on 20,000 random cycles; equiv, gatesim, bench,
+              coverage, mutants, faults, goals, size, sdc, constrained, exceptions pass
+
+``runs/signoff.csv`` holds this run's figures (synthesis 79,641 cells by
+sign-off's count, cell area 13,442 um2, wire length 968,552 um).
+
+Worst paths at SS (``timing/func/SS/sta.tsv``): setup +18.4 ps from
+``sf.retry_count[1]`` to the write data of
+``sf.bank[2].snoop_bank.ram.low_half`` (``wd_in[79]``); hold at FF +11.8 ps
+from ``sf.host_d_hdr[99]`` to ``sf.retry_entry[2].value[99]``. The shift
+mode's worst setup, +669.9 ps at SS, is the register bridge's read data
+under its 1,176 ps max delay (``csr_bridge.held_select[1]`` to
+``csr_bridge.access_read_data[25]``).
+
+``scan_en`` in the shift mode on the final database (the test of the
+shift SDC's mend; rows of ``timing/shift/CORNER/sta.tsv`` whose start is
+``scan_en``):
+
+.. code-block:: text
+
+   shift  SS  setup  20,075 endpoints (40,150 rows), worst +3.029 ns  east.read_slot[1].data[19] SE
+              hold   20,075 endpoints, worst +0.059 ns  sf.bank[2].snoop_bank.buffer_row[5] SE
+   shift  TT  setup  worst +4.068 ns  atom_in.beat_slot[0].value[49] SE;  hold worst +0.040 ns
+   shift  FF  setup  worst +4.508 ns  atom_in.beat_slot[0].value[49] SE;  hold worst +0.028 ns
+
+Own checks on the final database, with make in the same clone:
+
+.. code-block:: text
+
+   make xprop            XPROP PASS, 332 cycles, no unknown control output
+   make scan-shift       SCAN PASS, all 16 chains (15 of clk_core, 1,264 to 1,302 flops; 1 of clk_fabric, 86)
+   make check-floorplan  all checks met (utilization 53.03%, aspect 1.3999, keep-outs, mirrored pairs)
+   make check-final      3 checks missed (exit 2):
+                         clk_core SS insertion 382.1 ps (limit 350), skew 96.8 ps (limit 80)
+                         clk_core TT skew 83.1 ps (limit 80); insertion 311.3 met
+                         clk_core FF 274.6 / 76.8 met; clk_fabric SS 123.2 / 13.5, TT 94.9 / 11.4,
+                         FF 79.2 / 10.1 met
+                         SRAM lead: every macro ahead, least sf.bank[0].snoop_bank.ram.low_half
+                         36.5 ps at SS, 27.2 at TT, 22.6 at FF
+                         utilization 57.66% final; SLVT 2,690 of 84,397 cells (3.19%)
+
+The clock tree's skew at TT misses for the first time (r20n 71.9 ps); the
+tree stage had already placed the latest sink later than r20's (397.3 ps
+at SS against 375.3, placement estimate). The cause is not traced.
+
 Not run
 -------
 
-The ECO stage, the final stage, the block's whole sign-off, the own checks
-on the routed database (scan shift, check-final, floorplan), and the kit
-update's ECO with its sign-off. The frozen check's except list in
-``signoff/biau_eco.toml`` still names r20k's clock-tree changes and must be
-renewed for a kit ECO on the new block database.
+The late kit update's ECO on r22's final database and its sign-off: the
+ECO and final stages took 3 h 47 min on this machine (about 65 minutes on
+the earlier one), the whole sign-off about 110 minutes, so the kit
+ECO (about two hours on the earlier machine) could not finish within the
+session. The frozen check's except list in ``signoff/biau_eco.toml`` still
+names r20k's clock-tree changes and must be renewed from the ECO's cell
+reports. Not made for r22 either: the hand-off views, the timing table
+before and after the kit update, and power at SS and FF.

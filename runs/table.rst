@@ -713,3 +713,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 
      - 
      - r22_defects
+   * - r22
+     - commit 081ebfa; ECO and final stages at commit 1cd16bf in the same clone
+     - make final went on from the route stage: ECO stage (two rounds), final; whole sign-off at commit 8f2705b
+     - +18.4
+     - 0
+     - +11.8
+     - 0
+     - 0 router violations; sign-off routing, DRC and LVS pass
+     - 84,397 (final)
+     - 
+     - r22_defects
