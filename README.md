@@ -9,59 +9,54 @@ and a byte-masked write. It is implemented flat on ASAP7 at 850 MHz with ten SRA
 macros, from SystemVerilog through OpenROAD-flow-scripts synthesis and the
 project's own OpenROAD stages.
 
-![run r20n's final database, cells coloured by unit, macros dark](doc/images/final_r20n.png)
+![run r22's final database, cells coloured by unit, macros dark](doc/images/final_r22.png)
 
-The picture shows the block's signed-off database, run r20n (`flow/picture.tcl`
-on `build/biau/final.odb` of that run): the snoop filter's mirrored macro
-pairs north and south with the bank logic (green) in their channels, the
-conflict table (orange) in the logic band between them, the M2S input
-buffers (blue) on the west side, the BI tracker (red) in the south channels,
-the atomic input (light blue), the pending atomic table (purple), ALU
-(brown) and east arbiter (pink) towards the table macros on the east side,
-with the DDR pins only on the stretch between those macros, and the
-completion logic (olive) and registers (cyan) towards the south edge.
-Clock, hold and repair buffers are grey. `doc/images/clock_r20n.png` shows
-its clk_core sinks coloured by arrival at SS.
+The picture shows the block's final database of the current RTL, run r22
+(`flow/picture.tcl` on `build/biau/final.odb` of that run): the snoop
+filter's mirrored macro pairs north and south with the bank logic (green)
+in their channels, the conflict table (orange) in the logic band between
+them, the M2S input buffers (blue) on the west side, the BI tracker (red)
+mostly in the north-west channels, the atomic input (light blue), the
+pending atomic table (purple), ALU (brown) and east arbiter (pink) towards
+the table macros on the east side, with the DDR pins only on the stretch
+between those macros, and the completion logic (olive) and registers
+(cyan) towards the south edge. Clock, hold and repair buffers are grey.
+`doc/images/clock_r22.png` shows its clk_core sinks coloured by arrival at
+SS.
 
-**Status: the current RTL and shift constraints are not laid out to sign-off.**
-Three defects of the signed-off block were mended after its layout: the
-atomic input's ready (a CAS128 stream ran at 2.042 cycles per atomic),
-the register bridge under a core reset (the read data and error flag
-changed while the acknowledge stood) and the shift mode's constraints
-(scan_en was timed in neither sign-off mode); RTL and SDC of commits
-081ebfa, 92960b7 and 20f7353, tests in commit b4da5d9, which also changes
-the host rule on releases behind the hang of a modified owner's uncached
-read (no RTL change). The release build of those commits, run r22
-(`runs/r22_defects.rst`), was stopped after its route stage (0 router
-violations, setup -13.2 ps at SS and hold -2.7 ps at FF before the ECO
-stage), since this machine took about 2.6 times the previous one's time to
-route and the ECO stage, the block's sign-off and the kit update's ECO
-could not finish in the session. Sign-off's timing checks on that routed
-database time scan_en in the shift mode (20,075 scan enable endpoints,
-worst setup +3.030 ns at SS, worst hold +0.028 ns at FF). The block, and
-the kit update's ECO on it, are to be built and signed off again. The figures below are those of the last signed-off
-configurations, r20n (block, SIGNOFF PASS for biau, 29 checks passed, five
-not applicable) and r20k (the late kit update's ECO of r20n at 10% more M1
-to M4 capacitance, SIGNOFF PASS for biau_eco, 30 passed, four not
-applicable), both of the RTL of commit 9d26ab7, before the mends. r20n:
-stages through the route from run r20, flow of commit 97b3339; the ECO
-stage's first round from run r20e, script of commit caffc8b; its second
-round and the final stage of commit d193359; sign-off at commit d193359,
-recorded in `runs/signoff.csv` with commit 217c3eb
-(`runs/r20g_eco_rounds.rst`). r20k: the kit update's scripts of commit
-d193359 on r20n's final database; sign-off at commit 7405522 with
-`--record`, recorded with commit 050148d (`runs/r20k_kit_eco.rst`). Both
-were made by hand with the make recipes' commands on the earlier runs'
-databases, not by one `make signoff` from a clean checkout. The project's
-own clock tree check (`flow/check_final.tcl`) misses clk_core at SS on both
-(r20n: insertion 378.5 ps against 350, skew 92.9 ps against 80; r20k: 386.1
-and 100.1 ps; TT and FF within both). Scan shift through all 16 chains,
-xprop and the floorplan check pass on r20n; the kit update's own checks (no
-banned cell, macros held, rules and replacement tests) pass on r20k. A
-fourth attempt at the clock limits, run r21 (`runs/r21_clock_tree.rst`),
-met the insertion delay at SS (349.0 ps) but missed the skew (109.0 ps at
-SS) and failed sign-off on slew at FF; the flow builds r20's tree. Release
-1.0 has not been made (see the open items).
+**Status: the block of the current RTL and constraints is signed off (run
+r22, SIGNOFF PASS); the late kit update's ECO has not yet been redone on it.**
+Run r22 (`runs/r22_defects.rst`) is the layout of the mends of three
+defects of the earlier signed-off block r20n: the atomic input's ready (a
+CAS128 stream ran at 2.042 cycles per atomic), the register bridge under a
+core reset (the read data and error flag changed while the acknowledge
+stood) and the shift mode's constraints (scan_en was timed in neither
+sign-off mode); RTL and SDC of commits 081ebfa, 92960b7 and 20f7353, tests
+in commit b4da5d9, which also changes the host rule on releases behind the
+hang of a modified owner's uncached read (no RTL change). It was built by
+`make final FLOW_THREADS=14` in a clean clone: synthesis to the route stage
+at commit 081ebfa, stopped there, and the ECO and final stages at commit
+1cd16bf in the same clone (no stage input changed between them, so no
+earlier stage ran again). Its whole sign-off (`signoff run
+signoff/biau.toml --record -j 14`) at commit 8f2705b, which lists the reset
+synchronizers' crossings for the shift mode too (the first whole sign-off,
+at 1cd16bf, failed crossings on them, since the shift mode no longer holds
+scan_en), gave SIGNOFF PASS for biau (28 checks passed; lock, frozen, antenna,
+rebuilt, levels and record not applicable), recorded in `runs/signoff.csv`
+with commit 8fa4218. Shift mode timing now covers scan_en: 20,075 scan
+enable endpoints, worst setup +3.029 ns at SS, worst hold +0.028 ns at FF.
+The own checks (`make xprop`, `make scan-shift`, `make check-final`, `make
+check-floorplan` in the same clone, on the same database) pass except the
+clock tree check: clk_core at SS 382.1 ps insertion (limit 350) and 96.8 ps
+skew (limit 80), and 83.1 ps skew at TT.
+
+The late kit update's ECO on r22's database, with its own sign-off and the
+frozen check's except list renewed for it, has not been run: on this
+machine the ECO and final stages of r22 took 3 h 47 min (about 65 minutes on
+the earlier machine) and the whole sign-off about 110 minutes, so the
+kit ECO (about two hours there) could not finish within the session. The
+last signed-off kit update ECO, r20k, is the ECO of r20n, the block before
+the mends, and its figures below are given as such.
 
 ## RTL freeze and outline
 
@@ -91,44 +86,46 @@ about 800 cells rather than 190 (runs/r01).
 
 ## Targets and results
 
-Measured on the signed-off block (r20n, whole sign-off and the own checks)
-and on the late kit update's signed-off ECO of it at 10% more M1 to M4
-capacitance (r20k, whole sign-off and the own checks).
-Times in ps; SS for setup, FF for hold. Earlier block runs (r20, r20g,
-r18e, r18f) and the earlier kit update ECO r18k are in `runs/table.rst` and
-their records.
+Measured on the block of the current RTL (r22, whole sign-off and the own
+checks) and, as the last kit update ECO signed off, on the late kit
+update's ECO of r20n, the block before the mends (r20k, whole sign-off and
+the own checks, at 10% more M1 to M4 capacitance). Times in ps; SS for
+setup, FF for hold. Earlier block runs (r20n, r20, r20g, r18e, r18f) and
+the earlier kit update ECO r18k are in `runs/table.rst` and their records.
 
-| target | specification | block (r20n) | kit update ECO (r20k) |
+| target | specification | block (r22) | kit update ECO of r20n (r20k) |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | +12.7 at SS (`m2s_in.pool[0].count[0]` to `sf.order_request_earlier`); TT +150.8, FF +221.6; shift met (SS +639.9) | +9.8 at SS (`conflict.valid[0]` to the write data of `sf.bank[1].snoop_bank.ram.high_half`); TT +149.8, FF +218.3; shift met (SS +633.1) |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | +18.4 at SS (`sf.retry_count[1]` to the write data of `sf.bank[2].snoop_bank.ram.low_half`); TT +177.1, FF +239.8; shift met (SS +669.9) | +9.8 at SS (`conflict.valid[0]` to the write data of `sf.bank[1].snoop_bank.ram.high_half`); TT +149.8, FF +218.3; shift met (SS +633.1) |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met | met |
-| hold | 8 ps uncertainty, at FF too | +4.3 at SS, +7.3 at TT, +8.5 at FF, both modes | +20.9 at SS (`scan_in[3]` to a scan flop), +16.6 at TT, +12.0 at FF, both modes |
-| host throughput | at most 1.0 cycle per request | 1.00 (bench, workload) | the same netlist function (equiv, rtl) |
-| atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload) | the same |
+| scan_en in the shift mode | tester budget 3 ns at 100 MHz | 20,075 scan enable endpoints timed: setup +3,029 at SS, hold +27.8 at FF | not timed (shift SDC before the mend) |
+| hold | 8 ps uncertainty, at FF too | +28.2 at SS, +18.3 at TT, +11.8 at FF (`sf.host_d_hdr[99]` to `sf.retry_entry[2].value[99]`), both modes | +20.9 at SS (`scan_in[3]` to a scan flop), +16.6 at TT, +12.0 at FF, both modes |
+| host throughput | at most 1.0 cycle per request | 1.00 (bench, workload) | 1.00 (bench of its RTL) |
+| atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload; a CAS128 stream 2.000) | 2.00 (workload; a CAS128 stream ran at 2.042 on its RTL) |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | the same |
 | coverage | 90% of lines and branches | 100% and 100% | the same bench |
 | mutants | 85% and 70% caught | passed; four survivors, explained in the verification chapter | the same bench |
-| size | about 80,000 cells (ceiling 100,000) | 79,068 synthesized; 84,103 in the final database (taps and filler aside) | 84,232 in the final database (129 added) |
-| SLVT share | at most 28% of cells | 3.40% | 3.48% |
-| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.400, 53.07%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed; check-final 1.3999, 53.07%) |
+| size | about 80,000 cells (ceiling 100,000) | 79,651 synthesized; 84,397 in the final database (taps and filler aside) | 84,232 in the final database (r20n: 79,068 synthesized) |
+| SLVT share | at most 28% of cells | 3.19% | 3.48% |
+| outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.3999, 53.03%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed; check-final 1.3999, 53.07%) |
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check) | unchanged (frozen pins and pin order passed) |
-| banned cells (kit update) | none, every Vt | not measured on r20n (the flow bars every xp cell) | 0 of 655,043 instances (`eco/check_eco.tcl`); none was there to replace |
-| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 378.5 at SS (misses), 304.8 at TT, 265.2 at FF; clk_fabric 114.1 at SS | clk_core 386.1 at SS (misses), 312.8 at TT, 273.9 at FF; clk_fabric 115.1 at SS |
-| clock skew | at most 80 ps | clk_core 92.9 at SS (misses), 71.9 at TT, 60.6 at FF; clk_fabric 13.8 | clk_core 100.1 at SS (misses), 76.5 at TT, 63.5 at FF; clk_fabric 14.3 |
-| clock slew | at most 60 ps at the clock pins | 58.0 at TT, 0 of 19,322 pins over | 58.6 at TT, 0 of 19,322 pins over |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 3.4 to 52.3 at SS, 2.8 to 40.9 at TT, 2.9 to 35.4 at FF (`pat.beat0_table` the least; the others at least 34.8 at SS) | every macro ahead: 3.8 to 59.4 at SS, 3.1 to 46.2 at TT, 3.1 to 40.0 at FF (`pat.beat0_table` the least; the others at least 44.3 at SS) |
-| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew clk_core 41.2 at SS (limit 58.8) | sdc, constrained and exceptions pass; port skew clk_core 42.4 at SS (limit 58.8) |
-| power | on the sustained workload, at TT | 72.26 mW (SRAM macros 50.6 mW, clock 5.6, leakage 1.5); SS 70.1 mW, FF 79.2 mW (`signoff/biau_power.toml`) | 72.68 mW (SRAM macros 50.6 mW, clock 5.8, leakage 1.5) |
-| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.54% (10.8 mV), VSS 1.30% (9.1 mV) | VDD 1.55% (10.8 mV), VSS 1.30% (9.1 mV) |
-| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst slew 275.4 at SS, capacitance 17.8 fF) | met at every corner (worst slew 287.9 at SS, capacitance 19.5 fF) |
-| routing, DRC, LVS | clean | routing (0 violations of 86,690 nets), DRC (108 of 540 windows) and LVS pass | routing (0 violations of 86,819 nets), DRC and LVS pass |
-| equivalence to the RTL | proved | rtl and equiv pass (43 of 61,048 rtl compare points on 20,000 random cycles) | rtl and equiv pass |
+| banned cells (kit update) | none, every Vt | not measured on r22 (the flow bars every xp cell) | 0 of 655,043 instances (`eco/check_eco.tcl`); none was there to replace |
+| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 382.1 at SS (misses), 311.3 at TT, 274.6 at FF; clk_fabric 123.2 at SS | clk_core 386.1 at SS (misses), 312.8 at TT, 273.9 at FF; clk_fabric 115.1 at SS |
+| clock skew | at most 80 ps | clk_core 96.8 at SS and 83.1 at TT (miss), 76.8 at FF; clk_fabric 13.5 | clk_core 100.1 at SS (misses), 76.5 at TT, 63.5 at FF; clk_fabric 14.3 |
+| clock slew | at most 60 ps at the clock pins | 57.2 at TT, 0 of 19,322 pins over | 58.6 at TT, 0 of 19,322 pins over |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: 36.5 to 51.8 at SS, 27.2 to 39.8 at TT, at least 22.6 at FF (`sf.bank[0]`'s pair the least) | every macro ahead: 3.8 to 59.4 at SS, 3.1 to 46.2 at TT, 3.1 to 40.0 at FF (`pat.beat0_table` the least; the others at least 44.3 at SS) |
+| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew clk_core 24.6 at SS (limit 58.8) | sdc, constrained and exceptions pass; port skew clk_core 42.4 at SS (limit 58.8) |
+| power | on the sustained workload, at TT | 72.69 mW (SRAM macros 50.5 mW, clock 6.0, leakage 1.5; r20n at SS 70.1 mW, FF 79.2 mW, `signoff/biau_power.toml`; not run on r22) | 72.68 mW (SRAM macros 50.6 mW, clock 5.8, leakage 1.5) |
+| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.44% (10.1 mV), VSS 1.33% (9.3 mV) | VDD 1.55% (10.8 mV), VSS 1.30% (9.1 mV) |
+| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst slew 287.0 at SS, capacitance 14.0 fF) | met at every corner (worst slew 287.9 at SS, capacitance 19.5 fF) |
+| routing, DRC, LVS | clean | routing (0 violations, 0 opens of 86,984 nets), DRC (258 rules on 108 of 540 windows) and LVS pass | routing (0 violations of 86,819 nets), DRC and LVS pass |
+| equivalence to the RTL | proved | rtl and equiv pass | rtl and equiv pass (of r20n's RTL) |
 
 ### Late kit update: timing before and after
 
 From `runs/eco_timing.rst` (`make eco-table`, `eco/timing_table.py`; one
 openroad session per point, functional mode unless named; ps). The closed
-block is r20n, the ECO r20k.
+block is r20n, the ECO r20k, both of the RTL before the mends of r22; the
+table has not been made for r22.
 
 | configuration | setup SS worst / total | setup TT | setup FF | hold SS | hold TT | hold FF worst / total | shift hold FF | clk_core insertion / skew SS | TT | FF |
 |---|---|---|---|---|---|---|---|---|---|---|
@@ -162,38 +159,47 @@ nets, repairs and routes every net again; the second leaves the clock
 alone, repairs on the first round's extraction and routes only the nets it
 changed, with the clock trunk rule's spacing raised to the LEF's wide-wire
 value); the whole sign-off of the block in both modes at three corners,
-SIGNOFF PASS on r20n; the own checks that `make signoff` runs after the
-sign-off command, run on r20n by hand (xprop, scan shift and the floorplan
-check pass; check-final misses the clock tree at SS); the late kit update's
-ECO on the signed-off block (run r20k, two rounds) with its own checks (no
-banned cell, macros held, rules and replacement table checked on good and
-bad inputs; check-final misses the clock tree at SS, as on the block) and
-its whole sign-off (SIGNOFF PASS for biau_eco on r20k, `runs/signoff.csv`); the
-hand-off views of r20n (`build/views`) and of r20k (`build/views_eco`),
-written with the views recipes' commands (not committed); the timing table
-before and after the update on r20n and r20k (`runs/eco_timing.rst`);
-power at SS, TT and FF on r20n; CI in about 9 minutes.
+SIGNOFF PASS on r22 (the current RTL and constraints, built by `make final`
+in a clean clone; earlier SIGNOFF PASS on r20n, the RTL before the mends);
+the own checks that `make signoff` runs after the sign-off command, run on
+r22 with make (xprop, scan shift and the floorplan check pass; check-final
+misses the clock tree at SS and the skew at TT); the late kit update's ECO
+on r20n, the signed-off block before the mends (run r20k, two rounds) with
+its own checks (no banned cell, macros held, rules and replacement table
+checked on good and bad inputs; check-final misses the clock tree at SS,
+as on the block) and its whole sign-off (SIGNOFF PASS for biau_eco on r20k,
+`runs/signoff.csv` until r22's record replaced the biau rows); the hand-off
+views of r20n (`build/views`) and of r20k (`build/views_eco`), written with
+the views recipes' commands (not committed); the timing table before and
+after the update on r20n and r20k (`runs/eco_timing.rst`); power at SS, TT
+and FF on r20n, at TT on r22; CI in about 8 to 25 minutes.
 
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
 
-- The layout of the current RTL and constraints (commits 081ebfa, 92960b7
-  and 20f7353): the block's flow, its whole sign-off and own checks, the
-  late kit update's ECO on the new block database with its sign-off (the
-  frozen check's except list renewed for it), and this README's figures.
-  Run r22 reached the route stage (`runs/r22_defects.rst`). Until then the
-  signed-off r20n and r20k are layouts of the RTL before these mends, and
-  the shift mode's timing of scan_en has been read only on r22's global
-  route database (probe) and routed database (sign-off's timing checks,
-  whose figures the record gives). Next: `make signoff FLOW_THREADS=14
-  SIGNOFF_FLAGS=--record` from a clean checkout at the start of a session,
-  with the frozen except list renewed from the kit update's cell reports
-  before its sign-off.
+- The late kit update's ECO on r22's final database, with its own checks
+  and whole sign-off, and the frozen check's except list in
+  `signoff/biau_eco.toml` renewed for it (it still names r20k's clock-tree
+  changes). On this machine r22's ECO and final stages took 3 h 47 min
+  and its whole sign-off about 110 minutes, so the kit ECO (about two
+  hours on the earlier machine) could not finish within the session. Next,
+  at the start of a session, in a clean clone with r22's block rebuilt or
+  at hand: `make eco-final FLOW_THREADS=14`, `signoff run
+  signoff/biau_eco.toml --only frozen` to list the clock-tree changes,
+  the except list renewed from `build/biau_eco/eco1_cells.rpt` and
+  `eco_cells.rpt`, then `make eco-signoff SIGNOFF_FLAGS=--record`. Until
+  then the signed-off kit update ECO (r20k) is a layout of the RTL before
+  the mends. The hand-off views, the timing table before and after the
+  update, and power at SS and FF have not been made for r22.
 
-- Clock insertion delay and skew at SS (`flow/check_final.tcl`): clk_core
-  378.5 and 92.9 ps on r20n (r20 380.4 and 91.6; r18f 428.1 and 135.0),
-  386.1 and 100.1 ps on the kit update's ECO r20k at the new capacitance,
-  against 350 and 80; TT and FF are within both on both. On r20's tree
+- Clock insertion delay and skew (`flow/check_final.tcl`): clk_core
+  382.1 and 96.8 ps at SS on r22, the block of the current RTL, and 83.1 ps
+  of skew at TT (insertion 311.3 met; FF 274.6 and 76.8 met), against 350
+  and 80; r22's tree stage had put the latest sink at 397.3 ps and the skew
+  at 114.1 ps (placement estimate; r20 375.3 and 90.9), not traced. Earlier:
+  378.5 and 92.9 ps at SS on r20n (r20 380.4 and 91.6; r18f 428.1 and
+  135.0), 386.1 and 100.1 ps on the kit update's ECO r20k at the new
+  capacitance, TT and FF within both on those. On r20's tree
   (placement estimate) the port to the centre buffer's output takes 95.4
   ps against the 60 ps budgeted from port to root, the H to the quadrant
   buffers' outputs another 71 ps, and the builder's levels below the taps
@@ -212,42 +218,41 @@ records:
   the ECO's useful skew bounded by the skew limit and the ECO's slew repair
   at FF as well as SS; it rebuilds from the tree stage.
 - SRAM clock lead: every macro is clocked ahead of its feeding flops on
-  r20n and r20k, but `pat.beat0_table` by only 3.4 ps (r20k 3.8 ps) at SS
-  against the design review's 40 ps; the own check bars only a lag.
-- Setup margin at SS is 12.7 ps on r20n and 9.8 ps on r20k, short of the
-  aim of about 95 ps; hold is +4.3 ps at SS on r20n (scan input `scan_in[2]`
-  to a scan flop).
+  r22 (at least 36.5 ps at SS, 27.2 at TT, 22.6 at FF, `sf.bank[0]`'s pair
+  the least), short of the design review's 40 ps at SS for the two macros
+  of `sf.bank[0]` (36.5 and 36.7 ps); on r20n and r20k `pat.beat0_table` led by only 3.4 and 3.8 ps at
+  SS. The own check bars only a lag.
+- Setup margin at SS is 18.4 ps on r22 (12.7 ps on r20n, 9.8 ps on r20k),
+  short of the aim of about 95 ps.
 - r20n was made by hand from r20e's database with the make recipe's
   commands (`runs/r20g_eco_rounds.rst`), and r20k on r20n with the kit
-  update recipe's commands (`runs/r20k_kit_eco.rst`).
+  update recipe's commands (`runs/r20k_kit_eco.rst`); r22 was made by
+  `make final` in one clone, in two sessions (above).
 - The frozen check's except list in `signoff/biau_eco.toml` names r20k's
   clock-tree changes one by one; a kit update ECO on another block database
-  (the release build's, for one) makes other changes and fails `frozen`
-  until the list is renewed. Next: the ECO stage writes the clock-tree cells
-  that it changes into the list that sign-off reads.
+  (r22's, for one) makes other changes and fails `frozen` until the list is
+  renewed. Next: the ECO stage writes the clock-tree cells that it changes
+  into the list that sign-off reads.
 - The ECO router stops on a pin without an access point (DRT-1231) in
-  every incremental round on this block (r20n: `sf.retry_entry[2].value[41]`
-  SE and `sf.bank[1].snoop_bank.buffer_row[155]` D; r20k:
+  every incremental round on this block (r22: `csr_bridge.count[4].value[12]`
+  SE; r20n: `sf.retry_entry[2].value[41]` SE and
+  `sf.bank[1].snoop_bank.buffer_row[155]` D; r20k:
   `m2s_in.pool[0].entry[5].value[18]` D, a flop that the round did not
-  touch; r21's second round: `net13374`); `flow/route_eco.sh` frees their nets and starts again, which
-  costs about 15 to 20 minutes a round. The cause is not traced.
-- Release 1.0: not made. This session's release build, `make signoff
-  FLOW_THREADS=14` in a clean clone with an empty build folder, was started
-  at commit 5216157 (the stages through the tree stage and global routing
-  again byte for byte or figure for figure those of r20) and, once the tree
-  probe of `runs/probes/r21_clock` had been read, restarted at commit
-  6059309 from the tree stage as run r21 (above). Its stage times on 14
-  threads: synthesis to the scan stage 18 minutes, the tree stage 5, global
-  routing 10, the route about 35, the ECO stage's two rounds about 65 (the
-  first routes every net again; the second stopped once on a pin without an
-  access point), the final stage 3, the whole sign-off of the block about 25
-  and the own checks 5: about 2 h 50 min from a clean checkout to the
-  block's verdict. With the kit update's ECO at about 2 hours (r20k), one
-  `make signoff` of both configurations now fits a session if it starts
-  early. The kit update's ECO on r21 was stopped by hand in its first
-  round. `signoff run --release` has not been run on either configuration;
-  it fails while any item is open ("an open item fails"), and the clock
-  rows are open.
+  touch; r21's second round: `net13374`); `flow/route_eco.sh` frees their
+  nets and starts again, which cost 51 minutes on r22's second round on
+  this machine and about 15 to 20 minutes a round on the earlier one. The
+  cause is not traced.
+- Release 1.0: not made. An earlier release build (`make signoff
+  FLOW_THREADS=14` in a clean clone with an empty build folder, commits
+  5216157 and 6059309, run r21) took on the earlier machine: synthesis to
+  the scan stage 18 minutes, the tree stage 5, global routing 10, the
+  route about 35, the ECO stage's two rounds about 65, the final stage 3,
+  the whole sign-off of the block about 25 and the own checks 5. On the
+  machine of r22, routing took about twice to two and a half times as long
+  (route stage 1 h 39 min, the ECO stage 3 h 40 min), so one `make
+  signoff` of both configurations does not fit one session there. `signoff
+  run --release` has not been run on either configuration; it fails while
+  any item is open ("an open item fails"), and the clock rows are open.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
   scanned.
 
@@ -262,7 +267,8 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 17.4 minutes in a clean clone of commit 20f7353 with an empty HOME
+check, which run the same way. It passed in 20.4 minutes in a clean clone of commit 8f2705b with an empty HOME
+(run r22's second whole sign-off shared the machine; the later commits change only documents, run records and `runs/signoff.csv`), in 24.4 minutes in one of 1cd16bf (r22's first whole sign-off shared the machine), in 17.4 minutes in one of commit 20f7353 with an empty HOME
 (sign-off's timing checks of run r22 shared the machine; the later commits change only documents and run records), in about 8 minutes in the working tree of commit 98972ac with an empty HOME
 (the files that CI reads as in this commit; nothing else ran), in 7.3 minutes in a clean clone of f2a055b with an empty HOME
 (the release build's ECO stage shared the machine; the later commits change only the README and a run record), in 8.6 minutes in one of 217c3eb, in 11.0 minutes in one of fdb6a98
