@@ -30,12 +30,29 @@ foreach inst $srams {
 }
 
 # clock gate clones
-# The scan stage splits each gate into clones of at most 24 flops before placement. A gate that still drives
-# more than 24 flops here is split again by location, each clone taking one compact group, split by halving
-# the group's longer side. A gate with a whole tree below it sees its clock about 250 ps before the flops
-# that launch its enable, and the enable path loses that much of the cycle.
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} {
+# The scan stage splits each gate into clones of at most 24 flops before placement, in name order, so that a
+# clone's flops are neighbouring bits of one register wherever placement then puts them: some clones' flops
+# lie 70 to 115 um apart, often in two clusters, and the one buffer that drives such a group clocks them last
+# in the tree, up to 50 ps after the gate. Here every gate whose flops spread over more than 40 um (half
+# perimeter of their box), or that drives more than 24, is split again by location: each split halves the
+# group along its longer side, until every part lies within 40 um or has 3 flops or fewer. The gate keeps the
+# first part and moves to its centre; each other part gets a clone at its centre. A gate with a whole tree
+# below it sees its clock about 250 ps before the flops that launch its enable, and the enable path loses that
+# much of the cycle, hence clones rather than a buffer tree below one gate.
+proc spread {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}
+}
+
+proc split_sinks {sinks limit spread_limit} {
+  if {[llength $sinks] <= $limit && ([llength $sinks] <= 3 || [spread $sinks] <= $spread_limit)} {
     return [list $sinks]
   }
   set points [lmap iterm $sinks {
@@ -47,46 +64,68 @@ proc split_sinks {sinks limit} {
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_sinks [lrange $sorted $half end] $limit]]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $spread_limit] \
+    [split_sinks [lrange $sorted $half end] $limit $spread_limit]]
 }
 
-# The gates and their clones are SLVT ICGx4, so that a compact clone group needs no buffer below its gate
+proc centre {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+}
+
+# The gates and their clones are SLVT ICGx4, so that a compact group needs no buffer below its gate
 # (see the tree section).
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
-set clones 0
-foreach gate [$block getInsts] {
+set gates [lmap gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} continue
+  set gate
+}]
+set clones 0
+set split_gates 0
+foreach gate $gates {
   $gate swapMaster $gate_master
   set output [[$gate findITerm GCLK] getNet]
   set sinks [lmap iterm [$output getITerms] {
     if {![$iterm isInputSignal]} continue
     set iterm
   }]
-  set groups [split_sinks $sinks 24]
+  if {![llength $sinks]} continue
+  set groups [split_sinks $sinks 24 40]
+  if {[llength $groups] < 2} continue
+  incr split_gates
+  lassign [centre [lindex $groups 0]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   set index 0
   foreach group [lrange $groups 1 end] {
     incr index
-    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$index"]
+    while {[$block findInst "[$gate getName]_split_$index"] ne "NULL"} {
+      incr index
+    }
+    set clone [odb::dbInst_create $block $gate_master "[$gate getName]_split_$index"]
     foreach pin {CLK ENA SE} {
       [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [odb::dbNet_create $block "[$output getName]_clone_$index"]
+    set net [odb::dbNet_create $block "[$output getName]_split_$index"]
     $net setSigType CLOCK
     [$clone findITerm GCLK] connect $net
-    set xs {}
-    set ys {}
     foreach iterm $group {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
       $iterm disconnect
       $iterm connect $net
     }
-    $clone setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    lassign [centre $group] x y
+    $clone setLocation $x $y
     $clone setPlacementStatus PLACED
     incr clones
   }
 }
+puts "clock gates split $split_gates, clones added $clones"
 
 check_supplies
 detailed_placement
@@ -570,7 +609,7 @@ check_power_grid -net VSS
 # report
 estimate_parasitics -placement
 set report [open $build/cts.rpt w]
-puts $report "clock gate clones $clones"
+puts $report "clock gates split $split_gates, clones added $clones"
 puts $report "leaf clock nets put on the default rule $leaf_nets"
 puts $report "hold buffers added [expr {$after_hold - $after_setup}]"
 foreach {corner side label} {slow max setup fast min hold} {
