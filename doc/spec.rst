@@ -187,8 +187,9 @@ delay is budgeted by segment at the slow corner as follows.
      - 350
      -
 
-Each gate is cloned so that a clone drives at most 24 flops, and the clones
-stand with their flops. An SRAM clock pin hangs on the tap of the register
+Each gate is cloned so that a clone drives at most 24 flops whose clock pins
+lie within 80 um (half perimeter of their box; a part of three flops or fewer
+may spread further), and the clones stand at the centres of their flops. An SRAM clock pin hangs on the tap of the register
 tree whose arrival comes nearest to 40 ps before the mean arrival at its
 feeding flops. ``clk_fabric`` clocks 88 flops beside the AHB pins and needs no
 trunk.

@@ -32,13 +32,15 @@ foreach inst $srams {
 # clock gate clones
 # The scan stage splits each gate into clones of at most 24 flops before placement, in name order, so that a
 # clone's flops are neighbouring bits of one register wherever placement then puts them: some clones' flops
-# lie 70 to 115 um apart, often in two clusters, and the one buffer that drives such a group clocks them last
-# in the tree, up to 50 ps after the gate. Here every gate whose flops spread over more than 40 um (half
-# perimeter of their box), or that drives more than 24, is split again by location: each split halves the
-# group along its longer side, until every part lies within 40 um or has 3 flops or fewer. The gate keeps the
-# first part and moves to its centre; each other part gets a clone at its centre. A gate with a whole tree
-# below it sees its clock about 250 ps before the flops that launch its enable, and the enable path loses that
-# much of the cycle, hence clones rather than a buffer tree below one gate.
+# lie 85 to 115 um apart, often in two clusters, and the one buffer that drives such a group clocks them last
+# in the routed tree. Here every gate whose flops spread over more than 80 um (half perimeter of their box), or
+# that drives more than 24, is split again by location: each split halves the group along its longer side,
+# until every part lies within 80 um or has 3 flops or fewer. The gate keeps the first part and moves to its
+# centre; each other part gets a clone at its centre. Each clone adds a sink to the tree above the gates,
+# which grows slower with them (about 30 ps on routed wires for 195 more clones), so only the widest groups
+# are split. A gate with a whole tree below it sees its clock about 250 ps before the flops that launch its
+# enable, and the enable path loses that much of the cycle, hence clones rather than a buffer tree below one
+# gate.
 proc spread {iterms} {
   set xs {}
   set ys {}
@@ -96,7 +98,7 @@ foreach gate $gates {
     set iterm
   }]
   if {![llength $sinks]} continue
-  set groups [split_sinks $sinks 24 40]
+  set groups [split_sinks $sinks 24 80]
   if {[llength $groups] < 2} continue
   incr split_gates
   lassign [centre [lindex $groups 0]] x y
