@@ -724,3 +724,25 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,397 (final)
      - 
      - r22_defects
+   * - r23
+     - r22's RTL; tree stage of commit 94be9db (gates over 40 um split)
+     - from r22's scan-chain database: tree stage, global route, route; stopped in the ECO stage's first round
+     - +6.2
+     - 0
+     - -2.4
+     - 0
+     - 0 router violations; clk_core at SS on routed wires 386.1 ps, skew 102.4 (r22 371.6, 111.7)
+     - 
+     - 
+     - r23_clock_groups
+   * - r23b
+     - r22's RTL; tree stage of commit 05b05de (gates over 80 um split)
+     - from r22's scan-chain database: tree stage, global route; detailed route stopped with the session's runs
+     - +0.4 (global route)
+     - 0
+     - +8.4 (global route)
+     - 0
+     - 
+     - 
+     - 
+     - r23_clock_groups

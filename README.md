@@ -25,7 +25,11 @@ between those macros, and the completion logic (olive) and registers
 SS.
 
 **Status: the block of the current RTL and constraints is signed off (run
-r22, SIGNOFF PASS); the late kit update's ECO has not yet been redone on it.**
+r22, SIGNOFF PASS; its flow is that of commit 62e633e); its clock tree is
+later and wider than that of the block it replaced, so the block is being
+laid out again from the tree stage with the widest clock gate groups split
+(run r23b, flow of commit 05b05de, in progress); the late kit update's ECO
+has been redone on neither.**
 Run r22 (`runs/r22_defects.rst`) is the layout of the mends of three
 defects of the earlier signed-off block r20n: the atomic input's ready (a
 CAS128 stream ran at 2.042 cycles per atomic), the register bridge under a
@@ -50,11 +54,21 @@ check-floorplan` in the same clone, on the same database) pass except the
 clock tree check: clk_core at SS 382.1 ps insertion (limit 350) and 96.8 ps
 skew (limit 80), and 83.1 ps skew at TT.
 
-The late kit update's ECO on r22's database, with its own sign-off and the
-frozen check's except list renewed for it, has not been run: on this
-machine the ECO and final stages of r22 took 3 h 47 min (about 65 minutes on
-the earlier machine) and the whole sign-off about 110 minutes, so the
-kit ECO (about two hours there) could not finish within the session. The
+The late kit update's ECO has not been run on r22. r22's clock tree came
+out later and wider than r20n's (clk_core at SS 382.1 ps insertion and
+96.8 ps skew against 378.5 and 92.9, and 83.1 ps skew at TT against 71.9),
+so the block that gets the kit ECO is to be laid out once more with the
+tree's cause mended (`runs/r23_clock_groups.rst`): r22's latest flops sat
+in clock gate clones whose flops placement had spread over 85 to 115 um,
+each driven through one buffer. The tree stage now splits such gates by
+location. A first limit of 40 um (run r23) split 113 gates and made the
+tree above the gates about 30 ps slower on routed wires, and was stopped
+in its ECO stage; run r23b splits only the 15 gates over 80 um and was
+started from the tree stage at commit 05b05de. Its tree stage split 15 gates into 22 more clones (placement estimate at
+SS: 378.8 ps latest sink, 95.5 ps skew, against r22's 397.3 and 114.1),
+global routing ended with 0 overflow, setup +0.4 ps and hold +8.4 ps, and
+its detailed route was still running when this session's runs stopped;
+the route stage starts again from its global route database. The
 last signed-off kit update ECO, r20k, is the ECO of r20n, the block before
 the mends, and its figures below are given as such.
 
@@ -160,7 +174,7 @@ alone, repairs on the first round's extraction and routes only the nets it
 changed, with the clock trunk rule's spacing raised to the LEF's wide-wire
 value); the whole sign-off of the block in both modes at three corners,
 SIGNOFF PASS on r22 (the current RTL and constraints, built by `make final`
-in a clean clone; earlier SIGNOFF PASS on r20n, the RTL before the mends);
+in a clean clone with the flow of commit 62e633e; earlier SIGNOFF PASS on r20n, the RTL before the mends);
 the own checks that `make signoff` runs after the sign-off command, run on
 r22 with make (xprop, scan shift and the floorplan check pass; check-final
 misses the clock tree at SS and the skew at TT); the late kit update's ECO
@@ -177,26 +191,32 @@ and FF on r20n, at TT on r22; CI in about 8 to 25 minutes.
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
 
-- The late kit update's ECO on r22's final database, with its own checks
-  and whole sign-off, and the frozen check's except list in
+- The block laid out again with the clock tree's cause mended (run r23b,
+  from the tree stage at commit 05b05de), its whole sign-off, and the
+  late kit update's ECO on its final database with its own checks and
+  whole sign-off, the frozen check's except list in
   `signoff/biau_eco.toml` renewed for it (it still names r20k's clock-tree
-  changes). On this machine r22's ECO and final stages took 3 h 47 min
-  and its whole sign-off about 110 minutes, so the kit ECO (about two
-  hours on the earlier machine) could not finish within the session. Next,
-  at the start of a session, in a clean clone with r22's block rebuilt or
-  at hand: `make eco-final FLOW_THREADS=14`, `signoff run
-  signoff/biau_eco.toml --only frozen` to list the clock-tree changes,
-  the except list renewed from `build/biau_eco/eco1_cells.rpt` and
-  `eco_cells.rpt`, then `make eco-signoff SIGNOFF_FLAGS=--record`. Until
-  then the signed-off kit update ECO (r20k) is a layout of the RTL before
-  the mends. The hand-off views, the timing table before and after the
-  update, and power at SS and FF have not been made for r22.
-
+  changes). On this machine the route stage takes about 1 h 30 min, the
+  ECO stage about 3 h 40 min, a whole sign-off about 110 minutes and the
+  kit ECO an estimated 3 to 4 hours, so these span sessions; each ECO
+  round is a make target of its own, so a stopped run starts again from
+  the last round's database. Next: `make final FLOW_THREADS=14` to finish
+  r23b, the block's whole sign-off and own checks, then `make
+  eco-final FLOW_THREADS=14`, `signoff run signoff/biau_eco.toml --only
+  frozen` to list the clock-tree changes, the except list renewed from
+  `build/biau_eco/eco1_cells.rpt` and `eco_cells.rpt`, and `make
+  eco-signoff SIGNOFF_FLAGS=--record`. Until then the signed-off kit
+  update ECO (r20k) is a layout of the RTL before the mends. The hand-off
+  views, the timing table before and after the update, and power at SS
+  and FF have not been made for r22.
 - Clock insertion delay and skew (`flow/check_final.tcl`): clk_core
   382.1 and 96.8 ps at SS on r22, the block of the current RTL, and 83.1 ps
   of skew at TT (insertion 311.3 met; FF 274.6 and 76.8 met), against 350
-  and 80; r22's tree stage had put the latest sink at 397.3 ps and the skew
-  at 114.1 ps (placement estimate; r20 375.3 and 90.9), not traced. Earlier:
+  and 80. Cause on r22: its seven latest groups of flops at SS (373.4 to
+  382.1 ps) are clock gate clones whose flops placement spread over 85 to
+  115 um, each driven through one buffer (`runs/r23_clock_groups.rst`);
+  the tree stage now splits gates whose flops spread over 80 um (run r23b,
+  in progress). Earlier:
   378.5 and 92.9 ps at SS on r20n (r20 380.4 and 91.6; r18f 428.1 and
   135.0), 386.1 and 100.1 ps on the kit update's ECO r20k at the new
   capacitance, TT and FF within both on those. On r20's tree
@@ -214,7 +234,7 @@ records:
   the ECO's useful skew clocks registers 26 to 36 ps earlier without regard
   to the skew limit and the earliest sink came at 240.1 ps against 261.6 at
   the tree stage; sign-off failed on slew at FF on two repair buffers'
-  inputs). Next: r21's tree (`runs/probes/r21_clock/cts_r21.patch`) with
+  inputs). Next, should r23b's final database still miss: r21's tree (`runs/probes/r21_clock/cts_r21.patch`) with
   the ECO's useful skew bounded by the skew limit and the ECO's slew repair
   at FF as well as SS; it rebuilds from the tree stage.
 - SRAM clock lead: every macro is clocked ahead of its feeding flops on
@@ -267,7 +287,8 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 20.4 minutes in a clean clone of commit 8f2705b with an empty HOME
+check, which run the same way. It passed in 17.2 minutes in a clean clone of commit 05b05de with an empty HOME
+(run r23b's tree stage and global route shared the machine; the later commits change only documents, run records and the pending list), in 20.4 minutes in one of commit 8f2705b with an empty HOME
 (run r22's second whole sign-off shared the machine; the later commits change only documents, run records and `runs/signoff.csv`), in 24.4 minutes in one of 1cd16bf (r22's first whole sign-off shared the machine), in 17.4 minutes in one of commit 20f7353 with an empty HOME
 (sign-off's timing checks of run r22 shared the machine; the later commits change only documents and run records), in about 8 minutes in the working tree of commit 98972ac with an empty HOME
 (the files that CI reads as in this commit; nothing else ran), in 7.3 minutes in a clean clone of f2a055b with an empty HOME
