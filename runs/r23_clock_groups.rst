@@ -130,9 +130,29 @@ final database, so that the tree above the gates keeps about r22's sinks.
                   clk_core SS after repair (placement estimate, segments.tcl): gate CLK 263.1 / 298.9
                   / 326.9, flops 283.3 / 342.6 / 384.2, skew 100.9 (r23 at the same point: 265.5 /
                   300.2 / 330.2 at the gates, 381.6 and 99.5)
-   route          started 18:51; its router had ended its second iteration (2,639 violations after
-                  the first's 24,721) by 20:15 and was still running when the session's runs
-                  stopped. The global route database stands, so make starts again at the route stage.
+   route          0 router violations (18:51 to 20:22, 1 h 31 min); extracted: setup +12.9 ps at SS,
+                  hold -1.9 ps at FF
 
-Not run on r23b: the route stage's end, the ECO and final stages, the
-whole sign-off, the own checks and the late kit update's ECO.
+On the route stage's extracted wires (``segments.tcl`` with ``route.spef``,
+SS, min / mean / max, ps):
+
+.. code-block:: text
+
+   segment                 r22                       r23                       r23b
+   gate CLK                244.0 / 271.7 / 308.2     266.1 / 301.3 / 334.1     254.1 / 294.6 / 324.4
+   gate GCLK to flop         0.2 /  10.1 /  42.3       0.1 /   6.9 /  39.6       0.1 /  10.8 /  44.9
+   SRAM clock pins         259.8 / 280.5 / 299.4     283.7 / 299.5 / 310.7     279.3 / 297.3 / 321.2
+   all sinks               259.8 / 319.9 / 371.6     283.7 / 344.2 / 386.1     279.3 / 339.2 / 380.4
+   skew                    111.7                     102.4                     101.1
+
+r23b's gates still see their clock about 20 ps later than r22's did at this
+point, with 22 more clones only; why the tree above the gates differs that
+much for so few more sinks was not traced before the session's runs
+stopped. The ECO stage changed r22's figures from the route stage's to the
+final's by +10.5 ps at the latest sink and -14.9 ps of skew, so r23b's
+final figures cannot be read from these.
+
+Not run on r23b: the ECO and final stages (make went on into the ECO
+stage's first round and was stopped with the session's runs; it starts
+again there, since the route stage's database stands), the whole
+sign-off, the own checks and the late kit update's ECO.

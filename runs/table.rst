@@ -737,12 +737,12 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - r23_clock_groups
    * - r23b
      - r22's RTL; tree stage of commit 05b05de (gates over 80 um split)
-     - from r22's scan-chain database: tree stage, global route; detailed route stopped with the session's runs
-     - +0.4 (global route)
+     - from r22's scan-chain database: tree stage, global route, route; ECO stage not yet run
+     - +12.9
      - 0
-     - +8.4 (global route)
+     - -1.9
      - 0
-     - 
+     - 0 router violations; clk_core at SS on routed wires 380.4 ps, skew 101.1
      - 
      - 
      - r23_clock_groups

@@ -28,7 +28,7 @@ SS.
 r22, SIGNOFF PASS; its flow is that of commit 62e633e); its clock tree is
 later and wider than that of the block it replaced, so the block is being
 laid out again from the tree stage with the widest clock gate groups split
-(run r23b, flow of commit 05b05de, in progress); the late kit update's ECO
+(run r23b, flow of commit 05b05de, routed, ECO stage not yet run); the late kit update's ECO
 has been redone on neither.**
 Run r22 (`runs/r22_defects.rst`) is the layout of the mends of three
 defects of the earlier signed-off block r20n: the atomic input's ready (a
@@ -66,9 +66,13 @@ tree above the gates about 30 ps slower on routed wires, and was stopped
 in its ECO stage; run r23b splits only the 15 gates over 80 um and was
 started from the tree stage at commit 05b05de. Its tree stage split 15 gates into 22 more clones (placement estimate at
 SS: 378.8 ps latest sink, 95.5 ps skew, against r22's 397.3 and 114.1),
-global routing ended with 0 overflow, setup +0.4 ps and hold +8.4 ps, and
-its detailed route was still running when this session's runs stopped;
-the route stage starts again from its global route database. The
+global routing ended with 0 overflow, and the route with 0 router
+violations, setup +12.9 ps at SS and hold -1.9 ps at FF (extracted); on
+those wires clk_core at SS reads 380.4 ps at the latest sink and 101.1 ps
+of skew (r22 at the same stage 371.6 and 111.7, r23 386.1 and 102.4), the
+gates' clock still about 20 ps later than r22's, not traced. Its ECO and
+final stages were stopped with the session's runs; make starts again at
+the ECO stage. The
 last signed-off kit update ECO, r20k, is the ECO of r20n, the block before
 the mends, and its figures below are given as such.
 
