@@ -31,7 +31,7 @@ $(ECO_BUILD)/eco.rules: $(FLOW_ROOT)/eco/rules.tcl $(FLOW_ROOT)/eco/update.tcl $
 	tclsh $(FLOW_ROOT)/eco/check_rules.tcl $(ECO_KIT_RULES) $@
 
 ECO_SCRIPTS = $(addprefix $(FLOW_ROOT)/eco/,kit_update.tcl kit_finish.tcl update.tcl extract.tcl shift_timing.tcl) \
-	$(addprefix $(FLOW_ROOT)/flow/,eco_detail.tcl eco_skew.tcl eco_clock.tcl route_eco.sh grid_vias.tcl)
+	$(addprefix $(FLOW_ROOT)/flow/,eco_detail.tcl eco_skew.tcl eco_clock_clones.tcl route_eco.sh grid_vias.tcl)
 
 # Two rounds (eco/kit_update.tcl): eco1 replaces the banned cells and repairs, routing every net again from its
 # guides (ECO_KIT_REROUTE); eco repairs again on eco1's routed wires extracted at the new capacitance, with the

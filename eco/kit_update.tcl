@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source eco/update.tcl
 source flow/eco_skew.tcl
-source flow/eco_clock.tcl
+source flow/eco_clock_clones.tcl
 
 # The stage runs in two rounds (eco/eco.mk). ECO_IN names the database that a round starts from (start: the
 # closed block's final database; eco1: the first round's routed, extracted database) and ECO_OUT the prefix of
@@ -156,10 +156,10 @@ if {$repair} {
   # registers that the clock tree clocks late are clocked from higher up their branch (flow/eco_skew.tcl)
   if {$first_round} {
     # Clock nets whose sinks see more than 60 ps of slew at SS on the extraction at the new capacitance get a
-    # stronger driver or are split, as in the block's ECO stage (flow/eco_clock.tcl): the closed block r20g
+    # stronger driver or clones of their driver, as in the block's ECO stage (flow/eco_clock_clones.tcl): the closed block r20g
     # reads 58.0 ps at TT against sign-off's 60, and the update raises the capacitance of the clock's M4 wires.
-    set clock_buffers [split_slow_clock_nets 60]
-    puts $report "clock nets split: [llength $clock_buffers] buffers added; clock drivers resized: [llength $::clock_drivers_resized]"
+    set clock_buffers [clone_slow_clock_drivers 60]
+    puts $report "clock nets relieved by driver clones: [llength $clock_buffers] clones added; clock drivers resized: [llength $::clock_drivers_resized]"
     set skew_buffers [advance_launch_clocks $report]
   }
   flush $report
@@ -242,6 +242,10 @@ foreach inst [$block getInsts] {
       dict set nets [$net getName] $net
     }
   }
+}
+# a net whose sinks moved to a clone of its driver
+foreach name $::clock_nets_rewired {
+  dict set nets $name [$block findNet $name]
 }
 dict for {name state} $start {
   if {![dict exists $present $name]} {

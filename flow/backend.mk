@@ -9,13 +9,13 @@ $(FLOW_BUILD)/scan_chains.hash: $(FLOW_BUILD)/repair_timing.odb
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/scan_chains.odb
 $(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.odb $(FLOW_ROOT)/flow/eco_clock.tcl
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/global_route.odb
-$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/eco_skew.tcl $(FLOW_ROOT)/eco/extract.tcl \
+$(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/eco_clock_clones.tcl $(FLOW_ROOT)/flow/eco_skew.tcl $(FLOW_ROOT)/eco/extract.tcl \
 	$(FLOW_ROOT)/flow/eco_detail.tcl $(FLOW_ROOT)/flow/route_eco.sh $(FLOW_ROOT)/flow/eco_finish.tcl $(FLOW_ROOT)/flow/grid_vias.tcl
 $(FLOW_BUILD)/final.hash: $(FLOW_BUILD)/eco.odb
 
 # The ECO stage runs in two rounds of three sessions each: repairs (flow/eco.tcl), detailed routing when the
 # repairs changed any net (flow/route_eco.sh), and antennas, extraction and the report (flow/eco_finish.tcl).
-# The first round (eco1) splits and resizes slow clock nets and repairs timing on the route stage's database;
+# The first round (eco1) resizes slow clock nets' drivers or clones them and repairs timing on the route stage's database;
 # the second (eco) leaves the clock alone and repairs timing again on the first round's routed, extracted
 # database, routing only the nets that it changed. The first round times the clock nets that it adds without
 # wires, and on r20 it alone ended at -4.6 ps after extraction where it had estimated +10.2 ps (run r20e).

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/eco_clock.tcl
+source flow/eco_clock_clones.tcl
 source flow/eco_skew.tcl
 
 # ECO on the routed database
@@ -86,17 +87,24 @@ foreach inst [$block getInsts] {
 # about three times slower than the route stage's first router iteration (run r12).
 set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR) ne "0"}]
 global_route -start_incremental
-# Clock nets whose routed wires leave more than 70 ps of slew at their sinks at SS are split first, since
-# sign-off bars 60 ps at TT (r18: 111 clock pins over, 174.3 ps) (flow/eco_clock.tcl), so that the timing
-# repairs see the clock as it will be.
+# Clock nets whose routed wires leave more than 60 ps of slew at their sinks at SS get a stronger driver or
+# clones of their driver first, since sign-off bars 60 ps at TT (r18: 111 clock pins over, 174.3 ps)
+# (flow/eco_clock_clones.tcl), so that the timing repairs see the clock as it will be.
 # The H gets a buffer for each arm first (flow/eco_clock.tcl), since its single net set the quadrant buffers'
 # slew and lateness on r18e. The limit for the sink slew is 60 ps at SS: with 70 the split left 17 clock
 # pins of r18e over sign-off's 60 ps at TT, behind nets of 59 to 68 ps at SS.
+# Buffer-driven clock nets whose latest sink comes later than 362 ps at SS get a clone of their driver too,
+# and sram clock pins that come earlier than 284 ps a delay buffer (flow/eco_clock_clones.tcl), so that the
+# sinks of the route stage's tree lie within a window of 78 ps, inside the 80 ps skew target, before the
+# whole route. The bounds are r23b's route stage tree's: its latest flops came at 376.8 to 380.4 ps and its
+# earliest sinks, two srams, at 279.3 and 279.8 ps, with the next flop at 286.1 ps.
 set arm_buffers {}
 set clock_buffers {}
+set sram_buffers {}
 if {$repair && $clock_repair} {
   set arm_buffers [split_h_arms]
-  set clock_buffers [split_slow_clock_nets 60]
+  set clock_buffers [clone_slow_clock_drivers 60 362]
+  set sram_buffers [delay_early_sram_clocks stdout 284]
 }
 # Registers that the clock tree clocks late, and that launch failing setup paths, are then clocked from higher
 # up their branch (flow/eco_skew.tcl; r18e: sf.order_valid at 389.0 ps launched all 104 failing endpoints).
@@ -162,6 +170,10 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set nets [$net getName] $net
   }
+}
+# a net whose sinks moved to a clone of its driver
+foreach name $::clock_nets_rewired {
+  dict set nets $name [$block findNet $name]
 }
 # trunk width and spacing
 # The deck bars an M6 or M7 wire whose width is an even multiple of the layer's minimum (M6.W.3), and the tree
@@ -235,7 +247,8 @@ puts $report "nets renamed that bore an instance's name [llength $renamed][expr 
 puts $report "ECO round $out on $in[expr {$clock_repair ? "" : ", clock left alone (ECO_CLOCK=0)"}]"
 puts $report "before the ECO, route stage parasitics"
 puts $report "H arms given a buffer each: [llength $arm_buffers] buffers added"
-puts $report "clock nets split: [llength $clock_buffers] buffers added; clock drivers resized: [llength $::clock_drivers_resized]"
+puts $report "clock nets relieved by driver clones: [llength $clock_buffers] clones added; clock drivers resized: [llength $::clock_drivers_resized]"
+puts $report "sram clocks delayed: [llength $sram_buffers] buffers added"
 puts $report "registers clocked from higher up their branch: [llength $skew_buffers] buffers added"
 puts $report [join $before_lines \n]
 puts $report [expr {$repair ? "setup repair [expr {$setup_repaired ? "run" : "left out, worst setup [format %.1f $setup_before] ps"}]" : "repairs left out (ECO_REPAIR=0)"}]

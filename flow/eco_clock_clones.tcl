@@ -1,0 +1,217 @@
+# Clock nets that the routed wires made slow or late, relieved by clones of their driver
+# A clock net whose sinks see more slew than the limit at SS gets a stronger driver where one exists and it
+# misses by a third or less, or where its driver is a clock gate; otherwise its sinks are grouped by place
+# (k-means on their locations, one group for each multiple of the limit in the worst slew) and each group but
+# the one nearest the driver gets a clone of the driver at its centre, fed from the driver's own input net.
+# The clones stand beside the driver at the same level of the tree, so the sinks that move to them keep their
+# number of stages, and each driver carries a share of the load. flow/eco_clock.tcl's split, which the global
+# route stage uses, puts a buffer between the net and each group instead, one stage more: on r23b's route
+# stage database the seven nets that it split in the ECO stage were leaf nets of the quadrant trees, driven by
+# BUFx16f, with flops up to 366.5 ps below them, and on r22 the ECO stage's 34 split buffers left the gates 18
+# ps later on average than the route stage (271.7 to 289.5 ps mean at the gates' clock pins, SS), while the
+# quadrant buffers came 8.5 ps earlier (runs/r23_clock_groups.rst).
+# A buffer-driven net whose latest sink is clocked later than late (ps after the clock's port at SS) is split
+# the same way into at least two groups, however small its slew: on r23b's route stage database the latest
+# flops of the block (376.8 to 380.4 ps) hung on single BUFx12 leaf buffers below their gates, 31 to 36 ps
+# after the gate's output, each driving 17 flops over a box of 39 to 64 um, and the latest of all behind a
+# BUFx12 with three flops 78 um apart (runs/r23_clock_groups.rst).
+# The trunk and the H with their non-default rule are left alone, as are nets with one sink, and slow nets
+# with fewer than four that are not late.
+# A clone's input net may carry a rule: the tree stage gives one to each gate's output net, the root of the
+# gate's own tree. Clock arrivals are read with clock_arrival (flow/eco_skew.tcl).
+# Returns the clones added; the drivers resized are appended to ::clock_drivers_resized, and every net whose
+# sinks change to ::clock_nets_rewired, so that the caller routes it again.
+set ::clock_drivers_resized {}
+set ::clock_nets_rewired {}
+proc clone_slow_clock_drivers {limit {late inf}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added {}
+  # Every net is measured before any is changed, since a timing query after a master swap on estimated
+  # parasitics stops with EST-0104 (inconsistent parasitics state).
+  set slow {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} continue
+    set buffered [string match BUF* [[[$driver getInst] getMaster] getName]]
+    if {!$buffered && ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    set worst 0.0
+    set latest -inf
+    set pins {}
+    foreach iterm $sinks {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set slew [get_property $pin slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+      set arrival [clock_arrival $pin]
+      if {$arrival ne ""} {
+        set latest [expr {max($latest, $arrival)}]
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend pins [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
+    set is_late [expr {$buffered && $latest > $late}]
+    if {($worst <= $limit || [llength $sinks] < 4) && !$is_late} continue
+    lappend slow [list $net $driver $sinks $worst $pins $latest $is_late]
+  }
+  set stronger_masters {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+  foreach entry $slow {
+    lassign $entry net driver sinks worst pins latest is_late
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set stronger ""
+    if {[dict exists $stronger_masters [$master getName]]} {
+      set stronger [dict get $stronger_masters [$master getName]]
+    }
+    if {$worst > $limit && $stronger ne "" && ([string match ICG* [$master getName]] || $worst <= 1.33 * $limit)} {
+      $inst swapMaster [[ord::get_db] findMaster $stronger]
+      lappend ::clock_drivers_resized [$inst getName]
+      puts [format "clock net %s: worst sink slew %.1f ps, driver %s resized from %s to %s" [$net getName] $worst \
+        [$inst getName] [$master getName] $stronger]
+      continue
+    }
+    if {![string match BUF* [$master getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    if {$input_net eq "NULL"} continue
+    set groups [expr {$is_late ? min([llength $sinks], max(int(ceil($worst / $limit)), 2)) :
+      min([llength $sinks] / 2, int(ceil($worst / $limit)))}]
+    # k-means from sinks spread along the net's longer side
+    set pins [lsort -real -index 1 $pins]
+    set centres {}
+    for {set g 0} {$g < $groups} {incr g} {
+      set pin [lindex $pins [expr {int(($g + 0.5) * [llength $pins] / $groups)}]]
+      lappend centres [lrange $pin 1 2]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+      set members [lrepeat $groups {}]
+      foreach pin $pins {
+        lassign $pin - x y
+        set best 0
+        set best_distance inf
+        for {set g 0} {$g < $groups} {incr g} {
+          lassign [lindex $centres $g] cx cy
+          set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+          if {$distance < $best_distance} {
+            set best $g
+            set best_distance $distance
+          }
+        }
+        lset members $best [concat [lindex $members $best] [list $pin]]
+      }
+      set centres [lmap group $members centre $centres {
+        if {![llength $group]} {
+          set centre
+        } else {
+          list [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 1}]] / [llength $group]}] \
+            [expr {[tcl::mathop::+ {*}[lmap pin $group {lindex $pin 2}]] / [llength $group]}]
+        }
+      }]
+    }
+    # the driver keeps the group whose centre lies nearest to it
+    lassign [$inst getLocation] dx dy
+    set dx [expr {double($dx) / $dbu}]
+    set dy [expr {double($dy) / $dbu}]
+    set kept -1
+    set kept_distance inf
+    set g 0
+    foreach group $members centre $centres {
+      lassign $centre cx cy
+      if {[llength $group] && abs($cx - $dx) + abs($cy - $dy) < $kept_distance} {
+        set kept $g
+        set kept_distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      }
+      incr g
+    }
+    set index 0
+    set g 0
+    foreach group $members centre $centres {
+      if {$g == $kept || ![llength $group]} {
+        incr g
+        continue
+      }
+      incr g
+      set name "[$net getName]_clone_$index"
+      while {[$block findInst ${name}_driver] ne "NULL" || [$block findNet $name] ne "NULL"} {
+        incr index
+        set name "[$net getName]_clone_$index"
+      }
+      set clone [odb::dbInst_create $block $master ${name}_driver]
+      lassign $centre cx cy
+      $clone setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+      $clone setPlacementStatus PLACED
+      set clone_net [odb::dbNet_create $block $name]
+      $clone_net setSigType CLOCK
+      [$clone findITerm A] connect $input_net
+      [$clone findITerm Y] connect $clone_net
+      foreach pin $group {
+        set iterm [lindex $pin 0]
+        $iterm disconnect
+        $iterm connect $clone_net
+      }
+      lappend added ${name}_driver
+      puts [format "clock net %s: worst sink slew %.1f ps, latest sink %.1f ps, %d sinks near (%.1f, %.1f) um moved to clone %s_driver of %s" \
+        [$net getName] $worst $latest [llength $group] $cx $cy $name [$inst getName]]
+      incr index
+    }
+    if {$index} {
+      lappend ::clock_nets_rewired [$net getName]
+    }
+  }
+  return $added
+}
+
+# Sram clocks that come earliest of the block
+# Each sram's clock buffer hangs on the tap that brings its pin about 40 ps before the flops that feed it
+# (flow/cts.tcl), which makes the srams the earliest sinks: on r23b's route stage database the two of
+# sf.bank[2] came at 279.3 and 279.8 ps at SS, 6.8 ps before any flop and 101.1 ps before the latest one.
+# An sram clock pin that comes earlier than early (ps after the clock's port at SS) gets a BUFx12 of its own
+# beside its clock buffer, between that buffer and the pin, one stage later. Hold at the macro's inputs is
+# repaired afterwards by the stage's hold repair. Returns the buffers added; each is reported on the channel
+# given.
+proc delay_early_sram_clocks {channel early} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set early_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/clk"]
+    set arrival [clock_arrival $pin]
+    if {$arrival eq "" || $arrival >= $early} continue
+    lappend early_pins [list $inst $iterm $pin $arrival]
+  }
+  set added {}
+  set index 0
+  foreach entry $early_pins {
+    lassign $entry inst iterm pin arrival
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    while {[$block findInst sram_clock_delay_$index] ne "NULL" || [$block findNet sram_clock_delayed_$index] ne "NULL"} {
+      incr index
+    }
+    set old_net [$iterm getNet]
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx12_ASAP7_75t_SL \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clock_delay_$index -net_name sram_clock_delayed_$index
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$buffer findITerm A] getNet] ne $old_net} {
+      error "sram [$inst getName]: the buffer inserted at its clock pin is not where it should be"
+    }
+    lappend added [$buffer getName]
+    puts $channel [format "sram %s: clock at %.1f ps, earlier than %.1f ps: %s inserted beside %s" [$inst getName] \
+      $arrival $early [$buffer getName] [[$driver getInst] getName]]
+    incr index
+  }
+  return $added
+}
