@@ -7,7 +7,7 @@ VIEW_CORNERS = slow typical fast
 # The stage rules of flow.mk build each of these from its own script and the database before it.
 $(FLOW_BUILD)/scan_chains.hash: $(FLOW_BUILD)/repair_timing.odb
 $(FLOW_BUILD)/cts.hash: $(FLOW_BUILD)/scan_chains.odb
-$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.odb $(FLOW_ROOT)/flow/eco_clock.tcl
+$(FLOW_BUILD)/global_route.hash: $(FLOW_BUILD)/cts.odb $(FLOW_ROOT)/flow/eco_clock_clones.tcl
 $(FLOW_BUILD)/route.hash: $(FLOW_BUILD)/global_route.odb
 $(FLOW_BUILD)/eco.hash: $(FLOW_BUILD)/route.odb $(FLOW_ROOT)/flow/eco_clock.tcl $(FLOW_ROOT)/flow/eco_clock_clones.tcl $(FLOW_ROOT)/flow/eco_skew.tcl $(FLOW_ROOT)/eco/extract.tcl \
 	$(FLOW_ROOT)/flow/eco_detail.tcl $(FLOW_ROOT)/flow/route_eco.sh $(FLOW_ROOT)/flow/eco_finish.tcl $(FLOW_ROOT)/flow/grid_vias.tcl

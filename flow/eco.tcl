@@ -93,18 +93,15 @@ global_route -start_incremental
 # The H gets a buffer for each arm first (flow/eco_clock.tcl), since its single net set the quadrant buffers'
 # slew and lateness on r18e. The limit for the sink slew is 60 ps at SS: with 70 the split left 17 clock
 # pins of r18e over sign-off's 60 ps at TT, behind nets of 59 to 68 ps at SS.
-# Buffer-driven clock nets whose latest sink comes later than 362 ps at SS get a clone of their driver too,
-# and sram clock pins that come earlier than 284 ps a delay buffer (flow/eco_clock_clones.tcl), so that the
-# sinks of the route stage's tree lie within a window of 78 ps, inside the 80 ps skew target, before the
-# whole route. The bounds are r23b's route stage tree's: its latest flops came at 376.8 to 380.4 ps and its
-# earliest sinks, two srams, at 279.3 and 279.8 ps, with the next flop at 286.1 ps.
+# Sram clock pins that come more than the 80 ps skew target before the latest register clock pin at SS get a
+# delay buffer (flow/eco_clock_clones.tcl).
 set arm_buffers {}
 set clock_buffers {}
 set sram_buffers {}
 if {$repair && $clock_repair} {
   set arm_buffers [split_h_arms]
-  set clock_buffers [clone_slow_clock_drivers 60 362]
-  set sram_buffers [delay_early_sram_clocks stdout 284]
+  set clock_buffers [clone_slow_clock_drivers 60]
+  set sram_buffers [delay_early_sram_clocks stdout 80]
 }
 # Registers that the clock tree clocks late, and that launch failing setup paths, are then clocked from higher
 # up their branch (flow/eco_skew.tcl; r18e: sf.order_valid at 389.0 ps launched all 104 failing endpoints).

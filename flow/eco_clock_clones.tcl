@@ -1,29 +1,24 @@
-# Clock nets that the routed wires made slow or late, relieved by clones of their driver
+# Clock nets whose sinks see too much slew, relieved by clones of their driver
 # A clock net whose sinks see more slew than the limit at SS gets a stronger driver where one exists and it
 # misses by a third or less, or where its driver is a clock gate; otherwise its sinks are grouped by place
 # (k-means on their locations, one group for each multiple of the limit in the worst slew) and each group but
-# the one nearest the driver gets a clone of the driver at its centre, fed from the driver's own input net.
-# The clones stand beside the driver at the same level of the tree, so the sinks that move to them keep their
-# number of stages, and each driver carries a share of the load. flow/eco_clock.tcl's split, which the global
-# route stage uses, puts a buffer between the net and each group instead, one stage more: on r23b's route
-# stage database the seven nets that it split in the ECO stage were leaf nets of the quadrant trees, driven by
-# BUFx16f, with flops up to 366.5 ps below them, and on r22 the ECO stage's 34 split buffers left the gates 18
-# ps later on average than the route stage (271.7 to 289.5 ps mean at the gates' clock pins, SS), while the
-# quadrant buffers came 8.5 ps earlier (runs/r23_clock_groups.rst).
-# A buffer-driven net whose latest sink is clocked later than late (ps after the clock's port at SS) is split
-# the same way into at least two groups, however small its slew: on r23b's route stage database the latest
-# flops of the block (376.8 to 380.4 ps) hung on single BUFx12 leaf buffers below their gates, 31 to 36 ps
-# after the gate's output, each driving 17 flops over a box of 39 to 64 um, and the latest of all behind a
-# BUFx12 with three flops 78 um apart (runs/r23_clock_groups.rst).
-# The trunk and the H with their non-default rule are left alone, as are nets with one sink, and slow nets
-# with fewer than four that are not late.
-# A clone's input net may carry a rule: the tree stage gives one to each gate's output net, the root of the
-# gate's own tree. Clock arrivals are read with clock_arrival (flow/eco_skew.tcl).
+# the one nearest the driver moves to a clone of the driver at the group's centre, fed from the driver's own
+# input net. The clones stand beside the driver at the same level of the tree, so the sinks that move to
+# them keep their number of stages, and each driver carries a share of the load.
+# The split that the global route and ECO stages used before put a buffer between the net and each group, one
+# stage more for every sink below it: on r23b's route stage database the latest flop of the block,
+# pat.row[0].row_line[15] at 380.4 ps at SS, came through two such buffers that global routing had added on
+# quadrant 3's level and leaf nets, ten stages from the port against seven for the earliest flops (286.1 ps),
+# and r22's ECO stage, which split 34 leaf nets of the quadrant trees so, left its gates' clock pins 18 ps
+# later on average than its route stage had (runs/r23_clock_groups.rst).
+# The trunk and the H with their non-default rule are left alone, as are nets with fewer than four sinks. A
+# clone's input net may carry a rule: the tree stage gives one to each gate's output net, the root of the
+# gate's own tree.
 # Returns the clones added; the drivers resized are appended to ::clock_drivers_resized, and every net whose
-# sinks change to ::clock_nets_rewired, so that the caller routes it again.
+# sinks change to ::clock_nets_rewired, so that a caller on a routed database routes it again.
 set ::clock_drivers_resized {}
 set ::clock_nets_rewired {}
-proc clone_slow_clock_drivers {limit {late inf}} {
+proc clone_slow_clock_drivers {limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added {}
@@ -41,38 +36,32 @@ proc clone_slow_clock_drivers {limit {late inf}} {
         lappend sinks $iterm
       }
     }
-    if {$driver eq "" || [llength $sinks] < 2} continue
-    set buffered [string match BUF* [[[$driver getInst] getMaster] getName]]
-    if {!$buffered && ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+    if {$driver eq "" || [llength $sinks] < 4} continue
+    if {![string match BUF* [[[$driver getInst] getMaster] getName]] &&
+        ![string match ICG* [[[$driver getInst] getMaster] getName]]} continue
     set worst 0.0
-    set latest -inf
     set pins {}
     foreach iterm $sinks {
       set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       set slew [get_property $pin slew_max_rise]
       set worst [expr {max($worst, $slew)}]
-      set arrival [clock_arrival $pin]
-      if {$arrival ne ""} {
-        set latest [expr {max($latest, $arrival)}]
-      }
       lassign [[$iterm getInst] getLocation] x y
       lappend pins [list $iterm [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
     }
-    set is_late [expr {$buffered && $latest > $late}]
-    if {($worst <= $limit || [llength $sinks] < 4) && !$is_late} continue
-    lappend slow [list $net $driver $sinks $worst $pins $latest $is_late]
+    if {$worst <= $limit} continue
+    lappend slow [list $net $driver $sinks $worst $pins]
   }
   set stronger_masters {ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
     BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
   foreach entry $slow {
-    lassign $entry net driver sinks worst pins latest is_late
+    lassign $entry net driver sinks worst pins
     set inst [$driver getInst]
     set master [$inst getMaster]
     set stronger ""
     if {[dict exists $stronger_masters [$master getName]]} {
       set stronger [dict get $stronger_masters [$master getName]]
     }
-    if {$worst > $limit && $stronger ne "" && ([string match ICG* [$master getName]] || $worst <= 1.33 * $limit)} {
+    if {$stronger ne "" && ([string match ICG* [$master getName]] || $worst <= 1.33 * $limit)} {
       $inst swapMaster [[ord::get_db] findMaster $stronger]
       lappend ::clock_drivers_resized [$inst getName]
       puts [format "clock net %s: worst sink slew %.1f ps, driver %s resized from %s to %s" [$net getName] $worst \
@@ -82,8 +71,7 @@ proc clone_slow_clock_drivers {limit {late inf}} {
     if {![string match BUF* [$master getName]]} continue
     set input_net [[$inst findITerm A] getNet]
     if {$input_net eq "NULL"} continue
-    set groups [expr {$is_late ? min([llength $sinks], max(int(ceil($worst / $limit)), 2)) :
-      min([llength $sinks] / 2, int(ceil($worst / $limit)))}]
+    set groups [expr {min([llength $sinks] / 2, int(ceil($worst / $limit)))}]
     # k-means from sinks spread along the net's longer side
     set pins [lsort -real -index 1 $pins]
     set centres {}
@@ -158,8 +146,8 @@ proc clone_slow_clock_drivers {limit {late inf}} {
         $iterm connect $clone_net
       }
       lappend added ${name}_driver
-      puts [format "clock net %s: worst sink slew %.1f ps, latest sink %.1f ps, %d sinks near (%.1f, %.1f) um moved to clone %s_driver of %s" \
-        [$net getName] $worst $latest [llength $group] $cx $cy $name [$inst getName]]
+      puts [format "clock net %s: worst sink slew %.1f ps, %d sinks near (%.1f, %.1f) um moved to clone %s_driver of %s" \
+        [$net getName] $worst [llength $group] $cx $cy $name [$inst getName]]
       incr index
     }
     if {$index} {
@@ -171,15 +159,25 @@ proc clone_slow_clock_drivers {limit {late inf}} {
 
 # Sram clocks that come earliest of the block
 # Each sram's clock buffer hangs on the tap that brings its pin about 40 ps before the flops that feed it
-# (flow/cts.tcl), which makes the srams the earliest sinks: on r23b's route stage database the two of
+# (flow/cts.tcl), which can make the srams the earliest sinks: on r23b's route stage database the two of
 # sf.bank[2] came at 279.3 and 279.8 ps at SS, 6.8 ps before any flop and 101.1 ps before the latest one.
-# An sram clock pin that comes earlier than early (ps after the clock's port at SS) gets a BUFx12 of its own
-# beside its clock buffer, between that buffer and the pin, one stage later. Hold at the macro's inputs is
-# repaired afterwards by the stage's hold repair. Returns the buffers added; each is reported on the channel
+# An sram clock pin that comes more than skew (ps) before the latest register clock pin of its clock at SS
+# gets a BUFx12 of its own beside its clock buffer, between that buffer and the pin, one stage later (on r23c
+# 13 ps at SS). Hold at the macro's inputs is repaired afterwards by the stage's hold repair. Clock arrivals
+# are read with clock_arrival (flow/eco_skew.tcl). Returns the buffers added; each is reported on the channel
 # given.
-proc delay_early_sram_clocks {channel early} {
+proc delay_early_sram_clocks {channel skew} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set latest -inf
+  foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  set early [expr {$latest - $skew}]
+  puts $channel [format "sram clocks: latest register clock pin at %.1f ps, srams earlier than %.1f ps are delayed" $latest $early]
   set early_pins {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

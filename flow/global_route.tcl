@@ -1,5 +1,5 @@
 source flow/setup.tcl
-source flow/eco_clock.tcl
+source flow/eco_clock_clones.tcl
 
 read_db $build/cts.odb
 read_libraries
@@ -61,14 +61,14 @@ global_route -end_incremental -congestion_report_file $build/global_route_conges
 estimate_parasitics -global_routing
 
 # clock nets with slow sinks
-# Clock nets whose sinks see more than 60 ps of slew at SS on the global routes get a stronger driver or are
-# split (flow/eco_clock.tcl), here rather than in the ECO stage, so that the route stage routes them and the
+# Clock nets whose sinks see more than 60 ps of slew at SS on the global routes get a stronger driver or
+# clones of their driver (flow/eco_clock_clones.tcl), here rather than in the ECO stage, so that the route stage routes them and the
 # repairs below see the clock as it will be. On r18e and r18f the ECO stage made these changes after the
 # route and timed the changed clock nets without wires (EST-0027), and the whole route that followed gave back
 # 61 ps of setup (runs/r18f_block_eco2.rst); r18e's sign-off had found 17 clock pins over the 60 ps limit at
 # TT.
 global_route -start_incremental
-set clock_buffers [split_slow_clock_nets 60]
+set clock_buffers [clone_slow_clock_drivers 60]
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/global_route_congestion_clock.rpt
 estimate_parasitics -global_routing
@@ -110,7 +110,7 @@ set after_repair [slack_lines]
 set report [open $build/global_route.rpt w]
 puts $report "global route overflow $first_overflow, after repair $final_overflow"
 puts $report "cells added by repair $repair_cells"
-puts $report "clock nets split [llength $clock_buffers] (buffers added), clock drivers resized [llength $::clock_drivers_resized]"
+puts $report "clock nets relieved by driver clones [llength $clock_buffers] (clones added), clock drivers resized [llength $::clock_drivers_resized]"
 puts $report "after the clock nets' repair"
 puts $report [join $after_clock \n]
 puts $report "at global route"
