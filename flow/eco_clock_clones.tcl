@@ -132,22 +132,28 @@ proc clone_slow_clock_drivers {limit} {
         incr index
         set name "[$net getName]_clone_$index"
       }
-      set clone [odb::dbInst_create $block $master ${name}_driver]
+      # The clone is made by the resizer's own commands, so that the timer and the parasitics estimate follow
+      # every change (a clone made in the database alone left the global route stage's setup repair with
+      # EST-0104, inconsistent parasitics state): a buffer of the driver's master goes in front of the group,
+      # and its input then moves from the net to the driver's input net. insert_buffer may number the names
+      # that it is given, so the clone is found as the driver of the group's new net.
       lassign $centre cx cy
-      $clone setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
-      $clone setPlacementStatus PLACED
-      set clone_net [odb::dbNet_create $block $name]
-      $clone_net setSigType CLOCK
-      [$clone findITerm A] connect $input_net
-      [$clone findITerm Y] connect $clone_net
-      foreach pin $group {
-        set iterm [lindex $pin 0]
-        $iterm disconnect
-        $iterm connect $clone_net
+      set first [lindex $group 0 0]
+      insert_buffer -net [get_nets [$net getName]] -load_pins [lmap pin $group {sta::find_pin "[[[lindex $pin 0] getInst] getName]/[[[lindex $pin 0] getMTerm] getName]"}] \
+        -buffer_cell [$master getName] -location [list $cx $cy] -buffer_name ${name}_driver -net_name $name
+      set clone [[[$first getNet] getFirstOutput] getInst]
+      if {[[$clone findITerm A] getNet] ne $net || [$clone getMaster] ne $master} {
+        error "clock net [$net getName]: the clone inserted in front of its sinks is not where it should be"
       }
-      lappend added ${name}_driver
-      puts [format "clock net %s: worst sink slew %.1f ps, %d sinks near (%.1f, %.1f) um moved to clone %s_driver of %s" \
-        [$net getName] $worst [llength $group] $cx $cy $name [$inst getName]]
+      disconnect_pin [$net getName] [$clone getName]/A
+      connect_pin [$input_net getName] [$clone getName]/A
+      if {[[$clone findITerm A] getNet] ne $input_net} {
+        error "clock net [$net getName]: [$clone getName]/A is not on [$input_net getName]"
+      }
+      [$first getNet] setSigType CLOCK
+      lappend added [$clone getName]
+      puts [format "clock net %s: worst sink slew %.1f ps, %d sinks near (%.1f, %.1f) um moved to clone %s of %s" \
+        [$net getName] $worst [llength $group] $cx $cy [$clone getName] [$inst getName]]
       incr index
     }
     if {$index} {
