@@ -93,8 +93,8 @@ global_route -start_incremental
 # The H gets a buffer for each arm first (flow/eco_clock.tcl), since its single net set the quadrant buffers'
 # slew and lateness on r18e. The limit for the sink slew is 60 ps at SS: with 70 the split left 17 clock
 # pins of r18e over sign-off's 60 ps at TT, behind nets of 59 to 68 ps at SS.
-# Sram clock pins that come more than the 80 ps skew target before the latest register clock pin at SS get a
-# delay buffer (flow/eco_clock_clones.tcl).
+# Sram clock pins that come more than the 80 ps skew target before the latest register clock pin at SS, and
+# before every flop, get a delay buffer (flow/eco_skew.tcl).
 set arm_buffers {}
 set clock_buffers {}
 set sram_buffers {}

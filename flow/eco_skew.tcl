@@ -142,3 +142,64 @@ proc advance_launch_clocks_pass {channel margin least buffer_allowance advanced_
   }
   return $added
 }
+
+# Sram clocks that come earliest of the block
+# Each sram's clock buffer hangs on the tap that brings its pin about 40 ps before the flops that feed it
+# (flow/cts.tcl), which can make the srams the earliest sinks: on r23b's route stage database the two of
+# sf.bank[2] came at 279.3 and 279.8 ps at SS, 6.8 ps before any flop and 101.1 ps before the latest one.
+# An sram clock pin that comes more than skew (ps) before the latest register clock pin of its clock at SS,
+# and before every flop's clock pin, gets a BUFx12 of its own beside its clock buffer, between that buffer
+# and the pin, one stage later (on r23c 13 ps at SS), since only then does it set the skew. Hold at the
+# macro's inputs is repaired afterwards by the stage's hold repair. Returns the buffers added; each is
+# reported on the channel given.
+proc delay_early_sram_clocks {channel skew} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set latest -inf
+  set earliest_flop inf
+  foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set arrival [clock_arrival $pin]
+    if {$arrival eq ""} continue
+    set latest [expr {max($latest, $arrival)}]
+    if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      set earliest_flop [expr {min($earliest_flop, $arrival)}]
+    }
+  }
+  set early [expr {min($latest - $skew, $earliest_flop)}]
+  puts $channel [format "sram clocks: latest register clock pin at %.1f ps, earliest flop at %.1f ps, srams earlier than %.1f ps are delayed" \
+    $latest $earliest_flop $early]
+  set early_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [sta::find_pin "[$inst getName]/clk"]
+    set arrival [clock_arrival $pin]
+    if {$arrival eq "" || $arrival >= $early} continue
+    lappend early_pins [list $inst $iterm $pin $arrival]
+  }
+  set added {}
+  set index 0
+  foreach entry $early_pins {
+    lassign $entry inst iterm pin arrival
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x y
+    while {[$block findInst sram_clock_delay_$index] ne "NULL" || [$block findNet sram_clock_delayed_$index] ne "NULL"} {
+      incr index
+    }
+    set old_net [$iterm getNet]
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx12_ASAP7_75t_SL \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name sram_clock_delay_$index -net_name sram_clock_delayed_$index
+    set buffer [[[$iterm getNet] getFirstOutput] getInst]
+    if {[[$buffer findITerm A] getNet] ne $old_net} {
+      error "sram [$inst getName]: the buffer inserted at its clock pin is not where it should be"
+    }
+    lappend added [$buffer getName]
+    puts $channel [format "sram %s: clock at %.1f ps, earlier than %.1f ps: %s inserted beside %s" [$inst getName] \
+      $arrival $early [$buffer getName] [[$driver getInst] getName]]
+    incr index
+  }
+  return $added
+}
