@@ -161,7 +161,7 @@ proc delay_early_sram_clocks {channel skew} {
     set arrival [clock_arrival $pin]
     if {$arrival eq ""} continue
     set latest [expr {max($latest, $arrival)}]
-    if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+    if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
       set earliest_flop [expr {min($earliest_flop, $arrival)}]
     }
   }
