@@ -152,7 +152,191 @@ stopped. The ECO stage changed r22's figures from the route stage's to the
 final's by +10.5 ps at the latest sink and -14.9 ps of skew, so r23b's
 final figures cannot be read from these.
 
-Not run on r23b: the ECO and final stages (make went on into the ECO
-stage's first round and was stopped with the session's runs; it starts
-again there, since the route stage's database stands), the whole
-sign-off, the own checks and the late kit update's ECO.
+r23b's ECO stage was started twice and stopped in its first round both times
+(20:24 with the session's runs, 21:18 for the cause below); run r23c is its
+ECO and final stages with the mend.
+
+The ECO stage's clock changes (run r23c, commit 6ce2483)
+--------------------------------------------------------
+
+``segments.tcl`` on r22's route stage (``route.spef``) and final
+(``final.spef``) databases, SS, ps, min / mean / max:
+
+.. code-block:: text
+
+   segment                   r22 route                  r22 final
+   centre buffer output       97.2                       91.7
+   quadrant buffer outputs   163.2 / 170.0 / 177.7      154.5 / 161.5 / 172.9
+   gate CLK (753)            244.0 / 271.7 / 308.2      248.6 / 289.5 / 318.5
+   gate CLK to GCLK           18.8 /  35.0 /  44.7       18.7 /  34.1 /  45.0
+   gate GCLK to flop           0.2 /  10.1 /  42.3        0.2 /  11.0 /  44.5
+   sram clock pins           259.8 / 280.5 / 299.4      285.5 / 290.6 / 299.2
+   all sinks                 259.8 / 319.9 / 371.6      285.4 / 334.8 / 382.1
+   skew                      111.7                       96.8
+
+The ECO stage made the trunk and the H 8.5 ps faster (their rule is widened
+to three times the minimum width on M6 and M7 before the whole route), and
+the tree between the quadrant buffers and the gates 26 ps slower on average.
+Its first round had split 34 slow leaf nets of the quadrant trees
+(``eco1.log``: clknet_leaf_*_clk_core_quadrant_*, 16 gates each, driven
+by BUFx16f, 61 to 74 ps of slew at SS) with flow/eco_clock.tcl's split,
+which puts a BUFx12f between the net and each group of its sinks: every
+gate below such a net is one stage later. On r23b's route stage database
+the first ECO round (started 21:18, stopped) chose seven such nets; a probe
+(``below.tcl``) read flops up to 366.5 ps below them, so one
+more stage would have taken them to about the latest sink (380.4 ps).
+
+``gates.tcl`` and ``group.tcl`` on r23b's route stage database gave the
+latest sinks: the row gates of the pending atomic table,
+``pat.row[0].row_gate.gate`` and its neighbours, clock at 321.8 to 324.4 ps,
+each with one BUFx12 beside it that drives 17 flops over a box of 39 to 64
+um, 31 to 36 ps after the gate's output (376.8 to 380.3 ps), and
+``sf.bank[0].snoop_bank.buffer_gate.gate_clone_10_split_1`` at 380.4 ps,
+whose BUFx12 drives three flops 78 um apart. The earliest sinks were the two
+srams of sf.bank[2] at 279.3 and 279.8 ps, whose clock buffers hang on the
+tap that brings them about 40 ps before their feeding flops; the next flop
+came at 286.1 ps (``early.tcl``).
+
+Mend (flow/eco_clock_clones.tcl, used by the ECO stage's first round and the
+kit update's first round; the global route stage keeps flow/eco_clock.tcl's
+split, so r23b's databases to the route stage stand): a slow clock net
+whose driver can not be made stronger, or a buffer-driven clock net whose
+latest sink comes later than 362 ps at SS, has its sinks grouped by place,
+and each group but the one nearest the driver moves to a clone of the driver
+at the group's centre, fed from the driver's own input net, so that its sinks
+keep their stage count. An sram clock pin earlier than 284 ps gets a BUFx12
+beside its clock buffer. A probe of both on r23b's route database
+(``clones.tcl``, with a version that still took only nets of four sinks or
+more) chose 80 nets (73 late, 7 slow), resized two
+gates (ICGx4 to ICGx5) and delayed the two srams of sf.bank[2];
+legalization moved no cell more than 0.7 um; setup at SS read -0.3 ps with
+the new nets unwired.
+
+``make final FLOW_THREADS=14`` in the same clone, from the ECO stage
+(22:02, commit 6ce2483): the first round cloned the drivers of 81 nets (those 80 and
+the three-flop net of ``gate_clone_10_split_1``), resized the same two gates
+and delayed the same two srams.
+
+.. code-block:: text
+
+   first round    81 clones (7 slow nets, 74 late), 2 gates resized, 2 srams delayed; setup +11.4 ps,
+                  hold +12.0 ps after the repairs (estimates on the changed nets); 396 cells changed or
+                  added, 6 trunk nets on the widened rule; every net routed again (22:12 to 23:42),
+                  0 router violations; extracted: setup +5.1 ps at SS, hold +2.9 ps at FF
+
+On the first round's extracted wires (``segments.tcl``, SS, min / mean /
+max, ps):
+
+.. code-block:: text
+
+   segment                   r23b route                 r23c first round
+   quadrant buffer outputs   158.4 / 166.3 / 177.1      160.2 / 166.8 / 175.6
+   gate CLK (775)            254.1 / 294.6 / 324.4      255.2 / 295.7 / 326.8
+   gate GCLK to flop           0.1 /  10.8 /  44.9        0.1 /  10.4 /  45.5
+   sram clock pins           279.3 / 297.3 / 321.2      292.5 / 302.4 / 324.1
+   all sinks                 279.3 / 339.2 / 380.4      286.9 / 339.9 / 390.0
+   skew                      101.1                      103.1
+
+The srams of sf.bank[2] came 13 ps later, as meant, but the late nets'
+clones made their sinks later, not earlier: ``pat.row[0].row_gate.gate``'s
+output now drove two buffers, one of them at its flops' centre, and came
+8.4 ps later (352.4 against 344.0 ps), its latest flop 390.0 ps. The trunk
+did not come faster this time (quadrant buffers 166.8 ps mean against
+166.3). r23c was stopped in the second round (00:02); its databases are not
+kept in the build folder.
+
+Cause of the latest sinks: stages added by the split
+-----------------------------------------------------
+
+``path.tcl`` on r23b's route stage database expanded the clock path of the
+latest flop, ``pat.row[0].row_line[15]`` (380.4 ps), and of the earliest,
+``east.queue[192]`` (286.1 ps), at SS:
+
+.. code-block:: text
+
+   pat.row[0].row_line[15]                              east.queue[192]
+   port buffer, centre buffer, arm buffer 3,            port buffer, centre buffer, arm buffer 1,
+   quadrant buffer 3, clkbuf_0, clkbuf_1_0__f           quadrant buffer 1, clkbuf_0, clkbuf_1_0__f
+   clknet_1_0__leaf_clk_core_quadrant_3_split_1_buffer  (none)
+   clkbuf_leaf_14                                       clkbuf_leaf_0
+   clknet_leaf_14_clk_core_quadrant_3_split_1_buffer    (none)
+   pat.row[0].row_gate.gate, its BUFx12, the flop       the gate clone, the flop
+
+Both ``_split_`` buffers were added by the global route stage's repair of
+slow clock nets (flow/eco_clock.tcl's split, which puts a buffer between a
+slow net and each group of its sinks): they put every sink below the two
+nets two stages (52 ps) later. r23b's global route split 30 nets so, r22's
+27; r22's ECO stage split 34 more. Mend (commit c7839d7): both stages use
+the driver clones (``clone_slow_clock_drivers``) and the split is removed;
+the late-net rule of r23c is dropped; an sram clock is delayed when it
+comes more than the 80 ps skew target before the latest register clock pin.
+
+Run r23d (commits c7839d7 to d07f1b1)
+-------------------------------------
+
+``make final FLOW_THREADS=14`` in the same clone, from the global route
+stage (r23b's tree stage database). The first start (00:07, c7839d7)
+stopped in the global route stage's setup repair with EST-0104
+(inconsistent parasitics state): the clones had been made in the database
+alone, out of the timer's sight. Commit 0c4ce0e makes each clone with
+insert_buffer in front of its group and then moves the clone's input to the
+driver's input net (``clones2.tcl`` on r23b's route database: the same
+seven slow nets, each clone of the driver's master on the driver's input
+net). Commit 97d1098 moves the sram delay into flow/eco_skew.tcl, so that
+the global route stage's inputs hold only the clones, and delays an sram
+only when it also comes before every flop: with the bound of the latest
+register less 80 ps alone the probe chose six srams at 279.3 to 293.9 ps
+while flops came from 286.1 ps. Commit d07f1b1 mends that test's brackets
+(a Tcl error found by ``sram.tcl`` before the ECO stage ran it; on r23b's
+route database the probe delays the two srams of sf.bank[2]). Started again
+at 00:44 (97d1098; d07f1b1 taken into the clone before the ECO stage).
+
+.. code-block:: text
+
+   global route   overflow 0; 16 slow clock nets got clones of their driver (r23b: 30 split), 156 clock
+                  drivers resized; 674 cells added by repair; setup -4.2 ps (TNS -9.4), hold -5.1 ps
+                  (TNS -13.1) after repair on the global routes' estimate (00:44 to 01:10)
+
+``segments.tcl`` on the global route databases (placement estimate, SS,
+min / mean / max, ps):
+
+.. code-block:: text
+
+   segment                   r23b                       r23d
+   quadrant buffer outputs   165.6 / 167.3 / 168.5      165.6 / 167.3 / 168.5
+   gate CLK (775)            263.1 / 298.9 / 326.9      255.1 / 292.6 / 308.9
+   gate GCLK to flop           0.1 /   9.6 /  43.8        0.1 /   9.6 /  43.8
+   sram clock pins           283.3 / 300.8 / 329.0      283.3 / 297.3 / 318.6
+   all sinks                 283.3 / 342.6 / 384.2      283.3 / 337.7 / 374.9
+   skew                      100.9                       91.6
+
+The gates' clock pins now end 18 ps earlier; the latest sinks
+(``gates.tcl``) are the flops of wide gate clones, 60 to 75 um, at 368 to
+375 ps: ``east.read_slot[0]`` and ``[1]``'s ``slot_gate.gate_clone_19``,
+``m2s_in.pool[1].entry[*].slot_gate.gate_clone_4``. The earliest are an
+sram at 283.3 ps and flops from 284.6 ps.
+
+.. code-block:: text
+
+   route          0 router violations (01:10 to 02:36); extracted: setup -2.0 ps at SS (TNS -2.0),
+                  hold -16.1 ps at FF (TNS -163.9)
+
+On the route stage's extracted wires (``segments.tcl`` with ``route.spef``,
+SS, min / mean / max, ps):
+
+.. code-block:: text
+
+   segment                   r22                        r23b                       r23d
+   quadrant buffer outputs   163.2 / 170.0 / 177.7      158.4 / 166.3 / 177.1      156.6 / 164.0 / 174.2
+   gate CLK                  244.0 / 271.7 / 308.2      254.1 / 294.6 / 324.4      250.9 / 284.0 / 303.8
+   gate GCLK to flop           0.2 /  10.1 /  42.3        0.1 /  10.8 /  44.9        0.1 /  10.8 /  44.8
+   sram clock pins           259.8 / 280.5 / 299.4      279.3 / 297.3 / 321.2      275.3 / 290.2 / 311.8
+   all sinks                 259.8 / 319.9 / 371.6      279.3 / 339.2 / 380.4      275.3 / 330.2 / 368.6
+   skew                      111.7                      101.1                       93.3
+
+The earliest flop came at 281.6 ps; the ECO stage's sram delay takes any
+sram before it one stage later. make went on into the ECO stage and was
+stopped at its start (02:39) for the session's landing; it starts again
+there. Not run on r23d: the ECO and final stages, the final clock check at
+SS, TT and FF, the whole sign-off, the own checks and the late kit update's
+ECO.

@@ -746,3 +746,25 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 
      - 
      - r23_clock_groups
+   * - r23c
+     - r22's RTL; r23b's route stage database; ECO stage of commit 6ce2483 (driver clones, late-net clones, sram delay)
+     - ECO stage's first round; stopped in the second
+     - +5.1
+     - 0
+     - +2.9
+     - 0
+     - 0 router violations; clk_core at SS after the first round 390.0 ps, skew 103.1
+     - 
+     - 
+     - r23_clock_groups
+   * - r23d
+     - r22's RTL; r23b's tree stage database; global route and route of commit 97d1098 (driver clones)
+     - route; ECO stage not yet run
+     - -2.0
+     - -2.0
+     - -16.1
+     - 0
+     - 0 router violations; clk_core at SS on routed wires 368.6 ps, skew 93.3
+     - 
+     - 
+     - r23_clock_groups

@@ -27,52 +27,46 @@ SS.
 **Status: the block of the current RTL and constraints is signed off (run
 r22, SIGNOFF PASS; its flow is that of commit 62e633e); its clock tree is
 later and wider than that of the block it replaced, so the block is being
-laid out again from the tree stage with the widest clock gate groups split
-(run r23b, flow of commit 05b05de, routed, ECO stage not yet run); the late kit update's ECO
-has been redone on neither.**
-Run r22 (`runs/r22_defects.rst`) is the layout of the mends of three
-defects of the earlier signed-off block r20n: the atomic input's ready (a
-CAS128 stream ran at 2.042 cycles per atomic), the register bridge under a
-core reset (the read data and error flag changed while the acknowledge
-stood) and the shift mode's constraints (scan_en was timed in neither
-sign-off mode); RTL and SDC of commits 081ebfa, 92960b7 and 20f7353, tests
-in commit b4da5d9, which also changes the host rule on releases behind the
-hang of a modified owner's uncached read (no RTL change). It was built by
-`make final FLOW_THREADS=14` in a clean clone: synthesis to the route stage
-at commit 081ebfa, stopped there, and the ECO and final stages at commit
-1cd16bf in the same clone (no stage input changed between them, so no
-earlier stage ran again). Its whole sign-off (`signoff run
-signoff/biau.toml --record -j 14`) at commit 8f2705b, which lists the reset
-synchronizers' crossings for the shift mode too (the first whole sign-off,
-at 1cd16bf, failed crossings on them, since the shift mode no longer holds
-scan_en), gave SIGNOFF PASS for biau (28 checks passed; lock, frozen, antenna,
-rebuilt, levels and record not applicable), recorded in `runs/signoff.csv`
-with commit 8fa4218. Shift mode timing now covers scan_en: 20,075 scan
-enable endpoints, worst setup +3.029 ns at SS, worst hold +0.028 ns at FF.
-The own checks (`make xprop`, `make scan-shift`, `make check-final`, `make
-check-floorplan` in the same clone, on the same database) pass except the
-clock tree check: clk_core at SS 382.1 ps insertion (limit 350) and 96.8 ps
-skew (limit 80), and 83.1 ps skew at TT.
+laid out again with the clock tree's causes mended (run r23d: tree stage of
+commit 05b05de, global route and route of commit 97d1098, routed with 0 router
+violations;
+ECO stage not yet run); the late kit update's ECO has been redone on
+neither.**
 
 The late kit update's ECO has not been run on r22. r22's clock tree came
 out later and wider than r20n's (clk_core at SS 382.1 ps insertion and
 96.8 ps skew against 378.5 and 92.9, and 83.1 ps skew at TT against 71.9),
-so the block that gets the kit ECO is to be laid out once more with the
-tree's cause mended (`runs/r23_clock_groups.rst`): r22's latest flops sat
-in clock gate clones whose flops placement had spread over 85 to 115 um,
-each driven through one buffer. The tree stage now splits such gates by
-location. A first limit of 40 um (run r23) split 113 gates and made the
-tree above the gates about 30 ps slower on routed wires, and was stopped
-in its ECO stage; run r23b splits only the 15 gates over 80 um and was
-started from the tree stage at commit 05b05de. Its tree stage split 15 gates into 22 more clones (placement estimate at
-SS: 378.8 ps latest sink, 95.5 ps skew, against r22's 397.3 and 114.1),
-global routing ended with 0 overflow, and the route with 0 router
-violations, setup +12.9 ps at SS and hold -1.9 ps at FF (extracted); on
-those wires clk_core at SS reads 380.4 ps at the latest sink and 101.1 ps
-of skew (r22 at the same stage 371.6 and 111.7, r23 386.1 and 102.4), the
-gates' clock still about 20 ps later than r22's, not traced. Its ECO and
-final stages were stopped with the session's runs; make starts again at
-the ECO stage. The
+so the block that gets the kit ECO is being laid out once more with the
+tree's causes mended (`runs/r23_clock_groups.rst`):
+
+- r22's latest flops sat in clock gate clones whose flops placement had
+  spread over 85 to 115 um, each driven through one buffer; the tree stage
+  now splits gates whose flops spread over 80 um (commit 05b05de, run r23b;
+  a 40 um limit, run r23, made the tree above the gates about 30 ps slower).
+- r23b's latest flop (380.4 ps at SS on its route stage's wires) came
+  through two buffers that the global route stage's repair of slow clock
+  nets had put below two nets of quadrant 3, ten stages from the port
+  against seven for the earliest flops, and r22's ECO stage had put its
+  gates 18 ps later on average the same way. Both stages now give a slow
+  clock net clones of its driver beside it (`flow/eco_clock_clones.tcl`),
+  so that no sink takes an extra stage, and the ECO stage delays an sram
+  clock that comes before every flop and more than 80 ps before the latest
+  register (commits c7839d7 to d07f1b1). A rule that also cloned the
+  leaf buffers of late nets made those sinks 10 ps later (run r23c,
+  stopped) and was dropped.
+
+Run r23d starts from r23b's tree stage database: its global route split no
+net (16 slow nets got clones, 156 drivers were resized), with 0 overflow,
+setup -4.2 ps and hold -5.1 ps after repair on the global routes' estimate,
+and clk_core at SS on the placement estimate 374.9 ps at the latest sink
+and 91.6 ps of skew (r23b at the same point 384.2 and 100.9). Its route
+(01:10 to 02:36) ended with 0 router violations, setup -2.0 ps at SS and
+hold -16.1 ps at FF (TNS -163.9 ps) on the extracted wires, which the ECO
+stage repairs; on those wires clk_core at SS reads 368.6 ps at the latest
+sink and 93.3 ps of skew (r23b 380.4 and 101.1, r22 371.6 and 111.7), the
+earliest sink an sram at 275.3 ps and the earliest flop at 281.6 ps.
+Its ECO and final stages, its whole sign-off and own checks, and the kit
+update's ECO on it are to follow; make starts again at the ECO stage. The
 last signed-off kit update ECO, r20k, is the ECO of r20n, the block before
 the mends, and its figures below are given as such.
 
@@ -172,8 +166,10 @@ explained in the verification chapter); the constraints of both modes; the
 flow from synthesis to GDS: a detailed route that ends clean in about 41 to
 45 minutes on 14 threads (r20, and the release build's route), slow clock
 nets repaired and setup repaired to a 40 ps margin at global route, and an
-ECO stage in two rounds on the routed database (the first splits slow clock
-nets, repairs and routes every net again; the second leaves the clock
+ECO stage in two rounds on the routed database (the first gives slow
+clock nets a stronger driver or clones of their driver, clones the drivers
+of leaf nets whose latest sink comes after 362 ps at SS, delays sram clocks
+earlier than 284 ps, repairs and routes every net again; the second leaves the clock
 alone, repairs on the first round's extraction and routes only the nets it
 changed, with the clock trunk rule's spacing raised to the LEF's wide-wire
 value); the whole sign-off of the block in both modes at three corners,
@@ -195,8 +191,9 @@ and FF on r20n, at TT on r22; CI in about 8 to 25 minutes.
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
 
-- The block laid out again with the clock tree's cause mended (run r23b,
-  from the tree stage at commit 05b05de), its whole sign-off, and the
+- The block laid out again with the clock tree's causes mended (run r23d,
+  from r23b's tree stage database with the flow of commit 97d1098; the
+  ECO stage reads d07f1b1's flow/eco_skew.tcl), its whole sign-off, and the
   late kit update's ECO on its final database with its own checks and
   whole sign-off, the frozen check's except list in
   `signoff/biau_eco.toml` renewed for it (it still names r20k's clock-tree
@@ -205,7 +202,7 @@ records:
   kit ECO an estimated 3 to 4 hours, so these span sessions; each ECO
   round is a make target of its own, so a stopped run starts again from
   the last round's database. Next: `make final FLOW_THREADS=14` to finish
-  r23b, the block's whole sign-off and own checks, then `make
+  r23d, `make check-final`, the block's whole sign-off and own checks, then `make
   eco-final FLOW_THREADS=14`, `signoff run signoff/biau_eco.toml --only
   frozen` to list the clock-tree changes, the except list renewed from
   `build/biau_eco/eco1_cells.rpt` and `eco_cells.rpt`, and `make
@@ -219,8 +216,12 @@ records:
   and 80. Cause on r22: its seven latest groups of flops at SS (373.4 to
   382.1 ps) are clock gate clones whose flops placement spread over 85 to
   115 um, each driven through one buffer (`runs/r23_clock_groups.rst`);
-  the tree stage now splits gates whose flops spread over 80 um (run r23b,
-  in progress). Earlier:
+  the tree stage now splits gates whose flops spread over 80 um (run
+  r23b). r23b's latest flop came through two buffers that the global route
+  stage's split of slow clock nets had added; both that stage and the ECO
+  stage now clone the slow net's driver instead (run r23d, routed, ECO
+  stage not yet run: 368.6 ps and 93.3 ps skew at SS on its route stage's
+  extracted wires, r23b 380.4 and 101.1). Earlier:
   378.5 and 92.9 ps at SS on r20n (r20 380.4 and 91.6; r18f 428.1 and
   135.0), 386.1 and 100.1 ps on the kit update's ECO r20k at the new
   capacitance, TT and FF within both on those. On r20's tree
@@ -238,7 +239,7 @@ records:
   the ECO's useful skew clocks registers 26 to 36 ps earlier without regard
   to the skew limit and the earliest sink came at 240.1 ps against 261.6 at
   the tree stage; sign-off failed on slew at FF on two repair buffers'
-  inputs). Next, should r23b's final database still miss: r21's tree (`runs/probes/r21_clock/cts_r21.patch`) with
+  inputs). Next, should r23d's final database still miss: r21's tree (`runs/probes/r21_clock/cts_r21.patch`) with
   the ECO's useful skew bounded by the skew limit and the ECO's slew repair
   at FF as well as SS; it rebuilds from the tree stage.
 - SRAM clock lead: every macro is clocked ahead of its feeding flops on
@@ -310,7 +311,7 @@ with the full placement it took 45 minutes before.
 |---|---|
 | `make ci` | the checks above |
 | `make synth`, `make floorplan`, `make place` | the flow to each stage, into `build/biau` |
-| `make cts`, `make global_route`, `make route`, `make eco`, `make final` | scan chains and clock trees, global routing and repair, detailed routing, the ECO on the routed database in two rounds of three sessions each (repairs in `flow/eco.tcl`, the router in `flow/route_eco.sh`, started afresh on DRT-1231 with the stopped pins' nets freed, and extraction and report in `flow/eco_finish.tcl`; the first round splits slow clock nets, repairs and routes every net again, the second leaves the clock alone, repairs on the first round's extraction and routes only the nets it changed), filler and GDS |
+| `make cts`, `make global_route`, `make route`, `make eco`, `make final` | scan chains and clock trees, global routing and repair, detailed routing, the ECO on the routed database in two rounds of three sessions each (repairs in `flow/eco.tcl`, the router in `flow/route_eco.sh`, started afresh on DRT-1231 with the stopped pins' nets freed, and extraction and report in `flow/eco_finish.tcl`; the first round clones the drivers of slow and late clock nets and delays early sram clocks (`flow/eco_clock_clones.tcl`), repairs and routes every net again, the second leaves the clock alone, repairs on the first round's extraction and routes only the nets it changed), filler and GDS |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make check-final` | outline, SLVT share, clock insertion and skew on the routed database |
 | `make scan-shift` | shift simulation through all 16 chains of the routed netlist (Icarus) |
