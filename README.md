@@ -292,7 +292,8 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 17.2 minutes in a clean clone of commit 05b05de with an empty HOME
+check, which run the same way. It passed in 15.7 minutes in a clean clone of commit d07f1b1 with an empty HOME
+(nothing else ran; the later commits change only documents, run records, probes and the pending list), in 17.2 minutes in one of commit 05b05de with an empty HOME
 (run r23b's tree stage and global route shared the machine; the later commits change only documents, run records and the pending list), in 20.4 minutes in one of commit 8f2705b with an empty HOME
 (run r22's second whole sign-off shared the machine; the later commits change only documents, run records and `runs/signoff.csv`), in 24.4 minutes in one of 1cd16bf (r22's first whole sign-off shared the machine), in 17.4 minutes in one of commit 20f7353 with an empty HOME
 (sign-off's timing checks of run r22 shared the machine; the later commits change only documents and run records), in about 8 minutes in the working tree of commit 98972ac with an empty HOME
