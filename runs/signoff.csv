@@ -5,19 +5,19 @@ biau,bench_host_cycles_per_req,1
 biau,bench_host_latency_checks,1200
 biau,bench_pending_entries,26
 biau,bench_stream3_cycles_per_req,1
-biau,cell_area_um2,13441.7
+biau,cell_area_um2,13481.9
 biau,core_area_um2,48193.2
 biau,die_area_um2,52115.1
-biau,excepted_endpoints,41852
+biau,excepted_endpoints,41896
 biau,exceptions,31
-biau,hold_slack_ns,0.011751
+biau,hold_slack_ns,0.011979
 biau,max_delays_ns,11.176
 biau,period_ns,1.176
-biau,power_mw,72.6875
-biau,setup_slack_ns,0.018354
+biau,power_mw,72.7854
+biau,setup_slack_ns,0.011089
 biau,synth_cells,79641
-biau,timed_endpoints,103675
-biau,wire_length_um,968552
+biau,timed_endpoints,103741
+biau,wire_length_um,976308
 biau_eco,bench_atomic_cycles_per_op,2
 biau_eco,bench_cycles,2797
 biau_eco,bench_host_cycles_per_req,1

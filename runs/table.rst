@@ -768,3 +768,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 
      - 
      - r23_clock_groups
+   * - r23d
+     - r22's RTL; commit 70d1bb4 (tree stage as 05b05de, global route and route as 97d1098, ECO as d07f1b1)
+     - make final from an empty build folder on another machine, repeating the first r23d to the route; ECO stage, final; whole sign-off (SIGNOFF PASS)
+     - +11.1
+     - 0
+     - +12.0
+     - 0
+     - 0 router violations; sign-off routing, DRC and LVS pass; clk_core SS 371.7 ps, skew 93.7 (TT 82.6)
+     - 84,783 (final)
+     - 
+     - r23d_block
