@@ -32,10 +32,12 @@ SPEF files are the same extraction.
 database into ``build/views_eco``, extracted with the update's rules (M1 to
 M4 capacitance 1.1 times the kit's, ``VIEW_RULES``).
 
-The block's views were last written from run r20n's final database, the
-block before the mends of run r22, and the ECO's from run r20k's, the ECO
-of r20n (by the commands of the views recipes, one session per corner; not
-committed). They have not been written from r22's database.
+The block's views were last written from run r23d's final database, the
+block of the current RTL (``make views`` at commit 70d1bb4, into
+``build/views`` of that build; the LEF, Liberty, netlist and SDC files are
+saved in ``runs/db/views``, the SPEF and GDS are not). The kit update ECO's
+views were last written from run r20k, the ECO of r20n, a block before the
+mends, on an earlier machine, and are not kept.
 
 Clocks and resets
 -----------------
@@ -45,7 +47,7 @@ gives the block's clock trees at most 350 ps of insertion delay and 80 ps of
 skew on both clocks, so that the top can balance them with its neighbours.
 The two clocks are asynchronous to each other. Measured by
 ``flow/check_final.tcl`` (late arrivals from the clock pin to every register
-clock pin, SRAM pins included) on run r22's final database, the block of
+clock pin, SRAM pins included) on run r23d's final database, the block of
 the current RTL, for balancing with the neighbours' trees; ``clk_core``
 misses the specification at SS (insertion and skew) and at TT (skew):
 
@@ -60,48 +62,45 @@ misses the specification at SS (insertion and skew) and at TT (skew):
      - skew
    * - ``clk_core``
      - SS
-     - 285.4
-     - 334.8
-     - 382.1
-     - 96.8
+     - 278.0
+     - 331.1
+     - 371.7
+     - 93.7
    * - ``clk_core``
      - TT
-     - 228.2
-     - 269.2
-     - 311.3
-     - 83.1
+     - 224.1
+     - 267.7
+     - 306.6
+     - 82.6
    * - ``clk_core``
      - FF
-     - 197.8
+     - 195.3
      - 234.4
-     - 274.6
-     - 76.8
+     - 273.4
+     - 78.1
    * - ``clk_fabric``
      - SS
-     - 109.7
-     - 115.6
-     - 123.2
-     - 13.5
+     - 110.4
+     - 115.7
+     - 123.3
+     - 12.9
    * - ``clk_fabric``
      - TT
-     - 83.5
-     - 88.3
-     - 94.9
-     - 11.4
+     - 84.1
+     - 88.5
+     - 95.0
+     - 10.9
    * - ``clk_fabric``
      - FF
-     - 69.1
-     - 73.3
+     - 69.6
+     - 73.5
      - 79.2
-     - 10.1
+     - 9.6
 
 Times in ps. The mean arrival at a port's registers, which the port budgets
 count from, is what the top balances against; the sign-off command read a
-port skew of 24.6 ps at SS for ``clk_core`` (limit 58.8) on r22. The kit
-update's ECO has not yet been run on r22; on r20n, the block before the
-mends of run r22, it (run r20k) had ``clk_core`` at 386.1 ps and 100.1 ps
-of skew at SS, and a port skew of 42.4 ps; the ECO section gives the other
-corners.
+port skew of 27.9 ps at SS for ``clk_core`` (limit 58.8) on r23d. The ECO
+section gives the late kit update's figures.
 
 Both resets are asynchronous at the pins and synchronized inside.
 
@@ -175,7 +174,7 @@ specification's timing budgets). The functional SDC of the views carries
 these budgets as input and output delays, with a BUFx2 driver on each input
 and 4 fF on each output; the Liberty models give the block's own arcs at each
 corner. The sign-off command's port checks (clocks, sdc, constrained) pass
-on runs r20n and r20k, as listed in the README.
+on run r23d and on the kit update's ECO r20k, as listed in the README.
 
 Each outbound credit counter is 8 bits wide, so no receiver may advertise more
 than 255 credits. ``s2m_bisnp_credit`` has one bit per host, and each host's
@@ -189,8 +188,8 @@ supplies on M9 at bump sites every 50 um for each rail, and its own grid
 reaches down from M7. The static IR drop limit of 3% per rail is the block's
 whole share, measured from those bump sites.
 
-On run r22 (the block of the current RTL) the sign-off command read 72.69 mW at TT
-on the sustained workload (static IR drop VDD 1.44%, VSS 1.33%). On run r20n (the block
+On run r23d (the block of the current RTL) the sign-off command read 72.79 mW at TT
+on the sustained workload (static IR drop VDD 1.52%, VSS 1.32%). On run r20n (the block
 before the mends) it read 72.3 mW at TT on
 the sustained workload (the bench's activity at 850 MHz; static IR drop VDD
 1.54%, VSS 1.30%). The same check at the other corners
@@ -244,8 +243,11 @@ ECO
 
 The late kit update (NAND4, NOR4 and the xp33 AOI and OAI cells banned,
 M1 to M4 capacitance 10% higher) was applied by ECO to a copy of run r20n's
-final database, the block before the mends of run r22 (run r20k,
-``runs/r20k_kit_eco.rst``); it has not yet been run on r22's database.
+final database, the block before the mends of the register bridge, the
+CAS128 rate and the shift mode's ``scan_en`` (run r20k,
+``runs/r20k_kit_eco.rst``), and that ECO is the last one signed off. On
+r23d the ECO (run r23k, ``runs/r23k_kit_eco.rst``) has run its first
+round; the figures below are r20k's.
 The block had no banned cell, so nothing was replaced. The ECO ran in two
 rounds. The first split two slow clock nets (4 buffers), resized 14 clock
 drivers, clocked five registers of quadrant 2 earlier (useful skew, each

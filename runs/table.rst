@@ -779,3 +779,14 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 84,783 (final)
      - 
      - r23d_block
+   * - r23k
+     - r23d's final database at 10% more M1 to M4 capacitance (late kit update), commit 70d1bb4
+     - kit update ECO, first round (whole route); stopped at the second round
+     - +0.6
+     - 0
+     - +4.8
+     - 0
+     - 0 router violations; clk_core at SS 366.3 ps, skew 87.6 (TT 73.9) after the first round
+     - 
+     - 
+     - r23k_kit_eco
