@@ -155,8 +155,8 @@ records:
   gates (307 to 310 ps at SS) with 37 to 40 ps below them; the earliest
   sinks are the srams of `sf.bank[2]` and one ALU gate's flops at 278 ps,
   the next flops from 286 ps. Next: a lower split limit for the gates of
-  the late branches and a delay for the sinks before 286 ps; both need the
-  layout again from the tree stage. The kit update ECO's first round on
+  the late branches, which needs the layout again from the tree stage, and
+  a delay for the sinks before 286 ps, from the ECO stage. The kit update ECO's first round on
   r23d (driver clones for four slow clock nets and 14 clock drivers
   resized at the new capacitance) reads 366.3 and 87.6 ps at SS and
   73.9 ps of skew at TT, which suggests that the block's ECO stage, whose
@@ -187,8 +187,9 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. CI_STATUS It passed in 15.7
-minutes in a clean clone of commit d07f1b1 with an empty HOME on the
+check, which run the same way. It passed in 9.8 minutes in a clean clone of
+commit 778d2ac with an empty HOME (nothing else ran; the later commits
+change only the README), in 15.7 minutes in one of commit d07f1b1 on the
 machine of r22, and between 7 and 26 minutes in the clean clones of earlier
 commits, depending on what else ran (the commit log names them); with the full placement it took 45 minutes.
 
