@@ -103,9 +103,31 @@ leaves the clock alone; 371.5 ps and 93.6 ps there):
   at 278.4 to 278.6 ps and the srams of ``sf.bank[3]`` and ``sf.bank[1]``
   at 281.7 to 282.4 ps; the next flops come from 286.0 ps.
 
+``runs/probes/r23_clock/slow_nets.tcl`` on the final database with its
+SPEF lists four clock nets whose sinks still see more than the 60 ps of
+slew at SS that the ECO's clone rule aims for, three of them first-level
+nets below a quadrant root:
+
+.. code-block:: text
+
+   slew   latest sink  sinks  driver     net                                     first round on the route stage's wires
+   110.1  261.3        9      BUFx16f    clknet_1_1__leaf_clk_core_quadrant_0    95.6 ps, 2 sinks moved to a clone
+    88.1  249.7        7      BUFx16f    clknet_1_1__leaf_clk_core_quadrant_1    74.8 ps, driver BUFx12 to BUFx16f
+    67.1  246.3        8      BUFx16f    clknet_1_0__leaf_clk_core_quadrant_3    69.3 ps, driver BUFx12 to BUFx16f
+    61.1  362.1       24      BUFx12     clknet_0_east.write_clock_clone_21      under 60 ps, not touched
+
+The first round judged them on the route stage's wires, and its whole
+route then gave them other wires; the second round leaves the clock
+alone, so nothing looked at them again. The kit update's ECO of r23d (run
+r23k), whose first round measures at 10% more capacitance, gave the first
+three and ``clknet_leaf_9_clk_core_quadrant_1`` clones of their driver and
+resized 14 clock drivers, and its clock came out at 366.3 ps and 87.6 ps
+of skew at SS and 73.9 ps at TT (``runs/r23k_kit_eco.rst``).
+
 So the skew is the spread of the gates' clock pins (251.9 to 309.9 ps,
 58 ps) plus the wire below the widest late gates. Mends not tried in this
-run: a lower split limit for the gates of the late branches (70 um would
+run: the clone rule applied again to the clock nets after the first
+round's whole route (these four nets), a lower split limit for the gates of the late branches (70 um would
 split the eight ``m2s_in.pool[1]`` clones; 40 um for all made the tree
 above the gates 30 ps slower, run r23), and a delay for the handful of
 sinks before 286 ps. Each needs the layout again from the tree stage or
