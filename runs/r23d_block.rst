@@ -121,7 +121,7 @@ route then gave them other wires; the second round leaves the clock
 alone, so nothing looked at them again. The kit update's ECO of r23d (run
 r23k), whose first round measures at 10% more capacitance, gave the first
 three and ``clknet_leaf_9_clk_core_quadrant_1`` clones of their driver and
-resized 14 clock drivers, and its clock came out at 366.3 ps and 87.6 ps
+resized 14 clock drivers, the fourth's among them, and its clock came out at 366.3 ps and 87.6 ps
 of skew at SS and 73.9 ps at TT (``runs/r23k_kit_eco.rst``).
 
 So the skew is the spread of the gates' clock pins (251.9 to 309.9 ps,

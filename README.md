@@ -156,12 +156,15 @@ records:
   sinks are the srams of `sf.bank[2]` and one ALU gate's flops at 278 ps,
   the next flops from 286 ps. Next: a lower split limit for the gates of
   the late branches, which needs the layout again from the tree stage, and
-  a delay for the sinks before 286 ps, from the ECO stage. The kit update ECO's first round on
-  r23d (driver clones for four slow clock nets and 14 clock drivers
-  resized at the new capacitance) reads 366.3 and 87.6 ps at SS and
-  73.9 ps of skew at TT, which suggests that the block's ECO stage, whose
-  clone rule starts at 60 ps of slew, would gain from the same repairs at
-  a lower slew; that has not been tried. Attempts since r12 are in the run
+  a delay for the sinks before 286 ps, from the ECO stage. Four clock
+  nets, three of them first-level nets below a quadrant root, still see
+  61 to 110 ps of slew at SS on r23d's final database: the ECO's first
+  round judged them on the route stage's wires, its whole route gave them
+  others, and the second round leaves the clock alone
+  (`runs/probes/r23_clock/slow_nets.tcl`). The kit update ECO's first
+  round, which cloned or resized their drivers at the new capacitance, reads 366.3
+  and 87.6 ps at SS and 73.9 ps of skew at TT. Not tried: the clone rule
+  applied again after the first round's route, in the block's ECO stage. Attempts since r12 are in the run
   records and `runs/table.rst`.
 - SRAM clock lead: every macro is clocked ahead of its feeding flops, but
   `pat.beat0_table` by only 15.5 ps at SS and `sf.bank[0]`'s pair by 26.2,
