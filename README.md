@@ -192,7 +192,7 @@ must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
 check, which run the same way. It passed in 9.8 minutes in a clean clone of
 commit 778d2ac with an empty HOME (nothing else ran; the later commits
-change only the README), in 15.7 minutes in one of commit d07f1b1 on the
+change only documents, run records, the pending list and a probe), in 15.7 minutes in one of commit d07f1b1 on the
 machine of r22, and between 7 and 26 minutes in the clean clones of earlier
 commits, depending on what else ran (the commit log names them); with the full placement it took 45 minutes.
 
