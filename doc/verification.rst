@@ -47,7 +47,9 @@ of simulation in Verilator.
        with the acknowledged data once the core has acknowledged; then a core
        reset in mid-traffic with credits held on both sides, after the hosts
        have released every line, then an access in the first cycle after the
-       initial credits (R7, R9)
+       initial credits; then a core reset that falls in the cycle after an
+       unsupported atomic's completion has transferred, after which every
+       counter must read its reset value of zero (R7, R9)
    * - ``test=fabric_reset``
      - a fabric reset with an AHB access in flight, then an access in the first
        cycle after the slave leaves reset
@@ -158,7 +160,7 @@ Results
      - all 16 chains shift a pseudo-random load correctly on the final netlist
        of run r12 (frozen RTL)
    * - bench on the synthesized and final netlists (sign-off gatesim)
-     - 24 of 24 on the netlists of run r12 (frozen RTL)
+     - 24 of 24 on the netlists of run r23d
 
 Four mutants survive. No test was added for them, because none of them can
 change an outcome at the ports.
@@ -193,6 +195,34 @@ A temporary monitor on the DDR request port, not kept in the bench, found 29 as
 the highest tag in the twelve runs (in ``test=workload`` and ``test=full``).
 Mutants 1 and 28 would become reachable with ``PENDING_ENTRIES`` of 36 and 43
 or more.
+
+Lost resets of the event registers
+----------------------------------
+
+Each event register (the one-cycle pulse that a counter adds) is cleared by
+the core reset. A lost clear shows at the ports only when an event is taken in
+the cycle before a core reset falls: the register then holds the event through
+the reset, its counter adds it at the release, and the counter reads 1 instead
+of its reset value of 0. From a start of zeros no run shows it otherwise, and
+the sign-off command's draw on this RTL holds none of these registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - with its clear removed
+   * - ``evt_atomic_unsupported`` (``biau_cpl``)
+     - caught: the last phase of ``test=core_reset`` reads 1 in
+       ``PROTOCOL_ERRORS``; planted as fault
+       ``bench_unreset_unsupported_event`` of the sign-off command's faults
+       check, where it fails that run
+   * - ``evt_atomic_done`` (``biau_cpl``), ``evt_birsp_error`` (``biau_bi``),
+       ``evt_host_request`` (``biau_east``), ``evt_eviction`` (``biau_sf``)
+     - survive, each in a scratch copy of the RTL with its clear replaced by
+       an empty statement (not kept), which passed eleven of the twelve runs
+       (``test=random`` with seed 2 was not run); no test reaches them yet. A
+       core reset in the cycle after each event, as for
+       ``evt_atomic_unsupported``, would show each at its counter
 
 Not yet run: the four-state check on a netlist. The mutant numbers are those
 of the sign-off command's default draw on the frozen RTL.

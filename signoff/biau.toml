@@ -161,6 +161,11 @@ command = "tests/xprop/run.sh"
 says = "XPROP FAIL"
 
 [[fault]]
+name = "bench_unreset_unsupported_event"
+patch = "tests/faults/bench_unreset_unsupported_event.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
 name = "moved_pin"
 build = "FLOW_BUILD=build/biau SCRATCH=build/biau openroad -no_init -no_splash -exit tests/cases/moved_pin.tcl"
 needs = ["build/biau/floorplan.odb", "build/biau/global_place.odb"]

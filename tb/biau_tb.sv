@@ -633,6 +633,31 @@ module biau_tb;
       stop_background();
     endtask
 
+    // A core reset that falls in the cycle after a completion's transfer, when the completion's event is on its
+    // way to the counters: the reset takes the event with it, and every counter reads zero after the release.
+    static task automatic reset_after_completion(atomic_t a);
+      int unsigned completed;
+      int unsigned start;
+      completed = atomics.completed_count;
+      start = now;
+      atomics.push(a);
+      while (atomics.completed_count == completed) begin
+        @(negedge clk_core);
+        if (now - start > 1000) begin
+          fail("an atomic did not complete within 1000 cycles");
+          finish();
+        end
+      end
+      #(core_period * 0.1);
+      core_rst_n = 1'b0;
+      clear_counters();
+      counters_enabled = 1;
+      cycles(5);
+      release_core_reset();
+      wait_ready();
+      check_counters();
+    endtask
+
     // core reset alone in mid-traffic
     static task automatic test_core_reset();
       line_t held_line;
@@ -753,6 +778,9 @@ module biau_tb;
       expect_register(REG_CTRL, 32'd1, 32'h1);
       expect_register(REG_SCRATCH, 32'h5A5A_1234, '1);
       check_counters();
+
+      // a core reset right behind an unsupported atomic's completion
+      reset_after_completion(make_atomic(3'd3, 2'd0, make_line(1, 15, 400), 6'd0));
 
       // traffic goes on
       set_pool(4, 9, 1, 1, 8);
