@@ -202,9 +202,9 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 9.8 minutes in a clean clone of
-commit 778d2ac with an empty HOME (nothing else ran; the later commits
-change only documents, run records, the pending list and a probe), in 15.7 minutes in one of commit d07f1b1 on the
+check, which run the same way. It passed in 10.7 minutes in a clean clone of
+commit 9cea82d with an empty HOME (nothing else ran; the later commits
+change only documents), in 9.8 minutes in one of commit 778d2ac, in 15.7 minutes in one of commit d07f1b1 on the
 machine of r22, and between 7 and 26 minutes in the clean clones of earlier
 commits, depending on what else ran (the commit log names them); with the full placement it took 45 minutes.
 
