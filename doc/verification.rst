@@ -47,9 +47,9 @@ of simulation in Verilator.
        with the acknowledged data once the core has acknowledged; then a core
        reset in mid-traffic with credits held on both sides, after the hosts
        have released every line, then an access in the first cycle after the
-       initial credits; then a core reset that falls in the cycle after an
-       unsupported atomic's completion has transferred, after which every
-       counter must read its reset value of zero (R7, R9)
+       initial credits; then six core resets, each falling in the cycle
+       after a counted event's edge, after which every counter must read its
+       reset value of zero (R7, R9)
    * - ``test=fabric_reset``
      - a fabric reset with an AHB access in flight, then an access in the first
        cycle after the slave leaves reset
@@ -203,26 +203,51 @@ Each event register (the one-cycle pulse that a counter adds) is cleared by
 the core reset. A lost clear shows at the ports only when an event is taken in
 the cycle before a core reset falls: the register then holds the event through
 the reset, its counter adds it at the release, and the counter reads 1 instead
-of its reset value of 0. From a start of zeros no run shows it otherwise, and
-the sign-off command's draw on this RTL holds none of these registers.
+of its reset value of 0. From a start of zeros no other run shows it, and the
+sign-off command's draw on this RTL holds none of these registers.
+
+The last phases of ``test=core_reset`` therefore drop ``core_rst_n`` a tenth
+of a period after the falling edge that follows each event's edge, and read
+every counter after the release. The bench finds that edge at a port, which
+holds only with the unit idle, as it is in these phases. A change in the
+pipeline's latency would move it, and these phases would then pass without
+catching the fault. Each lost clear is planted as a fault of the sign-off
+command's faults check, which fails if ``test=core_reset`` no longer catches
+it.
 
 .. list-table::
    :header-rows: 1
 
    * - register
-     - with its clear removed
+     - event and edge
+     - counter with the clear removed
    * - ``evt_atomic_unsupported`` (``biau_cpl``)
-     - caught: the last phase of ``test=core_reset`` reads 1 in
-       ``PROTOCOL_ERRORS``; planted as fault
-       ``bench_unreset_unsupported_event`` of the sign-off command's faults
-       check, where it fails that run
-   * - ``evt_atomic_done`` (``biau_cpl``), ``evt_birsp_error`` (``biau_bi``),
-       ``evt_host_request`` (``biau_east``), ``evt_eviction`` (``biau_sf``)
-     - survive, each in a scratch copy of the RTL with its clear replaced by
-       an empty statement (not kept), which passed eleven of the twelve runs
-       (``test=random`` with seed 2 was not run); no test reaches them yet. A
-       core reset in the cycle after each event, as for
-       ``evt_atomic_unsupported``, would show each at its counter
+     - an unsupported atomic's completion transfer
+     - ``PROTOCOL_ERRORS`` reads 1
+   * - ``evt_atomic_done`` (``biau_cpl``)
+     - a FetchAdd's completion transfer, to a line no host holds
+     - ``ATOMICS`` reads 1
+   * - ``evt_host_request`` (``biau_east``)
+     - a ``MemRd`` header's first cycle at the east pin
+     - ``HOST_REQUESTS`` reads 1
+   * - ``evt_birsp_error`` (``biau_bi``)
+     - a BIRsp that matches no BISnp, two edges after ``m2s_birsp_valid`` is
+       first seen
+     - ``BIRSP_ERRORS`` reads 1
+   * - ``evt_m2s_error`` (``biau_m2s_in``)
+     - a header with opcode 7, two edges after ``m2s_req_valid`` is first
+       seen
+     - ``PROTOCOL_ERRORS`` reads 1
+   * - ``evt_eviction`` (``biau_sf``)
+     - a ``MemRdShared`` that evicts from a set of eight clean shared lines;
+       it leaves east from stage D at the eviction's edge
+     - ``EVICTIONS`` and ``HOST_REQUESTS`` read 1
+
+The eviction phase resets the core while hosts hold the set's lines, which
+the integration notes do not allow. The host models drop their clean copies
+at the reset, so memory stays consistent, and the phase judges only the
+counters and the traffic after it. ``evt_bisnp`` is ``s2m_bisnp_valid``
+itself and has no register of its own.
 
 Not yet run: the four-state check on a netlist. The mutant numbers are those
 of the sign-off command's default draw on the frozen RTL.

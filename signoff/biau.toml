@@ -166,6 +166,31 @@ patch = "tests/faults/bench_unreset_unsupported_event.patch"
 fails = "bench:run/test=core_reset"
 
 [[fault]]
+name = "bench_unreset_atomic_event"
+patch = "tests/faults/bench_unreset_atomic_event.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "bench_unreset_birsp_error_event"
+patch = "tests/faults/bench_unreset_birsp_error_event.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "bench_unreset_host_request_event"
+patch = "tests/faults/bench_unreset_host_request_event.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "bench_unreset_eviction_event"
+patch = "tests/faults/bench_unreset_eviction_event.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+name = "bench_unreset_m2s_error_event"
+patch = "tests/faults/bench_unreset_m2s_error_event.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
 name = "moved_pin"
 build = "FLOW_BUILD=build/biau SCRATCH=build/biau openroad -no_init -no_splash -exit tests/cases/moved_pin.tcl"
 needs = ["build/biau/floorplan.odb", "build/biau/global_place.odb"]

@@ -633,8 +633,22 @@ module biau_tb;
       stop_background();
     endtask
 
-    // A core reset that falls in the cycle after a completion's transfer, when the completion's event is on its
-    // way to the counters: the reset takes the event with it, and every counter reads zero after the release.
+    // A core reset that falls in the cycle after an event's edge, called at the falling edge behind it, when the
+    // event is on its way to the counters: the reset takes the event with it, and every counter reads zero after
+    // the release. An atomic's write may be lost with the reset, so its line is taken from memory.
+    static task automatic reset_behind_event();
+      #(core_period * 0.1);
+      core_rst_n = 1'b0;
+      clear_counters();
+      counters_enabled = 1;
+      cycles(5);
+      release_core_reset();
+      wait_ready();
+      ddr.adopt_doubtful();
+      check_counters();
+    endtask
+
+    // the completion's transfer is the event's edge
     static task automatic reset_after_completion(atomic_t a);
       int unsigned completed;
       int unsigned start;
@@ -648,14 +662,57 @@ module biau_tb;
           finish();
         end
       end
-      #(core_period * 0.1);
-      core_rst_n = 1'b0;
-      clear_counters();
-      counters_enabled = 1;
-      cycles(5);
-      release_core_reset();
-      wait_ready();
-      check_counters();
+      reset_behind_event();
+    endtask
+
+    // the header's first cycle at the east pin; with the unit idle, a shared read that evicts from a full set
+    // goes straight to the pin from stage d, so its eviction has the same edge
+    static task automatic reset_after_departure(int host, logic [3:0] opcode, line_t line);
+      int unsigned start;
+      start = now;
+      hosts.push_request(host, opcode, line);
+      while (!(ddr_req_valid && ddr_req_hdr[3:0] == opcode && ddr_req_hdr[55:22] == line)) begin
+        @(negedge clk_core);
+        if (now - start > 1000) begin
+          fail($sformatf("a request of host %0d for line %h did not leave east within 1000 cycles", host, line));
+          finish();
+        end
+      end
+      reset_behind_event();
+    endtask
+
+    // the unit samples the header at the edge after the host drives it and drops it at the next edge, which is
+    // the event's edge
+    static task automatic reset_after_dropped_header(logic [127:0] header);
+      int unsigned start;
+      start = now;
+      hosts.push_header(header);
+      while (!m2s_req_valid) begin
+        @(negedge clk_core);
+        if (now - start > 1000) begin
+          fail("an M2S header was not sent within 1000 cycles");
+          finish();
+        end
+      end
+      cycles(2);
+      reset_behind_event();
+    endtask
+
+    // the unit samples the BIRsp at the edge after the host drives it and takes it at the next edge, which is
+    // the event's edge when it matches no BISnp
+    static task automatic reset_after_stray_response(logic [63:0] data);
+      int unsigned start;
+      start = now;
+      hosts.inject_response(data);
+      while (!m2s_birsp_valid) begin
+        @(negedge clk_core);
+        if (now - start > 1000) begin
+          fail("a BIRsp was not sent within 1000 cycles");
+          finish();
+        end
+      end
+      cycles(2);
+      reset_behind_event();
     endtask
 
     // core reset alone in mid-traffic
@@ -779,8 +836,17 @@ module biau_tb;
       expect_register(REG_SCRATCH, 32'h5A5A_1234, '1);
       check_counters();
 
-      // a core reset right behind an unsupported atomic's completion
+      // a core reset right behind each counted event
       reset_after_completion(make_atomic(3'd3, 2'd0, make_line(1, 15, 400), 6'd0));
+      reset_after_completion(make_atomic(FETCH_ADD, 2'd1, make_line(2, 15, 401), 6'd8));
+      reset_after_departure(3, MEM_RD, make_line(3, 15, 402));
+      reset_after_stray_response({48'd0, 12'h005, 2'd0, 2'd1});
+      reset_after_dropped_header(hosts.header_for(2, 4'h7, make_line(2, 15, 403)));
+
+      // a core reset right behind an eviction; the set holds clean shared lines only, which the hosts may drop
+      for (int i = 0; i < 8; i++)
+        acquire(i % 4, MEM_RD_SHARED, make_line(0, 16, 500 + i));
+      reset_after_departure(1, MEM_RD_SHARED, make_line(0, 16, 508));
 
       // traffic goes on
       set_pool(4, 9, 1, 1, 8);

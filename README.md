@@ -36,13 +36,13 @@ kit update ECO signed off, r20k, is of r20n, a block of the RTL before the
 mends of the register bridge, the CAS128 rate and the shift mode's
 `scan_en`.**
 
-The bench has gained a phase since commit 70d1bb4 (`test=core_reset`: a
-core reset in the cycle after an unsupported atomic's completion, then every
-counter at zero). With it, at the head commit, the lock, design, bench,
+The bench has gained phases since commit 70d1bb4 (`test=core_reset`: a
+core reset in the cycle after each of six counted events, then every
+counter at zero). With them, at the head commit, the lock, design, bench,
 coverage and mutant checks pass, the gate-level runs pass 24 of 24 on r23d's
 synthesized and final netlists (`signoff run --only gatesim`), and the
-faults check's new planted fault is caught; the whole sign-off has not run
-again.
+faults check passes 11 of 11, each lost clear of an event register failing
+`test=core_reset`; the block's whole sign-off has not run again.
 
 Handed over: r23d's final database, SPEF, netlist and GDS in
 `build/biau` of the build at commit 70d1bb4; the synthesis netlist, the
@@ -92,7 +92,7 @@ runs are in `runs/table.rst` and their records.
 | atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload; a CAS128 stream 2.000) | 2.00 (workload; a CAS128 stream ran at 2.042 on its RTL) |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | the same |
 | coverage | 90% of lines and branches | 100% and 100% | the same bench |
-| mutants | 85% and 70% caught | 27 of 30 and 19 of 20; four survivors, explained in the verification chapter; outside the draw, the lost clears of four event registers survive | the bench before its last phase of `core_reset` |
+| mutants | 85% and 70% caught | 27 of 30 and 19 of 20; four survivors, explained in the verification chapter; outside the draw, the lost clear of each of the six event registers fails `test=core_reset` | the bench before its last phase of `core_reset` |
 | size | about 80,000 cells (ceiling 100,000) | 79,651 synthesized; 84,783 in the final database (taps and filler aside) | 84,232 in the final database |
 | SLVT share | at most 28% of cells | 3.16% | 3.48% |
 | outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.3999, 53.03%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed) |
@@ -182,10 +182,6 @@ records:
   every incremental round on this block (r23d's second round:
   `pat.row[48].row_line[1]` SI); `flow/route_eco.sh` frees that net and
   starts again. The cause is not traced.
-- The lost clears of four event registers under a core reset
-  (`evt_atomic_done`, `evt_birsp_error`, `evt_host_request`,
-  `evt_eviction`) pass every run of the bench; the lost clear of
-  `evt_atomic_unsupported` is caught (verification chapter).
 - Release 1.0: not made. `signoff run --release` has not been run on
   either configuration; it fails while any item is open.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
