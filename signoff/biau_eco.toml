@@ -38,65 +38,52 @@ rcx = "build/biau_eco/eco.rules"
 # with its reason. The ECO routes signal nets, which stay on M7 and below, so the grid's M8 and M9 keep every
 # shape. Macro places are held by eco/check_eco.tcl, since fill and moved
 # cells rule out a frozen placement.
-# The ECO's repairs clock registers that launch failing setup paths from higher up their branch of the tree,
-# through a buffer of their own (flow/eco_skew.tcl): the new buffers and those registers' new clock driver are
-# the clock tree's only changes. The list is the one that run r18k made; another run may advance others.
+# The first round gives each slow clock net a clone of its driver (flow/eco_clock_clones.tcl) and lets the
+# repairs resize clock drivers; the second leaves the clock alone. The list is the one that run r23k made,
+# from its start and final databases; another run may change other cells.
 [frozen]
 start = "build/biau/final.odb"
 keep = ["ports", "outline", "pins", "pin_order", "clock_tree", "logic"]
 layers = ["M8", "M9"]
 except = [
-  # registers clocked earlier through a buffer of their own beside them, fed from higher up their branch
-  # (useful skew, flow/eco_skew.tcl), and those buffers
-  "*_skew_buffer*",
-  "atom_in.head_valid[0]$_SDFF_PN0_",
-  "m2s_in.pool[0].count[0]$_SDFF_PN0_",
-  "m2s_in.pool[0].count[1]$_SDFF_PN0_",
-  "m2s_in.pool[0].count[2]$_SDFF_PN0_",
-  "m2s_in.pool[0].count[3]$_SDFF_PN0_",
-  # the two slow clock nets that the first round split in two (flow/eco_clock.tcl): the new buffers and
-  # the sinks that moved to them
-  "clknet_1_0__leaf_clk_core_quadrant_2_split_0_buffer19910",
-  "clknet_1_0__leaf_clk_core_quadrant_2_split_1_buffer19911",
-  "clknet_leaf_13_clk_core_quadrant_1_split_0_buffer19912",
-  "clknet_leaf_13_clk_core_quadrant_1_split_1_buffer19913",
-  "clkbuf_leaf_0_clk_core_quadrant_2",
-  "clkbuf_leaf_10_clk_core_quadrant_2",
-  "clkbuf_leaf_1_clk_core_quadrant_2",
-  "clkbuf_leaf_7_clk_core_quadrant_2",
-  "clkbuf_leaf_8_clk_core_quadrant_2",
-  "clkbuf_leaf_9_clk_core_quadrant_2",
-  "conflict.entry[16].payload_gate.gate_clone_2",
-  "conflict.entry[17].payload_gate.gate_clone_2",
-  "conflict.entry[23].payload_gate.gate_clone_2",
-  "conflict.entry[24].payload_gate.gate_clone_2",
-  "conflict.entry[4].payload_gate.gate_clone_2",
-  "sf.bank[3].snoop_bank.buffer_gate.gate",
-  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_1",
-  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_2",
-  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_3",
-  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_4",
-  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_5",
-  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_6",
-  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_7",
-  "sf.bank[3].snoop_bank.buffer_gate.gate_clone_8",
-  # clock gates that the repairs resized
-  "conflict.entry[19].payload_gate.gate_clone_3",
-  "cpl.queue_slot[0].slot_gate.gate_clone_5",
-  "east.read_slot[0].slot_gate.gate_clone_12",
-  "east.read_slot[0].slot_gate.gate_clone_7",
-  "east.read_slot[1].slot_gate.gate_clone_1",
-  "east.read_slot[1].slot_gate.gate_clone_19",
-  "east.read_slot[1].slot_gate.gate_clone_3",
-  "east.read_slot[1].slot_gate.gate_clone_7",
-  "east.read_slot[2].slot_gate.gate_clone_1",
+  # sinks moved to the clones of four slow clock nets' drivers
+  "alu.line_gate.gate_clone_11",
+  "alu.line_gate.gate_clone_12",
+  "alu.line_gate.gate_clone_13",
+  "alu.line_gate.gate_clone_8",
+  "clkbuf_leaf_10_clk_core_quadrant_3",
+  "clkbuf_leaf_11_clk_core_quadrant_3",
+  "clkbuf_leaf_12_clk_core_quadrant_3",
+  "clkbuf_leaf_1_clk_core_quadrant_0",
+  "clkbuf_leaf_2_clk_core_quadrant_0",
+  "clkbuf_leaf_3_clk_core_quadrant_0",
+  "clkbuf_leaf_4_clk_core_quadrant_0",
+  "clknet_leaf_1_clk_core_quadrant_0_clone_0_driver19223",
+  "clknet_leaf_2_clk_core_quadrant_0_clone_0_driver19691",
+  "clknet_leaf_3_clk_core_quadrant_0_clone_0_driver19238",
+  "clknet_leaf_5_clk_core_quadrant_1_clone_0_driver19229",
+  "east.write_gate.gate_clone_11",
+  "east.write_gate.gate_clone_12",
+  "east.write_gate.gate_clone_8",
+  # clock buffers and gates resized by the repairs
+  "clkbuf_0_east.read_slot[1].slot_clock_clone_19",
+  "clkbuf_0_east.write_clock_clone_21",
+  "conflict.entry[0].payload_gate.gate_clone_2",
+  "conflict.entry[1].payload_gate.gate_clone_2",
+  "east.read_slot[0].slot_gate.gate_clone_17",
+  "east.read_slot[0].slot_gate.gate_clone_6",
+  "east.read_slot[1].slot_gate.gate",
+  "east.read_slot[1].slot_gate.gate_clone_8",
+  "east.read_slot[2].slot_gate.gate_clone_12",
+  "east.read_slot[2].slot_gate.gate_clone_6",
   "east.read_slot[2].slot_gate.gate_clone_8",
-  "east.read_slot[3].slot_gate.gate_clone_1",
+  "east.read_slot[3].slot_gate.gate",
   "east.read_slot[3].slot_gate.gate_clone_12",
-  "east.read_slot[3].slot_gate.gate_clone_13",
   "east.read_slot[3].slot_gate.gate_clone_6",
+  # a flop given a lower threshold voltage by the repairs
+  "sf.l_hdr[26]$_DFF_P_",
 ]
-reason = "the kit update's ECO at the new capacitance changes the clock tree only in these ways (run r20k; the cells of each round are listed in runs/r20k_eco_cells.txt): registers clocked earlier through a buffer of their own (useful skew), the two split slow clock nets, their new buffers and the sinks moved to them, and clock gates resized by the repairs"
+reason = "the kit update's ECO at the new capacitance changes the clock tree only in these ways (run r23k; the cells of each round are in its eco1_cells.rpt and eco_cells.rpt): the sinks of four slow clock nets moved to a clone of their driver, two clock buffers and twelve clock gates resized, and one flop given a lower threshold voltage, each in place or moved by the legalizer"
 
 # supply feed
 # The chip's bumps on M9, every 50 um for each rail, from the grid database by flow/power_sources.tcl
