@@ -80,10 +80,13 @@ except = [
   "east.read_slot[3].slot_gate.gate",
   "east.read_slot[3].slot_gate.gate_clone_12",
   "east.read_slot[3].slot_gate.gate_clone_6",
-  # a flop given a lower threshold voltage by the repairs
-  "sf.l_hdr[26]$_DFF_P_",
+  # the clone drivers
+  "clknet_1_0__leaf_clk_core_quadrant_3_clone_0_driver20207",
+  "clknet_1_1__leaf_clk_core_quadrant_0_clone_0_driver20208",
+  "clknet_1_1__leaf_clk_core_quadrant_1_clone_0_driver20206",
+  "clknet_leaf_9_clk_core_quadrant_1_clone_0_driver20205",
 ]
-reason = "the kit update's ECO at the new capacitance changes the clock tree only in these ways (run r23k; the cells of each round are in its eco1_cells.rpt and eco_cells.rpt): the sinks of four slow clock nets moved to a clone of their driver, two clock buffers and twelve clock gates resized, and one flop given a lower threshold voltage, each in place or moved by the legalizer"
+reason = "the kit update's ECO at the new capacitance changes the clock tree only in these ways (run r23k; the cells of each round are in its eco1_cells.rpt and eco_cells.rpt): four slow clock nets given a clone of their driver and 18 of their sinks moved to it, and two clock buffers and twelve clock gates resized, each in place or moved by the legalizer"
 
 # supply feed
 # The chip's bumps on M9, every 50 um for each rail, from the grid database by flow/power_sources.tcl
