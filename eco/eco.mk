@@ -81,8 +81,9 @@ eco-check: $(ECO_BUILD)/final.odb $(ECO_BUILD)/floorplan.odb
 	$(ECO_RUN) openroad -no_init -no_splash -exit flow/check_final.tcl || status=1; \
 	exit $$status
 
-# Every check runs, and the target fails at the end if any of them failed.
-eco-signoff: $(ECO_BUILD)/final.odb
+# Every check runs, and the target fails at the end if any of them failed. The faults check reads the
+# floorplan copy too.
+eco-signoff: $(ECO_BUILD)/final.odb $(ECO_BUILD)/floorplan.odb
 	status=0; \
 	signoff run signoff/biau_eco.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/biau_eco || status=1; \
 	$(MAKE) eco-check || status=1; \
