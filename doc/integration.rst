@@ -33,11 +33,10 @@ database into ``build/views_eco``, extracted with the update's rules (M1 to
 M4 capacitance 1.1 times the kit's, ``VIEW_RULES``).
 
 The block's views were last written from run r23d's final database, the
-block of the current RTL (``make views`` at commit 70d1bb4, into
-``build/views`` of that build; the LEF, Liberty, netlist and SDC files are
-saved in ``runs/db/views``, the SPEF and GDS are not). The kit update ECO's
-views were last written from run r20k, the ECO of r20n, a block before the
-mends, on an earlier machine, and are not kept.
+block of the current RTL (``make views`` at commit 70d1bb4), and the kit
+update ECO's views from its ECO, run r23k (``make eco-views``). The LEF,
+Liberty, netlist and SDC files of each are saved in ``runs/db/views`` and
+``runs/db/views_eco``; the SPEF and GDS are not.
 
 Clocks and resets
 -----------------
@@ -174,7 +173,7 @@ specification's timing budgets). The functional SDC of the views carries
 these budgets as input and output delays, with a BUFx2 driver on each input
 and 4 fF on each output; the Liberty models give the block's own arcs at each
 corner. The sign-off command's port checks (clocks, sdc, constrained) pass
-on run r23d and on the kit update's ECO r20k, as listed in the README.
+on run r23d and on its kit update ECO r23k, as listed in the README.
 
 Each outbound credit counter is 8 bits wide, so no receiver may advertise more
 than 255 credits. ``s2m_bisnp_credit`` has one bit per host, and each host's
@@ -242,23 +241,20 @@ ECO
 ---
 
 The late kit update (NAND4, NOR4 and the xp33 AOI and OAI cells banned,
-M1 to M4 capacitance 10% higher) was applied by ECO to a copy of run r20n's
-final database, the block before the mends of the register bridge, the
-CAS128 rate and the shift mode's ``scan_en`` (run r20k,
-``runs/r20k_kit_eco.rst``), and that ECO is the last one signed off. On
-r23d the ECO (run r23k, ``runs/r23k_kit_eco.rst``) has run its first
-round; the figures below are r20k's.
+M1 to M4 capacitance 10% higher) was applied by ECO to a copy of run r23d's
+final database, the block of the current RTL (run r23k,
+``runs/r23k_kit_eco.rst``), and signed off against the block's limits.
 The block had no banned cell, so nothing was replaced. The ECO ran in two
-rounds. The first split two slow clock nets (4 buffers), resized 14 clock
-drivers, clocked five registers of quadrant 2 earlier (useful skew, each
-through a buffer of its own beside it), repaired setup and hold by sizing
-and buffering, and routed every net again from its guides; the second left
-the clock alone, repaired on the first round's routed and extracted wires,
-and routed only the 94 nets it changed. In all 129 cells were added (119 of
-them hold buffers), 81 resized and 11 moved, none removed
-(``runs/r20k_eco_cells.txt`` lists each). Outline, pins, ports, logic,
-macros and the M8 and M9 grid are unchanged. The ECO's views differ from
-the block's in their timing (new capacitance) and in the clock arrivals
-above; the interface is the same. The ECO's clock insertion delay at the
-new capacitance is 386.1 ps at SS, 312.8 at TT and 273.9 at FF for
-clk_core, and 115.1, 88.0 and 73.1 ps for clk_fabric.
+rounds. The first gave four slow clock nets a clone of their driver,
+resized two clock buffers and twelve clock gates, repaired setup and hold
+by sizing and buffering, and routed every net again from its guides. The
+second left the clock alone, repaired on the first round's routed and
+extracted wires, and routed only the 90 nets it changed. In all 312 cells
+were added (306 of them hold buffers), 36 resized and 12 moved, none
+removed (``eco1_cells.rpt`` and ``eco_cells.rpt`` in ``runs/db/biau_eco`` list each).
+Outline, pins, ports, logic, macros and the M8 and M9 grid are unchanged.
+The ECO's views differ from the block's in their timing (new capacitance)
+and in the clock arrivals; the interface is the same. The ECO's clock
+insertion delay at the new capacitance is 366.8 ps at SS, 300.3 at TT and
+267.3 at FF for clk_core (skew 88.0, 73.9 and 69.2 ps), and 123.9, 95.4 and
+79.6 ps for clk_fabric.

@@ -160,7 +160,7 @@ Results
      - all 16 chains shift a pseudo-random load correctly on the final netlist
        of run r12 (frozen RTL)
    * - bench on the synthesized and final netlists (sign-off gatesim)
-     - 24 of 24 on the netlists of run r23d
+     - 24 of 24 on the netlists of run r23d and of its kit update ECO, run r23k
 
 Four mutants survive. No test was added for them, because none of them can
 change an outcome at the ports.

@@ -24,16 +24,16 @@ biau_eco,bench_host_cycles_per_req,1
 biau_eco,bench_host_latency_checks,1200
 biau_eco,bench_pending_entries,26
 biau_eco,bench_stream3_cycles_per_req,1
-biau_eco,cell_area_um2,13474
+biau_eco,cell_area_um2,13515.1
 biau_eco,core_area_um2,48193.2
 biau_eco,die_area_um2,52115.1
-biau_eco,excepted_endpoints,1140
-biau_eco,exceptions,28
-biau_eco,hold_slack_ns,0.01204
-biau_eco,max_delays_ns,1.176
+biau_eco,excepted_endpoints,41896
+biau_eco,exceptions,31
+biau_eco,hold_slack_ns,0.011572
+biau_eco,max_delays_ns,11.176
 biau_eco,period_ns,1.176
-biau_eco,power_mw,72.6756
-biau_eco,setup_slack_ns,0.009821
-biau_eco,synth_cells,79068
-biau_eco,timed_endpoints,83600
-biau_eco,wire_length_um,964381
+biau_eco,power_mw,73.1074
+biau_eco,setup_slack_ns,0.010782
+biau_eco,synth_cells,79641
+biau_eco,timed_endpoints,103741
+biau_eco,wire_length_um,976822

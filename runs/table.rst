@@ -780,13 +780,24 @@ in um2. Runs before routing have ideal clocks and no overflow or DRC figures.
      - 
      - r23d_block
    * - r23k
-     - r23d's final database at 10% more M1 to M4 capacitance (late kit update), commit 70d1bb4
-     - kit update ECO, first round (whole route); stopped at the second round
-     - +0.6
+     - r23d's final database at 10% more M1 to M4 capacitance (late kit update); first round at commit 70d1bb4, second round and final stage at 3b59c40 (the same flow)
+     - kit update ECO, final; whole sign-off SIGNOFF PASS at 04af829
+     - +10.8
      - 0
-     - +4.8
+     - +11.6
      - 0
-     - 0 router violations; clk_core at SS 366.3 ps, skew 87.6 (TT 73.9) after the first round
-     - 
-     - 
+     - 0 router violations (second round at the fifth attempt); clk_core at SS 366.8 ps, skew 88.0 (TT 73.9)
+     - 85,095 (final)
+     - 13,515
      - r23k_kit_eco
+   * - r24a
+     - r23d's global placement; a copy of the tree stage with a 70 um split limit
+     - tree stage (scratch build folder)
+     - +3.7
+     - 0
+     - +9.5
+     - 
+     - clk_core at SS 283.0 / 342.2 / 378.8 ps, skew 95.8 (placement estimate)
+     - 
+     - 
+     - r24a_split_limit

@@ -26,33 +26,33 @@ at SS (`flow/clock_picture.tcl`).
 
 **Status: the block of the current RTL, constraints and flow is run r23d,
 built by `make final FLOW_THREADS=14` from an empty build folder at commit
-70d1bb4, and signed off (SIGNOFF PASS, whole sign-off at that commit; own
-checks pass but for the clock tree). Its clk_core tree misses the
-specification's 80 ps of skew at SS and TT and 350 ps of insertion at SS.
-The late kit update's ECO of r23d (run r23k) has run its first round, which
-is routed and saved; its second round, final stage and sign-off have not
-run. The last
-kit update ECO signed off, r20k, is of r20n, a block of the RTL before the
-mends of the register bridge, the CAS128 rate and the shift mode's
-`scan_en`.**
+70d1bb4 and signed off (SIGNOFF PASS, whole sign-off at that commit). The
+late kit update's ECO of r23d is run r23k, whose first round ran at
+commit 70d1bb4 and whose second round and final stage ran at commit
+3b59c40 (its flow, ECO scripts, constraints and RTL equal 70d1bb4's); it is
+signed off (SIGNOFF PASS, whole sign-off of `signoff/biau_eco.toml` at
+commit 04af829). Both carry the mends of the register bridge under a core
+reset, the CAS128 rate and the shift mode's `scan_en`. Own checks pass on
+both but for the clock tree: clk_core misses the specification's 350 ps of
+insertion and 80 ps of skew at SS on both, and the 80 ps at TT on r23d.**
 
 The bench has gained phases since commit 70d1bb4 (`test=core_reset`: a
 core reset in the cycle after each of six counted events, then every
-counter at zero). With them, at the head commit, the lock, design, bench,
-coverage and mutant checks pass, the gate-level runs pass 24 of 24 on r23d's
-synthesized and final netlists (`signoff run --only gatesim`), and the
-faults check passes 11 of 11, each lost clear of an event register failing
-`test=core_reset`; the block's whole sign-off has not run again.
+counter at zero). r23k's whole sign-off ran with them (bench, coverage,
+mutants, and gate-level runs on the synthesized netlist and on r23k's
+final netlist). On r23d, at the head commit, the lock, design, bench,
+coverage and mutant checks pass, the gate-level runs pass 24 of 24 on its
+synthesized and final netlists and the faults check passes 11 of 11
+(`signoff run --only`); the block's whole sign-off has not run again.
 
-Handed over: r23d's final database, SPEF, netlist and GDS in
-`build/biau` of the build at commit 70d1bb4; the synthesis netlist, the
-floorplan, global placement and final databases, the final SPEF and netlist
-and the scan chain order are saved in `runs/db` (`flow/restore_db.sh` puts
-them back; the GDS is not saved). r23d's hand-off views (`make views`: LEF,
-Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC of both modes) are in
-`build/views` of that build, and all but the SPEF and GDS are saved in
-`runs/db/views`. The kit update ECO signed off, r20k, and its views were
-made on an earlier machine and are not kept.
+Handed over, each saved in `runs/db` (`flow/restore_db.sh` puts them back
+under `build/`; GDS and SPEF views are not saved, and `make final` or
+`make eco-final` remakes a GDS only with its whole flow):
+
+| run | databases | hand-off views |
+|---|---|---|
+| r23d, the block | synthesis netlist, floorplan, global placement and final databases, final SPEF and netlist, scan chain order (`runs/db/biau`) | `make views`: LEF, Liberty at SS, TT and FF, netlist, SDC of both modes (`runs/db/views`) |
+| r23k, its kit update ECO | final database, SPEF and netlist, and the first round's database and SPEF (`runs/db/biau_eco`) | `make eco-views`, extracted with the update's rules: the same set (`runs/db/views_eco`) |
 
 ## RTL freeze and outline
 
@@ -76,44 +76,49 @@ cells rather than 190 (`runs/r01_first_synthesis.rst`).
 ## Targets and results
 
 Measured on the block (r23d: whole sign-off and own checks at commit
-70d1bb4, `runs/r23d_block.rst`) and, as the last kit update ECO signed off,
-on the late kit update's ECO of r20n, the block before the mends (r20k,
-whole sign-off and own checks, at 10% more M1 to M4 capacitance,
-`runs/r20k_kit_eco.rst`). Times in ps; SS for setup, FF for hold. Earlier
-runs are in `runs/table.rst` and their records.
+70d1bb4, `runs/r23d_block.rst`) and on its late kit update ECO (r23k: whole
+sign-off at commit 04af829 and own checks, at 10% more M1 to M4
+capacitance, `runs/r23k_kit_eco.rst`). Times in ps; SS for setup, FF for
+hold. Earlier runs, r20k (the ECO of r20n, the block before the mends)
+among them, are in `runs/table.rst` and their records.
 
-| target | specification | block (r23d) | kit update ECO of r20n (r20k) |
+| target | specification | block (r23d) | kit update ECO of r23d (r23k) |
 |---|---|---|---|
-| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | +11.1 at SS (`sf.bank[1].snoop_bank.buffer_set[5]` to `sf.d_hit[1]`); TT +162.0, FF +230.8; shift met (SS +672.7) | +9.8 at SS; TT +149.8, FF +218.3; shift met (SS +633.1) |
+| clk_core | 850 MHz (1176 ps), setup uncertainty 35 ps | +11.1 at SS (`sf.bank[1].snoop_bank.buffer_set[5]` to `sf.d_hit[1]`); TT +162.0, FF +230.8; shift met (SS +672.7) | +10.8 at SS (`bi.queue[1].slot[0][0]`); TT +155.0, FF +224.6; shift met (SS +665.2) |
 | clk_fabric | 400 MHz (2500 ps), setup uncertainty 75 ps | met | met |
-| scan_en in the shift mode | tester budget 3 ns at 100 MHz | 20,097 scan enable endpoints timed: setup +3,031 at SS, hold +30.1 at FF | not timed (shift SDC before the mend) |
-| hold | 8 ps uncertainty, at FF too | +28.1 at SS, +17.9 at TT, +12.0 at FF (`atom_in.beat_slot[1].value[73]` to the write data of `pat.beat0_table`), both modes | +20.9 at SS, +16.6 at TT, +12.0 at FF, both modes |
-| host throughput | at most 1.0 cycle per request | 1.00 (bench, workload) | 1.00 (bench of its RTL) |
-| atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload; a CAS128 stream 2.000) | 2.00 (workload; a CAS128 stream ran at 2.042 on its RTL) |
+| scan_en in the shift mode | tester budget 3 ns at 100 MHz | 20,097 scan enable endpoints timed: setup +3,031 at SS, hold +30.1 at FF | 20,097 scan enable endpoints timed: setup +3,009 at SS, hold +28.2 at FF |
+| hold | 8 ps uncertainty, at FF too | +28.1 at SS, +17.9 at TT, +12.0 at FF (`atom_in.beat_slot[1].value[73]` to the write data of `pat.beat0_table`), both modes | +25.7 at SS, +18.5 at TT, +11.6 at FF, both modes |
+| host throughput | at most 1.0 cycle per request | 1.00 (bench, workload) | the same RTL |
+| atomic throughput | at most 2.0 cycles per atomic | 2.00 (bench, workload; a CAS128 stream 2.000) | the same RTL |
 | host latency | east pin within 6 cycles | cycle 3 (1,200 assertions) | the same |
 | coverage | 90% of lines and branches | 100% and 100% | the same bench |
-| mutants | 85% and 70% caught | 27 of 30 and 19 of 20; four survivors, explained in the verification chapter; outside the draw, the lost clear of each of the six event registers fails `test=core_reset` | the bench before its last phase of `core_reset` |
-| size | about 80,000 cells (ceiling 100,000) | 79,651 synthesized; 84,783 in the final database (taps and filler aside) | 84,232 in the final database |
-| SLVT share | at most 28% of cells | 3.16% | 3.48% |
+| mutants | 85% and 70% caught | 27 of 30 and 19 of 20; four survivors, explained in the verification chapter; outside the draw, the lost clear of each of the six event registers fails `test=core_reset` | the same bench and RTL (27 of 30 and 19 of 20) |
+| size | about 80,000 cells (ceiling 100,000) | 79,651 synthesized; 84,783 in the final database (taps and filler aside) | 85,095 in the final database |
+| SLVT share | at most 28% of cells | 3.16% | 3.17% |
 | outline | rectangle 1.4:1, 53% utilization; die 52,115.0 to 52,115.2 um2 | core 185.544 x 259.740 um, 1.3999, 53.03%; die 52,115.1 um2 (goal passed) | unchanged (frozen outline passed) |
 | pins | west and east on M4 and M6, south on M5 | met (floorplan check) | unchanged (frozen pins and pin order passed) |
-| banned cells (kit update) | none, every Vt | the flow bars every xp cell | 0 of 655,043 instances (`eco/check_eco.tcl`) |
-| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 371.7 at SS (misses), 306.6 at TT, 273.4 at FF; clk_fabric 123.3 at SS | clk_core 386.1 at SS (misses), 312.8 at TT, 273.9 at FF; clk_fabric 115.1 at SS |
-| clock skew | at most 80 ps | clk_core 93.7 at SS and 82.6 at TT (miss), 78.1 at FF; clk_fabric 12.9 | clk_core 100.1 at SS (misses), 76.5 at TT, 63.5 at FF; clk_fabric 14.3 |
-| clock slew | at most 60 ps at the clock pins | 55.6 at TT, 0 of 19,322 pins over | 58.6 at TT, 0 of 19,322 pins over |
-| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: `pat.beat0_table` 15.5 at SS, 12.2 at TT, 11.1 at FF; the others at least 26.2 at SS (`sf.bank[0]`'s pair) | every macro ahead: `pat.beat0_table` 3.8 at SS; the others at least 44.3 |
-| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew clk_core 27.9 at SS (limit 58.8) | sdc, constrained and exceptions pass; port skew clk_core 42.4 at SS |
-| power | on the sustained workload, at TT | 72.79 mW | 72.68 mW |
-| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.52% (10.6 mV), VSS 1.32% (9.25 mV) | VDD 1.55%, VSS 1.30% |
-| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst slew 280.5 at SS, capacitance 13.9 fF) | met at every corner (287.9 at SS, 19.5 fF) |
-| routing, DRC, LVS | clean | routing (0 violations, 0 opens of 87,370 nets), DRC (258 rules on 108 of 540 windows) and LVS pass | routing, DRC and LVS pass |
-| equivalence to the RTL | proved | rtl and equiv pass | rtl and equiv pass (of r20n's RTL) |
+| banned cells (kit update) | none, every Vt | the flow bars every xp cell | 0 of 654,675 instances (`eco/check_eco.tcl`) |
+| clock insertion | at most 350 ps at every corner, SRAM pins included | clk_core 371.7 at SS (misses), 306.6 at TT, 273.4 at FF; clk_fabric 123.3 at SS | clk_core 366.8 at SS (misses), 300.3 at TT, 267.3 at FF; clk_fabric 123.9 at SS |
+| clock skew | at most 80 ps | clk_core 93.7 at SS and 82.6 at TT (miss), 78.1 at FF; clk_fabric 12.9 | clk_core 88.0 at SS (misses), 73.9 at TT, 69.2 at FF; clk_fabric 12.7 |
+| clock slew | at most 60 ps at the clock pins | 55.6 at TT, 0 of 19,322 pins over | 53.9 at TT, 0 of 19,322 pins over |
+| SRAM clock lead | about 40 ps ahead of the feeding flops | every macro ahead: `pat.beat0_table` 15.5 at SS, 12.2 at TT, 11.1 at FF; the others at least 26.2 at SS (`sf.bank[0]`'s pair) | every macro ahead: `pat.beat0_table` 15.2 at SS, 11.9 at TT, 10.9 at FF; the others at least 23.0 at SS (`sf.bank[0]`'s pair) |
+| port budgets | 420 / 450 / 600 / 1100 ps | sdc, constrained and exceptions pass; port skew clk_core 27.9 at SS (limit 58.8) | sdc, constrained and exceptions pass; port skew clk_core 26.9 at SS (limit 58.8) |
+| power | on the sustained workload, at TT | 72.79 mW | 73.11 mW |
+| IR drop | at most 3% per rail, fed at M9 bumps | VDD 1.52% (10.6 mV), VSS 1.32% (9.25 mV) | VDD 1.53% (10.7 mV), VSS 1.33% (9.29 mV) |
+| slew and capacitance | Liberty limits (320 ps at SS) | met at every corner (worst slew 280.5 at SS, capacitance 13.9 fF) | met at every corner (worst slew 287.3 at SS, capacitance 14.2 fF) |
+| routing, DRC, LVS | clean | routing (0 violations, 0 opens of 87,370 nets), DRC (258 rules on 108 of 540 windows) and LVS pass | routing (0 violations, 0 opens of 87,682 nets), DRC (258 rules on 108 of 540 windows) and LVS pass |
+| equivalence to the RTL | proved | rtl and equiv pass | rtl and equiv pass |
 
 ### Late kit update: timing before and after
 
 `runs/eco_timing.rst` (`make eco-table`, `eco/timing_table.py`) holds the
-table of r20n and its ECO r20k, both of the RTL before the mends; it has
-not been made for r23d.
+table of r23d and its ECO r23k, functional mode (ps):
+
+| database | setup SS | hold FF | clk_core SS insertion / skew | TT skew |
+|---|---|---|---|---|
+| r23d at the kit's capacitance | +11.1 | +12.0 | 371.7 / 93.7 | 82.6 |
+| r23d extracted with the update's rules | -12.2 | +12.1 | 374.7 / 95.6 | 83.2 |
+| r23k at the update's capacitance | +10.8 | +11.6 | 366.8 / 88.0 | 73.9 |
 
 ## What is closed and what is open
 
@@ -130,58 +135,50 @@ timing `scan_en` against its 3 ns tester budget (commits 081ebfa, 92960b7,
 from an empty build folder on 14 threads for r23d); the block r23d and its
 whole sign-off (SIGNOFF PASS) with the own checks that `make signoff` runs
 after the sign-off command (xprop, scan shift, the floorplan check pass;
-check-final misses the clock tree); CI in about 8 to 25 minutes.
+check-final misses the clock tree); the late kit update's ECO of r23d,
+r23k, with its whole sign-off (SIGNOFF PASS), its own checks (`make
+eco-check`: rules, banned cells, macro places pass; check-final misses the
+clock tree at SS), its hand-off views and the timing table before and
+after the update; CI in about 8 to 25 minutes.
 
 Open, each with its figure and cause in `signoff/pending` and the run
 records:
 
-- The late kit update's ECO of r23d, its own checks and whole sign-off,
-  the frozen check's except list in `signoff/biau_eco.toml` renewed for
-  it (it names r20k's clock-tree changes, so `frozen` fails on another
-  ECO until it is renewed), its hand-off views and the timing table before
-  and after the update. Where it stands (`runs/r23k_kit_eco.rst`): its
-  first round, at commit 70d1bb4, is routed and extracted and its database
-  saved in `runs/db/biau_eco`. Next, from the project's root:
-  `flow/restore_db.sh`, `make $PWD/build/biau_eco/eco.rules
-  $PWD/build/biau_eco/start.odb`, `make -o $PWD/build/biau_eco/eco1.odb
-  eco-final FLOW_THREADS=14` (the second round and the final stage), `signoff
-  run signoff/biau_eco.toml --only frozen --out build/signoff/eco_frozen`
-  to list the clock-tree changes, the except list renewed from
-  `eco1_cells.rpt` and `eco_cells.rpt`, then `make eco-signoff
-  SIGNOFF_FLAGS="--record -j 14"`, `make eco-views` and `make eco-table`.
-  On this machine the second round, final stage and sign-off take about
-  1 h 45 min.
-- Clock insertion delay and skew (`flow/check_final.tcl`): clk_core 371.7
-  and 93.7 ps at SS and 82.6 ps of skew at TT on r23d (TT insertion 306.6
-  and FF 273.4 / 78.1 met), against 350 and 80. It is earlier than r22
-  (382.1 / 96.8, TT skew 83.1) and r20n (378.5 / 92.9) at SS, but has 0.8
-  ps more skew than r20n at SS and, like r22, misses the skew at TT, where
-  r20n had 71.9. Cause (`runs/r23d_block.rst`): the latest flops sit below
-  the clock gate clones of `m2s_in.pool[1].entry[0..7]` (22 flops spread
-  over 70 to 76 um, under the tree stage's 80 um split limit) and
-  `sf.retry_entry[0..2]`, whose clock pins are the latest of the 775
-  gates (307 to 310 ps at SS) with 37 to 40 ps below them; the earliest
-  sinks are the srams of `sf.bank[2]` and one ALU gate's flops at 278 ps,
-  the next flops from 286 ps. Next: a lower split limit for the gates of
-  the late branches, which needs the layout again from the tree stage, and
-  a delay for the sinks before 286 ps, from the ECO stage. Four clock
-  nets, three of them first-level nets below a quadrant root, still see
-  61 to 110 ps of slew at SS on r23d's final database: the ECO's first
-  round judged them on the route stage's wires, its whole route gave them
-  others, and the second round leaves the clock alone
-  (`runs/probes/r23_clock/slow_nets.tcl`). The kit update ECO's first
-  round, which cloned or resized their drivers at the new capacitance, reads 366.3
-  and 87.6 ps at SS and 73.9 ps of skew at TT. Not tried: the clone rule
-  applied again after the first round's route, in the block's ECO stage. Attempts since r12 are in the run
-  records and `runs/table.rst`.
+- Clock insertion delay and skew (`flow/check_final.tcl`), limits 350 and
+  80 ps at every corner. On the block r23d, clk_core reads 371.7 and 93.7
+  ps at SS and 82.6 ps of skew at TT (TT insertion 306.6, FF 273.4 / 78.1
+  met). That is earlier than r20n, the block it replaces, at SS (378.5),
+  but has 0.8 ps more skew there (92.9) and misses the skew at TT, where
+  r20n had 71.9. On the ECO r23k, clk_core reads 366.8 and 88.0 ps at SS
+  and meets both at TT (300.3 / 73.9) and FF (267.3 / 69.2), within the
+  figures of the ECO it replaces (r20k: 386.1 / 100.1 at SS, 76.5 at TT).
+  Cause on r23d (`runs/r23d_block.rst`): the latest flops sit below the
+  clock gate clones of `m2s_in.pool[1].entry[0..7]` and
+  `sf.retry_entry[0..2]`, whose clock pins are the latest of the 775 gates
+  (307 to 310 ps at SS) with 37 to 40 ps below them, and the earliest
+  sinks are the srams of `sf.bank[2]` and one ALU gate's flops at 278 ps.
+  Four clock nets, three of them first-level nets below a quadrant root,
+  still see 61 to 110 ps of slew at SS on r23d's final database, since
+  the block's ECO stage judged them before its whole route; the kit
+  update's first round cloned or resized their drivers at the new
+  capacitance, and r23k's tree came out earlier and tighter than r23d's. A 70 um split limit for the
+  gates, in place of 80, left the latest sink of the tree stage where it
+  was (378.8 ps, run r24a, `runs/r24a_split_limit.rst`). Next: the clone
+  rule applied again after the block ECO stage's whole route, and a
+  delay for the sinks before 286 ps; either needs a new layout of the
+  block from its ECO stage, its sign-off, and a new kit update ECO on it.
+  Attempts since r12 are in the run records and `runs/table.rst`.
 - SRAM clock lead: every macro is clocked ahead of its feeding flops, but
-  `pat.beat0_table` by only 15.5 ps at SS and `sf.bank[0]`'s pair by 26.2,
-  short of the design review's 40 ps. The own check bars only a lag.
-- Setup margin at SS is 11.1 ps on r23d, short of the aim of about 95 ps.
-- The ECO router stops on a pin without an access point (DRT-1231) in
-  every incremental round on this block (r23d's second round:
-  `pat.row[48].row_line[1]` SI); `flow/route_eco.sh` frees that net and
-  starts again. The cause is not traced.
+  `pat.beat0_table` by only 15.5 ps at SS on r23d (15.2 on r23k) and
+  `sf.bank[0]`'s pair by 26.2 (23.0 on r23k), short of the design review's
+  40 ps. The own check bars only a lag.
+- Setup margin at SS is 11.1 ps on r23d and 10.8 ps on r23k, short of the
+  aim of about 95 ps.
+- The ECO router stops on pins without an access point (DRT-1231) in
+  every incremental round on this block, on flops that the round did not
+  touch: once in r23d's second round, four times in r23k's, which routed
+  clean at the fifth attempt of six. `flow/route_eco.sh` frees the stopped
+  pins' nets and starts again. The cause is not traced.
 - Release 1.0: not made. `signoff run --release` has not been run on
   either configuration; it fails while any item is open.
 - The four reset-synchronizer flops have no scan twin in the kit and are not
@@ -198,9 +195,11 @@ and routability-driven passes (`FLOW_PLACE_QUICK=1`), which take most of the
 half hour that the flow's own global placement needs; the failures that CI
 must catch (unconstrained endpoints, unmatched constraints, illegal macros,
 unconnected supplies) come from reading the constraints and from the supply
-check, which run the same way. It passed in 10.7 minutes in a clean clone of
-commit 9cea82d with an empty HOME (nothing else ran; the later commits
-change only documents), in 9.8 minutes in one of commit 778d2ac, in 15.7 minutes in one of commit d07f1b1 on the
+check, which run the same way. It passed in 19.2 minutes in a clean clone of
+commit 04af829 with an empty HOME, beside a whole sign-off of r23k (the
+later commits change only documents, run records, saved databases and the
+pending list), in 10.7 minutes in
+one of commit 9cea82d with nothing else running, in 9.8 minutes in one of commit 778d2ac, in 15.7 minutes in one of commit d07f1b1 on the
 machine of r22, and between 7 and 26 minutes in the clean clones of earlier
 commits, depending on what else ran (the commit log names them); with the full placement it took 45 minutes.
 
@@ -222,16 +221,20 @@ commits, depending on what else ran (the commit log names them); with the full p
 
 The runs recorded in `runs/` from r20 on used `FLOW_THREADS=14` (make's default is 8) for global routing, the route and the ECO rounds. With 14 threads, r23d built from an empty folder on one machine repeated every figure that the first r23d had reported on another, up to its route stage. Whether the results change with the thread count has not been checked, so a rebuild that is to repeat them uses the same.
 
-`runs/db` holds databases of a finished run, compressed (`flow/save_db.sh
+`runs/db` holds databases of finished runs, compressed (`flow/save_db.sh
 RUN FILE...`; `runs/db/MANIFEST` gives each file's SHA-256, run and
 commit), so that later stages and sign-off can start where the build
 folder is empty: `flow/restore_db.sh` puts them back under `build/`, and
-fails on a file whose content differs. They are those of r23d at commit
-70d1bb4, from which `make eco-final FLOW_THREADS=14` starts the kit
-update's ECO (its rules name only `build/biau/final.odb` and
-`floorplan.odb`, which make takes as they are). The kit update ECO's first
-round (`build/biau_eco/eco1.odb`, its SPEF, report and cell list) is saved
-too; the open items give the commands that go on from it.
+fails on a file whose content differs. They are r23d's (commit 70d1bb4)
+and r23k's, with r23k's first round. `make eco-final FLOW_THREADS=14`
+starts the kit update's ECO from r23d's final database (its rules name only
+`build/biau/final.odb` and `floorplan.odb`, which make takes as they are);
+make judges the ECO's own files by date, so a restored ECO database is
+named with `-o`: `make -o $PWD/build/biau_eco/final.odb eco-signoff` signs
+off r23k's final database without building it again, and `make -o
+$PWD/build/biau_eco/eco1.odb -o $PWD/build/biau_eco/start.odb
+$PWD/build/biau_eco/final.odb` runs the second round and the final stage
+from its first round.
 
 Each flow stage saves its database in `build/biau` and runs again only when
 the content of its script, the common setup, the functional constraints or
