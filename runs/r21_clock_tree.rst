@@ -94,7 +94,8 @@ round's extracted figure was not traced: the second round repaired it on
 the extraction and its repairs agreed with the extraction to 2.1 ps.
 
 Sign-off of r21 (``make signoff`` at commit 6059309, the command's whole run;
-``../shared`` is absent in the clone, so ``lock`` was not applicable):
+the lead's copy of the locked limits is absent in the clone, so ``lock`` was not
+applicable):
 
 .. code-block:: text
 
